@@ -1,0 +1,15 @@
+module sfd_icg (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
+);
+
+  ICGx2_ASAP7_75t_SL u_cell (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
