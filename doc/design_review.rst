@@ -1,0 +1,135 @@
+Pewee-SFD design review
+=======================
+
+The plan was reviewed against the requirements by reading alone, by reviewers who had no part in it. They
+worked concrete cases through it and reported only faults that they could show. A second reading of the
+plan added the cases S1 to S6. Each finding below was fixed in the specification, and each has a test or a
+run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for the partition bench and
+``top:`` for the top-level bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 38 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - high
+     - With an input register in front of each bank as well as an output register, a bank request reaches
+       the expected FIFO in seven core cycles, one more than the credit loop allows.
+     - The macro's own address capture is the first stage, fed by the arbiter's registered grant. No bank
+       input register.
+     - RTL assertions: every ``exp_valid`` follows its registered grant by exactly four cycles at the top,
+       and every FIFO write follows the boundary register by one cycle in the partition. All ``top:`` runs
+       exercise them. Placed SS timing of arbiter to macro pins and macro to bank register.
+   * - R2
+     - high
+     - An arbiter at each bank, far from the feeds: lanes that lose have already issued their next entry,
+       which overtakes the lost one. Waiting for a registered grant instead halves the read rate.
+     - One arbiter beside the feeds; the grant is seen in the same cycle; a lost entry is repeated and the
+       next is issued only after a grant.
+     - ``top:test=collide``: four lanes released in the same cycle with equal pointers and high-collision
+       traffic, entries in order, no false fail, lane rate 100.
+   * - R3
+     - high
+     - One ``pat_ready`` for all lanes: a lane that stops consuming blocks the stream and the other three
+       run dry.
+     - ``pat_ready[3:0]``, one bit per lane.
+     - ``top:test=idle_lane``: lane 3 idles for 2 us while lanes 0 to 2 keep a lane rate of 100.
+   * - R4
+     - high
+     - ``fail_ready`` captured in a flop: the output register can only change a cycle after a transfer, so
+       records repeat or the stream halves.
+     - ``fail_ready`` reaches the output register's load enable through a few gates; its budget is 250 ps.
+     - ``top:test=drain``: 64 records queued with ``fail_ready`` high give one distinct record each cycle.
+       SS timing of the ``fail_ready`` path.
+   * - R5
+     - high
+     - ``lane_rst_n`` alone with the expected FIFO full leaves the feed without credits forever, or with a
+       pointer inside an aborted pattern; ``core_rst_n`` alone is the mirror case.
+     - The expected-data loop is reset as one unit by either reset, synchronized into each domain.
+     - ``top:test=reset_core`` and ``top:test=reset_lane``; ``lane:test=resets``.
+   * - R6
+     - medium
+     - Handshake ends reset on one side only: after ``lane_rst_n`` a stale request replays the last write;
+       after ``presetn`` a stale interrupt request sets a sticky bit again.
+     - Four-phase configuration handshake reset on both sides by either reset; the top holds ``cfg_req``
+       low and every ``irq_ack`` high while ``presetn`` is in reset; a refused access never lands.
+     - ``top:test=reset_apb``; ``lane:test=handshake``.
+   * - R7
+     - medium
+     - A corrupted header: the pattern never starts, and every later pattern is compared with the wrong
+       expected entries.
+     - Framing errors stop the lane and raise a sticky interrupt; the lane's flush bit recovers it.
+     - ``lane:test=framing``; ``top:test=flush``.
+   * - R8
+     - medium
+     - A glitch-free mux built from clock gates whose enables are held by case analysis passes no rising
+       edge in the timer, leaving the lane domain untimed.
+     - Falling-edge select flops and AND/OR cells; the flow leaves ``scan_en`` and ``scan_mode`` free.
+     - Flow timing reports with no unclocked lane register in any mode; shift hold at FF in sign-off.
+   * - R9
+     - medium
+     - A layout read from the one-port table after its header reaches the last slot about K words late.
+     - A shadow set loaded ahead and copied at the header; layouts named by the previous header.
+     - ``lane:test=layouts``: back-to-back patterns of different layouts with a fail in the last slot's
+       first packet.
+   * - R10
+     - medium
+     - K cores failing in consecutive minimum packets make K records a lane cycle against one written, and
+       the losses are not counted.
+     - Two-record queue in every slot, drops counted where they happen.
+     - ``lane:test=burst``: records delivered plus ``DROPS`` equal the model's records.
+   * - R11
+     - medium
+     - Single-port fail logs with one read a cycle for the drain leave one write a cycle, so a four-lane
+       burst is dropped in the lanes.
+     - Two writes a cycle, one per log; writes win over reads.
+     - ``top:test=fail_burst``: 400 records in 100 ns with ``fail_ready`` high, no drop, per-lane order kept.
+   * - R12
+     - medium
+     - LVT clock cells: trunk, mux and partition tree add up to 658 to 705 ps against 640.
+     - SLVT clock cells, M7 trunks, 270 ps at the top and 370 ps in a partition.
+     - The insertion-delay script on the routed design at SS in every mode (not built yet: routing is the
+       next stage).
+   * - S1
+     - high
+     - A shared two-beat write buffer that writes its oldest beat first completes 7 beats in 12 cycles when
+       four lanes each read two banks every three cycles, so the lanes underrun after about 4,600 words.
+     - A four-entry write queue at each bank; ``pat_ready`` from the queues' space; an entry counts as
+       written only when no older entry of its lane for that bank is queued.
+     - ``top:test=workload`` measures over more than 6,000 words a lane.
+   * - S2
+     - high
+     - A pattern of five expected entries: the beat holds eight, and the unspecified filler shifts every
+       later comparison.
+     - W is a multiple of four; the source sends filler words with a zero mask, and the framer consumes
+       them as payload.
+     - ``lane:test=filler``: patterns whose packets end inside the last beat.
+   * - S3
+     - high
+     - After an expected-data underrun the next word is compared with the late entry, and every later one
+       is one entry off.
+     - An empty expected FIFO at a payload word is a framing error (cause 5), recovered by flush.
+     - ``lane:test=framing`` (entries withheld).
+   * - S4
+     - medium
+     - With no limit on frequency offset or pattern length, the elastic buffer overflows in a long pattern.
+     - At most 200 ppm and 8192 payload words; levels kept between 6 and 10; at least 4 idle words between
+       patterns.
+     - ``lane:test=drift``: 200 ppm offset over patterns of 8192 words.
+   * - S5
+     - medium
+     - ``presetn`` alone resets the rate select and switches running lanes from rate B to rate A.
+     - ``CTRL.RATE_SEL_B`` is reset only by ``lane_rst_n``.
+     - ``top:test=reset_apb`` reads the rate select back after ``presetn``.
+   * - S6
+     - medium
+     - One-packet patterns bring the next header before the shadow set of its layout is complete.
+     - Minimum header spacing K + 4 lane cycles (met by W of 16 or more); an early header is a framing
+       error (cause 4).
+     - ``lane:test=layouts`` at the minimum spacing, and ``lane:test=framing`` with a header that arrives
+       too early.

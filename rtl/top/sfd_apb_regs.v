@@ -1,0 +1,158 @@
+module sfd_apb_regs (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         lane_rst_n,
+  input  wire         core_rst_n,
+  input  wire         psel,
+  input  wire         penable,
+  input  wire         pwrite,
+  input  wire [11:0]  paddr,
+  input  wire [31:0]  pwdata,
+  output wire [31:0]  prdata,
+  output wire         pready,
+  output wire         pslverr,
+  output reg  [3:0]   cfg_req,
+  output reg          cfg_write,
+  output reg  [7:0]   cfg_addr,
+  output reg  [31:0]  cfg_wdata,
+  input  wire [3:0]   cfg_ack,
+  input  wire [127:0] cfg_rdata,
+  output reg          rate_sel_b,
+  output reg  [3:0]   flush,
+  input  wire [11:0]  irq_status,
+  input  wire [11:0]  irq_mask,
+  output wire [11:0]  irq_clear,
+  output wire         irq_mask_write
+);
+
+  localparam IDLE = 2'd0;
+  localparam ARM  = 2'd1;
+  localparam WAIT = 2'd2;
+  localparam DONE = 2'd3;
+
+  reg  [1:0]  state;
+  reg  [1:0]  lane;
+  reg  [31:0] lane_rdata;
+  wire        handshake_rst_n;
+  wire [3:0]  ack;
+  wire        access;
+  wire        global_hit;
+  wire        lane_hit;
+  wire [1:0]  target;
+  wire        start;
+  wire        refuse;
+  wire        global_write;
+  wire        aborted;
+  wire        acked;
+  reg  [31:0] global_rdata;
+
+  assign handshake_rst_n = rst_n & lane_rst_n;
+
+  // acknowledge synchronizers
+  genvar index;
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_ack
+      sfd_sync2 #(
+        .RESET_VALUE(1'b0)
+      ) u_ack_sync (
+        .clk  (clk),
+        .rst_n(handshake_rst_n),
+        .d    (cfg_ack[index]),
+        .q    (ack[index])
+      );
+    end
+  endgenerate
+
+  // address decode
+  assign access     = psel & penable;
+  assign global_hit = (paddr[11:5] == 7'd0) & (paddr[4:2] <= 3'd4);
+  assign lane_hit   = (paddr[11:10] == 2'b01);
+  assign target     = paddr[9:8];
+
+  // a lane in reset or an unmapped address ends at once with an error, and
+  // a lane whose acknowledge is still high from its last access waits
+  assign refuse = (state == IDLE) & access & ~global_hit & (~lane_hit | ~lane_rst_n);
+  assign start  = (state == IDLE) & access & lane_hit & lane_rst_n & ~ack[target];
+  assign global_write = rst_n & (state == IDLE) & access & pwrite & global_hit;
+  assign aborted = ((state == ARM) | (state == WAIT)) & ~lane_rst_n;
+  assign acked   = (state == WAIT) & lane_rst_n & ack[lane];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE:    state <= start ? ARM : IDLE;
+        ARM:     state <= aborted ? IDLE : WAIT;
+        WAIT:    state <= aborted ? IDLE : (acked ? DONE : WAIT);
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // request held with address and data until the acknowledge is seen
+  always @(posedge clk) begin
+    if (start) begin
+      lane      <= target;
+      cfg_write <= pwrite;
+      cfg_addr  <= paddr[7:0];
+      cfg_wdata <= pwdata;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      cfg_req <= 4'b0000;
+    end else if (state == ARM) begin
+      cfg_req[lane] <= 1'b1;
+    end else if (acked) begin
+      cfg_req[lane] <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (acked) begin
+      lane_rdata <= cfg_rdata[32*lane +: 32];
+    end
+  end
+
+  // the lane write itself updates the copy of CTRL.FLUSH
+  always @(posedge clk) begin
+    if (!lane_rst_n) begin
+      flush <= 4'b0000;
+    end else if (rst_n && acked && cfg_write && cfg_addr == 8'h00) begin
+      flush[lane] <= cfg_wdata[0];
+    end
+  end
+
+  // global registers
+  always @(posedge clk) begin
+    if (!lane_rst_n) begin
+      rate_sel_b <= 1'b0;
+    end else if (global_write && paddr[4:2] == 3'd1) begin
+      rate_sel_b <= pwdata[0];
+    end
+  end
+
+  assign irq_clear      = (global_write && paddr[4:2] == 3'd2) ? pwdata[11:0] : 12'd0;
+  assign irq_mask_write = global_write && paddr[4:2] == 3'd3;
+
+  always @(*) begin
+    case (paddr[4:2])
+      3'd0:    global_rdata = 32'h5346_4401;
+      3'd1:    global_rdata = {31'd0, rate_sel_b};
+      3'd2:    global_rdata = {20'd0, irq_status};
+      3'd3:    global_rdata = {20'd0, irq_mask};
+      3'd4:    global_rdata = {24'd0, flush, 2'b00, ~core_rst_n, ~lane_rst_n};
+      default: global_rdata = 32'd0;
+    endcase
+  end
+
+  // completion
+  assign pready  = ((state == IDLE) & access & (global_hit | refuse)) | aborted | (state == DONE);
+  assign pslverr = refuse | aborted;
+  assign prdata  = (state == DONE) ? lane_rdata
+                 : ((state == IDLE) & access & global_hit & ~pwrite) ? global_rdata
+                 : 32'd0;
+
+endmodule

@@ -1,0 +1,65 @@
+module sfd_top_clocks (
+  input  wire core_clk,
+  input  wire pclk,
+  input  wire scan_clk,
+  input  wire scan_mode,
+  input  wire core_rst_n,
+  input  wire lane_rst_n,
+  input  wire presetn,
+  output wire core_clk_root,
+  output wire pclk_root,
+  output wire core_rst_core_n,
+  output wire lane_rst_core_n,
+  output wire apb_rst_n,
+  output wire lane_rst_apb_n,
+  output wire core_rst_apb_n
+);
+
+  // test muxes, scan_clk when scan_mode is 1
+  sfd_clk_tmux u_tmux_core (
+    .clk      (core_clk),
+    .scan_clk (scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out  (core_clk_root)
+  );
+
+  sfd_clk_tmux u_tmux_pclk (
+    .clk      (pclk),
+    .scan_clk (scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out  (pclk_root)
+  );
+
+  // core_clk domain resets
+  sfd_rst_sync u_core_rst_sync (
+    .clk   (core_clk_root),
+    .arst_n(core_rst_n),
+    .rst_n (core_rst_core_n)
+  );
+
+  sfd_rst_sync u_lane_rst_core_sync (
+    .clk   (core_clk_root),
+    .arst_n(lane_rst_n),
+    .rst_n (lane_rst_core_n)
+  );
+
+  // pclk domain resets
+  sfd_rst_sync u_apb_rst_sync (
+    .clk   (pclk_root),
+    .arst_n(presetn),
+    .rst_n (apb_rst_n)
+  );
+
+  sfd_rst_sync u_lane_rst_apb_sync (
+    .clk   (pclk_root),
+    .arst_n(lane_rst_n),
+    .rst_n (lane_rst_apb_n)
+  );
+
+  sfd_rst_sync u_core_rst_apb_sync (
+    .clk   (pclk_root),
+    .arst_n(core_rst_n),
+    .rst_n (core_rst_apb_n)
+  );
+
+endmodule
