@@ -25,17 +25,21 @@ module sfd_apb_regs (
   output wire         irq_mask_write
 );
 
-  localparam IDLE = 2'd0;
-  localparam ARM  = 2'd1;
-  localparam WAIT = 2'd2;
-  localparam DONE = 2'd3;
+  localparam IDLE   = 3'd0;
+  localparam LAUNCH = 3'd1;
+  localparam ARM    = 3'd2;
+  localparam WAIT   = 3'd3;
+  localparam DONE   = 3'd4;
 
-  reg  [1:0]  state;
+  reg  [2:0]  state;
   reg  [1:0]  lane;
-  reg  [31:0] lane_rdata;
+  reg         ready_q;
+  reg         error_q;
+  reg  [31:0] rdata_q;
   wire        handshake_rst_n;
   wire [3:0]  ack;
-  wire        access;
+  wire        setup;
+  wire        complete;
   wire        global_hit;
   wire        lane_hit;
   wire [1:0]  target;
@@ -64,17 +68,19 @@ module sfd_apb_regs (
   endgenerate
 
   // address decode
-  assign access     = psel & penable;
+  assign setup      = psel & ~penable;
+  assign complete   = psel & penable & ready_q;
   assign global_hit = (paddr[11:5] == 7'd0) & (paddr[4:2] <= 3'd4);
   assign lane_hit   = (paddr[11:10] == 2'b01);
   assign target     = paddr[9:8];
 
-  // a lane in reset or an unmapped address ends at once with an error, and
-  // a lane whose acknowledge is still high from its last access waits
-  assign refuse = (state == IDLE) & access & ~global_hit & (~lane_hit | ~lane_rst_n);
-  assign start  = (state == IDLE) & access & lane_hit & lane_rst_n & ~ack[target];
-  assign global_write = rst_n & (state == IDLE) & access & pwrite & global_hit;
-  assign aborted = ((state == ARM) | (state == WAIT)) & ~lane_rst_n;
+  // the response is decided in the setup phase and registered, so that
+  // prdata, pready and pslverr leave from flops; a lane in reset or an
+  // unmapped address ends with an error in the first access cycle
+  assign refuse  = (state == IDLE) & setup & ~global_hit & (~lane_hit | ~lane_rst_n);
+  assign start   = (state == LAUNCH) & lane_rst_n & ~ack[lane];
+  assign global_write = rst_n & (state == IDLE) & complete & pwrite & global_hit;
+  assign aborted = ((state == LAUNCH) | (state == ARM) | (state == WAIT)) & ~lane_rst_n;
   assign acked   = (state == WAIT) & lane_rst_n & ack[lane];
 
   always @(posedge clk) begin
@@ -82,18 +88,52 @@ module sfd_apb_regs (
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:    state <= start ? ARM : IDLE;
-        ARM:     state <= aborted ? IDLE : WAIT;
-        WAIT:    state <= aborted ? IDLE : (acked ? DONE : WAIT);
+        IDLE:    state <= (setup & lane_hit & lane_rst_n) ? LAUNCH : IDLE;
+        LAUNCH:  state <= aborted ? DONE : (start ? ARM : LAUNCH);
+        ARM:     state <= aborted ? DONE : WAIT;
+        WAIT:    state <= (aborted | acked) ? DONE : WAIT;
+        DONE:    state <= complete ? IDLE : DONE;
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lane <= 2'd0;
+    end else if ((state == IDLE) & setup) begin
+      lane <= target;
+    end
+  end
+
+  // registered response
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+      rdata_q <= 32'd0;
+    end else if (complete) begin
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+      rdata_q <= 32'd0;
+    end else if ((state == IDLE) & setup & global_hit) begin
+      ready_q <= 1'b1;
+      error_q <= 1'b0;
+      rdata_q <= pwrite ? 32'd0 : global_rdata;
+    end else if (refuse | aborted) begin
+      ready_q <= 1'b1;
+      error_q <= 1'b1;
+      rdata_q <= 32'd0;
+    end else if (acked) begin
+      ready_q <= 1'b1;
+      error_q <= 1'b0;
+      rdata_q <= cfg_write ? 32'd0 : cfg_rdata[32*lane +: 32];
     end
   end
 
   // request held with address and data until the acknowledge is seen
   always @(posedge clk) begin
     if (start) begin
-      lane      <= target;
       cfg_write <= pwrite;
       cfg_addr  <= paddr[7:0];
       cfg_wdata <= pwdata;
@@ -107,12 +147,6 @@ module sfd_apb_regs (
       cfg_req[lane] <= 1'b1;
     end else if (acked) begin
       cfg_req[lane] <= 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (acked) begin
-      lane_rdata <= cfg_rdata[32*lane +: 32];
     end
   end
 
@@ -149,10 +183,8 @@ module sfd_apb_regs (
   end
 
   // completion
-  assign pready  = ((state == IDLE) & access & (global_hit | refuse)) | aborted | (state == DONE);
-  assign pslverr = refuse | aborted;
-  assign prdata  = (state == DONE) ? lane_rdata
-                 : ((state == IDLE) & access & global_hit & ~pwrite) ? global_rdata
-                 : 32'd0;
+  assign pready  = ready_q;
+  assign pslverr = error_q;
+  assign prdata  = rdata_q;
 
 endmodule
