@@ -411,8 +411,8 @@ Reset alone    Effect elsewhere
                a header, as after a flush. Fail records in the record FIFOs and fail logs are lost.
                APB registers and interrupt status are kept. ``pat_ready`` and ``rec_ready`` are low until
                the reset has been released in ``core_clk``.
-``lane_rst_n`` All lane registers, counters, sticky fails and the schedule table contents' use restart:
-               lane registers return to their reset values (the table memory keeps its contents). The top
+``lane_rst_n`` Lane registers, counters and sticky fails return to their reset values; the schedule
+               table memory keeps its contents. The top
                resets every lane feed to 64 credits, discards the lanes' bank entries and aborts a pending
                lane access with ``pslverr``. ``CTRL.RATE_SEL_B`` returns to 0. Interrupt status at the top
                is kept; requests in flight are lost.
@@ -473,7 +473,9 @@ resets           2       two-flop reset synchronizers in every domain           
 ================ ======= ===================================================== ===========================
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``, with the bound of the table.
+``set_false_path -hold``, with the bound of the table. Where a crossing passes a partition pin, the bound is
+split between the levels: 500 ps on each side for the ``pclk`` signals into the lane clock, and 300 ps at the
+top for the raw resets.
 
 Port budgets
 ------------
@@ -493,6 +495,7 @@ fail_ready                     input 0 to 250 ps                        core_clk
 APB ports and irq              input and output 0 to 5 ns               pclk, mean register arrival
 resets, scan_mode              asynchronous, bounded by set_max_delay   each reset's synchronizers
 scan_in, scan_out, scan_en     input and output 0 to 5 ns (shift)       scan_clk
+other ports in shift           input and output 0 to 5 ns               scan_clk
 ============================== ======================================== ================================
 
 ``fail_ready`` gets 250 ps, less than the pattern inputs, because it passes through a few gates and then
@@ -515,8 +518,12 @@ exp_credit, rec_valid, rec_data output 0 to 250 ps, core_clk  top wire 50 ps, to
                                                               50 ps margin
 rx_data, rx_valid               input 0 to 45% of the lane    the top's budget plus 20 ps of top wire
                                 period plus 20 ps, rx_wclk    (470 ps func_a, 740 ps func_b)
-cfg_*, rate_sel_b, irq_ack      asynchronous, max delay       held or synchronized; bound 1000 ps
-cfg_ack, cfg_rdata, irq_req     asynchronous, max delay       bound 500 ps to the pin
+cfg_*, rate_sel_b, irq_ack      asynchronous, max delay       500 ps from the pin, the other 500 ps
+                                                              of the lane period being the top's
+cfg_ack, cfg_rdata, irq_req     asynchronous, max delay       500 ps to the pin; the top has the rest
+                                                              of the pclk period
+core_rst_n, lane_rst_n          asynchronous, max delay       one period of each domain less the top's
+                                                              300 ps to the pin
 scan_in, scan_out, scan_en      input and output 0 to 5 ns    scan_clk, shift only
 =============================== ============================= ==========================================
 

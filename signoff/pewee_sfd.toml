@@ -20,12 +20,43 @@ sdc = ["constraints/pewee_sfd/func_b.sdc"]
 name = "shift"
 sdc = ["constraints/pewee_sfd/shift.sdc"]
 
+# drivers and loads at every port
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# stream handshakes, budgets from the specification (Port budgets, Top level)
+
+[[timing.port]]
+name = ["pat_ready"]
+output_ns = [0.0, 0.340]
+modes = ["func_a", "func_b"]
+
+[[timing.port]]
+name = ["fail_ready"]
+input_ns = [0.0, 0.250]
+modes = ["func_a", "func_b"]
+
+# while shifting, the functional ports move with scan_clk
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "rx*_data", "rx*_valid", "pat_valid", "pat_lane", "pat_data", "fail_ready", "psel", "penable", "pwrite", "paddr", "pwdata"]
+input_ns = [0.0, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["scan_out", "pat_ready", "fail_valid", "fail_data", "prdata", "pready", "pslverr", "irq"]
+output_ns = [0.0, 5.0]
+modes = ["shift"]
+
 # the hardened lane partition, four copies; views from its placed database
 
 [[macro]]
 name = "sfd_lane"
 lef = "build/sfd_lane/views/sfd_lane.lef"
-lib = { slow = "build/sfd_lane/views/sfd_lane_slow.lib", fast = "build/sfd_lane/views/sfd_lane_fast.lib", typical = "build/sfd_lane/views/sfd_lane_typical.lib" }
+lib = { slow = "build/sfd_lane/views/sfd_lane_ss.lib", fast = "build/sfd_lane/views/sfd_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -43,6 +43,25 @@ input_ns = [0.0, 0.740]
 against = "pin"
 modes = ["func_b"]
 
+# drivers and loads at every port
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# while shifting, the functional ports move with scan_clk
+
+[[timing.port]]
+name = ["scan_in", "scan_en", "exp_valid", "exp_data", "rec_ready", "rx_data", "rx_valid"]
+input_ns = [0.0, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = ["scan_out", "exp_credit", "rec_valid", "rec_data"]
+output_ns = [0.0, 5.0]
+modes = ["shift"]
+
 # macros: the kit's register files and the 64x28 RAM ship no usable model
 
 [[macro]]
@@ -64,3 +83,48 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req"]
+to = ["u_cfg.u_req_sync.stage1"]
+reason = "configuration request of the four-phase handshake from pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq_ack"]
+to = ["u_irq.g_ack_sync[*].u_sync.stage1"]
+reason = "interrupt acknowledges from pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.wr_gray", "u_elastic.rd_gray", "u_exp_fifo.wr_gray", "u_exp_fifo.rd_gray", "u_rec_fifo.wr_gray", "u_rec_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.flush", "u_exp_fifo.u_flush_core.stage2", "u_elastic.overflow_toggle"]
+reason = "flush levels and the overflow toggle, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.storage"]
+reason = "elastic buffer words, read only once the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_write", "cfg_addr", "cfg_wdata"]
+reason = "held by the top from before cfg_req rises until cfg_ack is seen, and used only behind the cfg_req synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel_b", "u_clocks.u_rate_mux.enable_a", "u_clocks.u_rate_mux.enable_b"]
+gated_by = ["scan_mode", "rate_sel_b", "u_clocks.u_rate_mux.enable_a", "u_clocks.u_rate_mux.enable_b"]
+reason = "glitch-free clock mux: the rate request and the other side's enable meet ahead of each side's two-flop select synchronizer; rates change only with the lanes idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n"]
+reason = "two-flop reset synchronizers in every domain that each reset reaches"
