@@ -192,8 +192,11 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 The write side writes each valid word into a 16-entry buffer in the ``rx_wclk`` domain, unless the word
-is idle and the buffer holds 10 or more words as seen through the synchronized read pointer, in which case
-the idle word is dropped. The read side reads one word each lane cycle. It starts reading once the buffer
+is idle, lies between patterns, and the buffer holds 10 or more words as seen through the synchronized read
+pointer, in which case the idle word is dropped. The write side tracks pattern boundaries itself: a header
+word between patterns starts a pattern of W payload words, taken from the header's ``words`` field, so that
+a payload word that happens to equal the idle code is never dropped. A header whose ``words`` field is out of
+range is a framing error of the lane, which then ignores the words that follow until it is flushed. The read side reads one word each lane cycle. It starts reading once the buffer
 holds 8 words after a reset. Between patterns it inserts an idle word, by not reading, when the buffer
 holds 6 or fewer words as seen through the synchronized write pointer. Inside a pattern it always reads.
 
