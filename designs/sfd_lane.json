@@ -68,9 +68,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=rate",
+      "+test=resets",
+      "+test=flush",
+      "+test=framing",
+      "+test=underrun",
+      "+test=layouts",
+      "+test=drift",
+      "+test=handshake"
     ],
     "timescale": "1ns/1ps"
   },
