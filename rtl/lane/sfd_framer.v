@@ -88,7 +88,7 @@ module sfd_framer (
     word_f1 <= word;
     word_f2 <= word_f1;
     size_f2 <= packets_f1 * bits_f1;
-    if (!lane_rst_n) begin
+    if (clear) begin
       valid_f1       <= 1'b0;
       header_f1      <= 1'b0;
       payload_f1     <= 1'b0;
@@ -131,7 +131,7 @@ module sfd_framer (
   assign cause5    = payload_f2 & running & fifo_empty;
   assign cause6    = gap_f2 | overflow_f2;
   assign any_cause = cause1 | cause2 | cause3 | cause4 | cause5 | cause6;
-  assign error     = ~stopped & any_cause;
+  assign error     = ~clear & ~stopped & any_cause;
 
   // the lowest cause wins when two meet in one cycle
   assign cause = cause1 ? 3'd1 :
@@ -140,13 +140,13 @@ module sfd_framer (
                  cause4 ? 3'd4 :
                  cause5 ? 3'd5 : 3'd6;
 
-  assign header_accept      = ~stopped & header_f2 & ~any_cause;
-  assign compare            = ~stopped & running & payload_f2 & ~any_cause;
+  assign header_accept      = ~clear & ~stopped & header_f2 & ~any_cause;
+  assign compare            = ~clear & ~stopped & running & payload_f2 & ~any_cause;
   assign header_packet_bits = word_f2[31:22];
   assign header_next_layout = word_f2[5:0];
   assign payload            = word_f2;
-  assign word_received      = payload_f2;
-  assign pattern_received   = payload_f2 & last_f2;
+  assign word_received      = ~stopped & payload_f2;
+  assign pattern_received   = ~stopped & payload_f2 & last_f2;
   assign frame_error        = error;
 
   // bit position of the word within its packet

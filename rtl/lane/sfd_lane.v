@@ -157,6 +157,7 @@ module sfd_lane #(
     .rx_valid    (rx_valid),
     .rd_clk      (lane_clock),
     .rd_rst_n    (lane_rst_sync_n),
+    .clear       (loop_clear),
     .word        (word),
     .word_valid  (word_valid),
     .word_header (word_header),
@@ -217,7 +218,6 @@ module sfd_lane #(
     .SLOTS(K)
   ) u_schedule (
     .clk               (lane_clock),
-    .rst_n             (lane_loop_rst_n),
     .clear             (loop_clear),
     .first_layout      (first_layout),
     .header_accept     (header_accept),

@@ -5,6 +5,7 @@ module sfd_rx_elastic (
   input  wire        rx_valid,
   input  wire        rd_clk,
   input  wire        rd_rst_n,
+  input  wire        clear,
   output reg  [63:0] word,
   output reg         word_valid,
   output reg         word_header,
@@ -44,9 +45,13 @@ module sfd_rx_elastic (
   reg  [4:0]  wr_gray;
   reg  [4:0]  rd_ptr_seen;
   reg         overflow_toggle;
+  reg  [13:0] wr_remaining;
   wire [4:0]  rd_gray_sync;
   wire [4:0]  wr_level;
+  wire        wr_clear;
+  wire        wr_pattern_open;
   wire        in_idle;
+  wire        in_header;
   wire        drop_idle;
   wire        wr_full;
   wire        write;
@@ -59,6 +64,7 @@ module sfd_rx_elastic (
   reg         started;
   reg  [13:0] remaining;
   reg         overflow_seen;
+  reg         clear_hold;
   wire [4:0]  wr_gray_sync;
   wire        overflow_sync;
   wire [4:0]  rd_level;
@@ -92,9 +98,35 @@ module sfd_rx_elastic (
     end
   endgenerate
 
+  // loop clear into rx_wclk, held as cleared until seen low after a reset
+  sfd_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_clear_sync (
+    .clk  (wr_clk),
+    .rst_n(wr_rst_n),
+    .d    (clear_hold),
+    .q    (wr_clear)
+  );
+
+  // pattern boundaries on the write side, so that an idle code inside a
+  // pattern is kept as payload
+  assign in_idle         = (data_in == IDLE);
+  assign in_header       = (data_in[63:56] == 8'hFB);
+  assign wr_pattern_open = (wr_remaining != 14'd0);
+
+  always @(posedge wr_clk) begin
+    if (!wr_rst_n | wr_clear) begin
+      wr_remaining <= 14'd0;
+    end else if (valid_in & wr_pattern_open) begin
+      wr_remaining <= wr_remaining - 14'd1;
+    end else if (valid_in & in_header) begin
+      wr_remaining <= data_in[45:32];
+    end
+  end
+
+  // idle words are dropped only between patterns
   assign wr_level    = wr_ptr - rd_ptr_seen;
-  assign in_idle     = (data_in == IDLE);
-  assign drop_idle   = in_idle & (wr_level >= 5'd10);
+  assign drop_idle   = in_idle & ~wr_pattern_open & (wr_level >= 5'd10);
   assign wr_full     = wr_level[4];
   assign write       = valid_in & ~drop_idle & ~wr_full;
   assign wr_ptr_next = wr_ptr + {4'd0, write};
@@ -142,6 +174,11 @@ module sfd_rx_elastic (
 
   assign overflow = overflow_sync ^ overflow_seen;
 
+  // loop clear level for the write side
+  always @(posedge rd_clk) begin
+    clear_hold <= clear;
+  end
+
   // read decision: always inside a pattern, between patterns only above 6 words
   assign rd_level       = wr_ptr_seen - rd_ptr;
   assign pattern_open   = (remaining != 14'd0);
@@ -158,7 +195,6 @@ module sfd_rx_elastic (
       rd_gray       <= 5'd0;
       wr_ptr_seen   <= 5'd0;
       started       <= 1'b0;
-      remaining     <= 14'd0;
       overflow_seen <= 1'b0;
       word_valid    <= 1'b0;
       word_header   <= 1'b0;
@@ -173,16 +209,22 @@ module sfd_rx_elastic (
       if (rd_level >= 5'd8) begin
         started <= 1'b1;
       end
-      if (read & pattern_open) begin
-        remaining <= remaining - 14'd1;
-      end else if (read & head_is_header) begin
-        remaining <= head[45:32];
-      end
       word_valid   <= read;
       word_header  <= read & ~pattern_open & head_is_header;
       word_payload <= read & pattern_open;
       word_last    <= read & (remaining == 14'd1);
       word_gap     <= started & pattern_open & ~read;
+    end
+  end
+
+  // a loop reset or flush drops the current pattern
+  always @(posedge rd_clk) begin
+    if (clear) begin
+      remaining <= 14'd0;
+    end else if (read & pattern_open) begin
+      remaining <= remaining - 14'd1;
+    end else if (read & head_is_header) begin
+      remaining <= head[45:32];
     end
   end
 

@@ -2,7 +2,6 @@ module sfd_schedule #(
   parameter SLOTS = 8
 ) (
   input  wire               clk,
-  input  wire               rst_n,
   input  wire               clear,
   input  wire [5:0]         first_layout,
   input  wire               header_accept,
@@ -77,8 +76,9 @@ module sfd_schedule #(
   );
 
   // engine reads the named layout over and over
+  // held as in a reset during flush, so that the first layout is read anew
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       base         <= 6'd0;
       index        <= 4'd0;
       read_pending <= 1'b0;
@@ -107,7 +107,7 @@ module sfd_schedule #(
 
   always @(posedge clk) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
-      if (!rst_n) begin
+      if (clear) begin
         shadow_enable[s] <= 1'b0;
       end else if (!restart && read_pending && (read_index == s[3:0])) begin
         shadow_enable[s]          <= row_data[27];
