@@ -132,8 +132,11 @@ Offset Name           Bits   Access  Reset  Function
 ====== ============== ====== ======= ====== =============================================================
 
 Counters wrap at 2\ :sup:`32`. Offsets from ``0x40 + 8 K`` upwards and all others not listed read 0 and
-ignore writes. ``WORDS_RECEIVED`` and ``WORDS_COMPARED`` differ only when the lane is stopped or flushed: the
-share ``100 x WORDS_COMPARED / WORDS_RECEIVED`` over a window is the lane rate figure of the workload.
+ignore writes. ``WORDS_RECEIVED`` counts the payload words of accepted patterns, up to and including the word
+at which a framing error stops the lane; a stopped or flushed lane counts nothing until its next header.
+``WORDS_COMPARED`` differs from it only by the words that could not be compared, so the share
+``100 x WORDS_COMPARED / WORDS_RECEIVED`` over a window is the lane rate figure of the workload, and an
+expected-data underrun lowers it.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
