@@ -477,8 +477,9 @@ resets           2       two-flop reset synchronizers in every domain           
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``, with the bound of the table. Where a crossing passes a partition pin, the bound is
-split between the levels: 500 ps on each side for the ``pclk`` signals into the lane clock, and 300 ps at the
-top for the raw resets.
+split between the levels: the partition keeps 500 ps of the lane period for the ``pclk`` signals and all
+but 300 ps of each domain's period for the raw resets. Its timing view carries that share as the setup or
+recovery of the pin, so the top bounds the whole path, through the pin, by the full period.
 
 Port budgets
 ------------

@@ -10,6 +10,10 @@ set_clock_uncertainty -setup 20.4 [get_clocks core_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks {rate_a rx_wclk*}]
 set_clock_uncertainty -setup 48.0 [get_clocks {rate_b}]
 set_clock_uncertainty -setup 300.0 [get_clocks pclk]
+# scan_clk reaches only test muxes, which scan_mode holds on the functional clocks here; it is
+# defined so that the partitions' scan clock pins are clocked
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # functional clocks through the test muxes
@@ -26,6 +30,9 @@ source [file join $here serdes_ports.sdc]
 source [file join $here stream_ports.sdc]
 source [file join $here apb_ports.sdc]
 source [file join $here partition_pins.sdc]
+set lane_clock_name rate_a
+set lane_period 1000.0
+source [file join $here scan_ports_func.sdc]
 
 # resets reach each domain through its own two-flop synchronizer: bound by one period of the domain
 set_max_delay 677.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
@@ -38,3 +45,8 @@ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n presetn}]
 set_max_delay 677.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 # no hold check across the flush synchronizers
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
+# partition acknowledges and interrupt requests pass two-flop synchronizers into pclk: one pclk period
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks {rate_a rate_b}] -to [get_clocks pclk]
+# no hold check across the acknowledge and interrupt synchronizers
+set_false_path -hold -from [get_clocks {rate_a rate_b}] -to [get_clocks pclk]

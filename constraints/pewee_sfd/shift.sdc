@@ -3,6 +3,21 @@ create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks scan_clk]
 
+# the functional clocks reach only test muxes, which scan_mode holds on scan_clk here; they are
+# defined so that the partitions' functional clock pins are clocked
+create_clock -name core_clk -period 677.9 [get_ports core_clk]
+create_clock -name rate_a -period 1000.0 [get_ports rate_a]
+create_clock -name rate_b -period 1600.0 [get_ports rate_b]
+foreach lane {0 1 2 3} {
+  create_clock -name rx_wclk$lane -period 1000.0 [get_ports rx_wclk$lane]
+}
+create_clock -name pclk -period 10000.0 [get_ports pclk]
+set_clock_uncertainty -setup 20.4 [get_clocks core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks {rate_a rx_wclk*}]
+set_clock_uncertainty -setup 48.0 [get_clocks {rate_b}]
+set_clock_uncertainty -setup 300.0 [get_clocks pclk]
+set_clock_uncertainty -hold 8.0 [get_clocks {core_clk rate_a rate_b rx_wclk* pclk}]
+
 # scan_clk through every test mux
 set_case_analysis 1 [get_ports scan_mode]
 # scan flops shift

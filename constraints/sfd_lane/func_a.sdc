@@ -21,6 +21,9 @@ set rx_budget 470.0
 source [file join $here serdes_ports.sdc]
 source [file join $here core_ports.sdc]
 source [file join $here config_ports.sdc]
+set lane_clock_name rate_a
+set lane_period 1000.0
+source [file join $here scan_ports_func.sdc]
 
 # resets reach each domain through its own two-flop synchronizer: one period of the domain less the top's 300 ps share
 set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
