@@ -137,12 +137,51 @@ package sfd_model_pkg;
     int backlog;
     int max_backlog;
 
+    // Records that some round-robin merge order can drop. A record drops only if its slot still queues
+    // two when it is made, and a waiting slot is passed at most K - 1 times, so a record leaves within
+    // merge_wait = K + 1 lane cycles (one spare) of being made or reaching its queue head. lane_time
+    // counts headers and payload words only, because the elastic buffer may drop idle words. A merge
+    // stalled by a full record FIFO can drop any record.
+    bit     track_drops;
+    bit     merge_may_stall;
+    int     merge_wait;
+    longint lane_time;
+    longint slot_out_last[MAX_SLOTS];
+    longint slot_out_prev[MAX_SLOTS];
+    bit     record_may_drop[$];
+    int     may_drop_count;
+
     function new(int core_slots);
       k = core_slots;
       slot_fails = new[k];
       fail_words = new[8192];
       foreach (table_rows[row]) table_rows[row] = '0;
+      track_drops = 0;
+      merge_may_stall = 0;
+      merge_wait = k + 1;
+      lane_time = 0;
+      may_drop_count = 0;
+      merge_drained();
       lane_reset();
+    endfunction
+
+    // every slot queue has emptied since the last record
+    function void merge_drained();
+      for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+        slot_out_last[slot] = -(64'sd1 <<< 40);
+        slot_out_prev[slot] = -(64'sd1 <<< 40);
+      end
+    endfunction
+
+    function void note_record(int slot, longint made_at);
+      bit may_drop;
+      longint out_at;
+      may_drop = merge_may_stall || slot_out_prev[slot] >= made_at;
+      out_at = ((made_at > slot_out_last[slot]) ? made_at : slot_out_last[slot]) + longint'(merge_wait);
+      slot_out_prev[slot] = slot_out_last[slot];
+      slot_out_last[slot] = out_at;
+      if (may_drop) may_drop_count++;
+      if (track_drops) record_may_drop.push_back(may_drop);
     endfunction
 
     // lane reset: loop reset plus lane registers, counters and sticky fails to reset values
@@ -214,6 +253,7 @@ package sfd_model_pkg;
 
     function void push_word(bit [63:0] word);
       if (stopped) return;
+      if (in_pattern || word != IDLE_WORD) lane_time++;
       if (!in_pattern) begin
         serve_merge(0);
         if (word == IDLE_WORD) return;
@@ -301,6 +341,7 @@ package sfd_model_pkg;
           if (vector != 0) begin
             records.push_back(make_record(active_core[slot], cur_pattern, packet, vector));
             record_slots.push_back(slot);
+            note_record(slot, lane_time - longint'(t) + longint'(first_bit) / 64);
             per_slot[slot]++;
             slot_fails[slot] |= vector;
             fail_events++;

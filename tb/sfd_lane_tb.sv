@@ -182,6 +182,25 @@ module sfd_lane_tb;
   int        rx_pops;
   bit        rx_quiet;
 
+  // model counters after each of the last SerDes words, to bound what the lane has taken in; IN_FLIGHT
+  // covers the 16-word elastic buffer and a lane pipeline whose depth the specification leaves open
+  localparam int HISTORY = 64;
+  localparam int IN_FLIGHT = 40;
+  int hist_compared[HISTORY];
+  int hist_received[HISTORY];
+  int hist_patterns[HISTORY];
+
+  function automatic void history_note(int index);
+    hist_compared[index % HISTORY] = model.words_compared;
+    hist_received[index % HISTORY] = model.words_received;
+    hist_patterns[index % HISTORY] = model.patterns_done;
+  endfunction
+
+  // after the bench sets the model's counters from the lane's
+  function automatic void history_fill();
+    for (int index = 0; index < HISTORY; index++) history_note(index);
+  endfunction
+
   always @(posedge rx_wclk) begin
     bit [64:0] item;
     #0.05;
@@ -197,6 +216,7 @@ module sfd_lane_tb;
     if (item[64]) begin
       model.push_word(item[63:0]);
       rx_words_sent++;
+      history_note(rx_words_sent);
     end
   end
 
@@ -254,18 +274,40 @@ module sfd_lane_tb;
   bit [91:0] last_data;
   int core_reset_cycles;
 
+  // Each slot's records come as an in-order subsequence of the model's records of that slot. A record
+  // may be missing only if the model marks it as one that some round-robin order of the merge can drop.
   bit [91:0] sb_q[MAX_SLOTS][$];
+  bit        sb_may_drop[MAX_SLOTS][$];
   int sb_model_index;
   int sb_matched;
   int sb_skipped;
-  bit drops_allowed;
+  int sb_droppable;
   int records_taken;
 
   function automatic void sb_pull();
     while (sb_model_index < model.records.size()) begin
       sb_q[model.record_slots[sb_model_index]].push_back(model.records[sb_model_index]);
+      sb_may_drop[model.record_slots[sb_model_index]].push_back(model.record_may_drop[sb_model_index]);
+      if (model.record_may_drop[sb_model_index]) sb_droppable++;
       sb_model_index++;
     end
+  endfunction
+
+  function automatic void sb_clear();
+    for (int slot = 0; slot < MAX_SLOTS; slot++) begin
+      sb_q[slot].delete();
+      sb_may_drop[slot].delete();
+    end
+  endfunction
+
+  // records of the model still owed that no merge order can drop
+  function automatic int sb_pending_kept();
+    int total;
+    sb_pull();
+    total = 0;
+    for (int slot = 0; slot < K; slot++)
+      foreach (sb_may_drop[slot][index]) if (!sb_may_drop[slot][index]) total++;
+    return total;
   endfunction
 
   function automatic int sb_pending();
@@ -298,12 +340,18 @@ module sfd_lane_tb;
       return;
     end
     if (found_index > 0) begin
-      if (!drops_allowed) fail($sformatf("slot %0d: record %s delivered before %0d older record(s), first %s",
-                                         found_slot, record_text(record), found_index,
-                                         record_text(sb_q[found_slot][0])));
+      int kept;
+      kept = 0;
+      for (int index = 0; index < found_index; index++) if (!sb_may_drop[found_slot][index]) kept++;
+      if (kept > 0) fail($sformatf("slot %0d: record %s delivered before %0d older record(s), %0d of which no merge order drops, first %s",
+                                   found_slot, record_text(record), found_index, kept,
+                                   record_text(sb_q[found_slot][0])));
       sb_skipped += found_index;
     end
-    for (int index = 0; index <= found_index; index++) void'(sb_q[found_slot].pop_front());
+    for (int index = 0; index <= found_index; index++) begin
+      void'(sb_q[found_slot].pop_front());
+      void'(sb_may_drop[found_slot].pop_front());
+    end
     sb_matched++;
   endtask
 
@@ -529,6 +577,8 @@ module sfd_lane_tb;
   int        idle_max;
   int        gap_pct;
   bit        flip_all;
+  int        sparse_slot;
+  int        sparse_every;
 
   function automatic int core_of_row(int row);
     return (row + core_base) & 15;
@@ -631,6 +681,13 @@ module sfd_lane_tb;
       if (flip_all && t < quiet_from) begin
         mask = '1;
         flip = {$urandom, $urandom} | {$urandom, $urandom};
+        // one slot of an equal-field layout fails only in every sparse_every-th packet
+        if (sparse_every > 0) begin
+          bit [63:0] field;
+          field = ((64'd1 << (64 / K)) - 64'd1) << (sparse_slot * (64 / K));
+          flip = flip & ~field;
+          if (t % sparse_every == 0) flip[sparse_slot * (64 / K)] = 1'b1;
+        end
       end else if (t < quiet_from && $urandom_range(999) < fail_permille) begin
         flip[$urandom_range(63)] = 1'b1;
         if ($urandom_range(3) == 0) flip[$urandom_range(63)] = 1'b1;
@@ -825,6 +882,7 @@ module sfd_lane_tb;
     lane_cycles(120);
     wait_records();
     core_cycles(20);
+    model.merge_drained();
   endtask
 
   // checks at a quiet lane: records, counters, status, sticky fails, credits, interrupts
@@ -834,23 +892,30 @@ module sfd_lane_tb;
     int records_reg;
     int drops_reg;
     int expected_credits;
+    int kept;
+    int droppable;
     pending = sb_pending();
+    kept = sb_pending_kept();
     reg_read(REG_RECORDS, data);
     records_reg = int'(data);
     reg_read(REG_DROPS, data);
     drops_reg = int'(data);
     exp_records += sb_matched;
     exp_drops += sb_skipped + pending;
-    if (pending > 0 && !drops_allowed)
-      fail($sformatf("%s: %0d record(s) of the model never came, first of slot %0d", where, pending, first_pending_slot()));
-    for (int slot = 0; slot < K; slot++) sb_q[slot].delete();
+    if (kept > 0)
+      fail($sformatf("%s: %0d record(s) of the model never came, %0d of which no merge order drops, first of slot %0d",
+                     where, pending, kept, first_pending_slot()));
+    sb_clear();
     sb_matched = 0;
     sb_skipped = 0;
     if (records_reg != exp_records) fail($sformatf("%s: RECORDS %0d, expected %0d", where, records_reg, exp_records));
     if (drops_reg != exp_drops) fail($sformatf("%s: DROPS %0d, expected %0d (records delivered %0d)", where, drops_reg,
                                              exp_drops, exp_records));
-    if (!drops_allowed && drops_reg != exp_drops_checked)
-      fail($sformatf("%s: DROPS went from %0d to %0d where the merge keeps up", where, exp_drops_checked, drops_reg));
+    if (drops_reg - exp_drops_checked > sb_droppable)
+      fail($sformatf("%s: DROPS went from %0d to %0d where at most %0d record(s) can be dropped", where,
+                     exp_drops_checked, drops_reg, sb_droppable));
+    droppable = sb_droppable;
+    sb_droppable = 0;
     exp_drops_checked = drops_reg;
     exp_records = records_reg;
     exp_drops = drops_reg;
@@ -878,11 +943,14 @@ module sfd_lane_tb;
 
     if (scan_out !== 8'd0) fail($sformatf("%s: scan_out 0x%02h while scan is not stitched", where, scan_out));
     check_irqs(where);
-    note($sformatf("%s: checked %0d records, %0d drops, %0d patterns, %0d words, status 0x%08h", where,
-                   exp_records, exp_drops, model.patterns_done, model.words_compared, data));
+    note($sformatf("%s: checked %0d records, %0d drops (%0d droppable since the last check), %0d patterns, %0d words, status 0x%08h",
+                   where, exp_records, exp_drops, droppable, model.patterns_done, model.words_compared, data));
   endtask
 
+  // first slot owing a record that no merge order drops, else the first owing any
   function automatic int first_pending_slot();
+    for (int slot = 0; slot < K; slot++)
+      foreach (sb_may_drop[slot][index]) if (!sb_may_drop[slot][index]) return slot;
     for (int slot = 0; slot < K; slot++) if (sb_q[slot].size() > 0) return slot;
     return -1;
   endfunction
@@ -907,6 +975,7 @@ module sfd_lane_tb;
       model.patterns_done = int'(patterns);
       model.words_compared = int'(compared);
       model.words_received = int'(received);
+      history_fill();
     end else if (exact) begin
       if (patterns != model.patterns_done) fail($sformatf("%s: PATTERNS %0d, expected %0d", where, patterns, model.patterns_done));
       if (received != model.words_received) fail($sformatf("%s: WORDS_RECEIVED %0d, expected %0d", where, received, model.words_received));
@@ -921,6 +990,7 @@ module sfd_lane_tb;
       compared_at_feed_start += int'(compared) - model.words_compared;
       model.words_compared = int'(compared);
       model.words_received = int'(received);
+      history_fill();
     end
   endtask
 
@@ -955,12 +1025,16 @@ module sfd_lane_tb;
     exp_q.delete();
   endtask
 
-  // records still owed when a reset ends an epoch are lost
+  // records still owed when a reset ends an epoch were dropped, if they could be
   task automatic end_epoch(string where);
     int pending;
+    int kept;
     pending = sb_pending();
-    if (pending > 0) fail($sformatf("%s: %0d record(s) not delivered before the reset", where, pending));
-    for (int slot = 0; slot < K; slot++) sb_q[slot].delete();
+    kept = sb_pending_kept();
+    if (kept > 0) fail($sformatf("%s: %0d record(s) not delivered before the reset, %0d of which no merge order drops",
+                                 where, pending, kept));
+    sb_skipped += pending;
+    sb_clear();
   endtask
 
   task automatic lane_reset_start();
@@ -969,8 +1043,10 @@ module sfd_lane_tb;
     rx_quiet = 1;
     clear_stream();
     model.lane_reset();
+    history_fill();
     sb_matched = 0;
     sb_skipped = 0;
+    sb_droppable = 0;
     exp_records = 0;
     exp_drops = 0;
     exp_drops_checked = 0;
@@ -994,6 +1070,7 @@ module sfd_lane_tb;
     pattern_number = $urandom_range(1023);
     current_layout = first_layout;
     compared_at_feed_start = model.words_compared;
+    model.merge_drained();
   endtask
 
   // let the SerDes go once the source has sent the first entries
@@ -1010,11 +1087,66 @@ module sfd_lane_tb;
     model.set_first_layout(row);
   endtask
 
+  // The FLUSH write lands between cfg_req rising and cfg_ack rising at the lane, while the SerDes may
+  // still send. The lane has then compared at least the words sent IN_FLIGHT words before the request
+  // and at most those sent before the acknowledge.
+  int flush_watch;
+  int flush_low[3];
+  int flush_high[3];
+
+  always @(posedge cfg_req) begin
+    if (flush_watch == 1) begin
+      int index;
+      index = (rx_words_sent > IN_FLIGHT) ? rx_words_sent - IN_FLIGHT : 0;
+      flush_low = '{hist_compared[index % HISTORY], hist_received[index % HISTORY], hist_patterns[index % HISTORY]};
+      flush_watch = 2;
+    end
+  end
+
+  always @(posedge cfg_ack) begin
+    if (flush_watch == 2) begin
+      flush_high = '{model.words_compared, model.words_received, model.patterns_done};
+      flush_watch = 0;
+    end
+  end
+
   task automatic flush_on();
+    bit [31:0] data;
+    bit [31:0] patterns;
+    bit [31:0] received;
+    bit [31:0] compared;
+    flush_watch = 1;
     reg_write(REG_CTRL, {18'd0, 6'(model.first_layout), 7'd0, 1'b1});
     rx_quiet = 1;
     clear_stream();
     model.flush();
+    if (flush_watch != 0) begin
+      fail("flush: cfg_req and cfg_ack edges of the FLUSH write not seen at the lane");
+      flush_watch = 0;
+      return;
+    end
+
+    // a flushed lane drops its pattern and holds its counters
+    reg_read(REG_STATUS, data);
+    if ((data & 32'h03FF_001F) !== (model.status_word(0) & 32'h03FF_001F))
+      fail($sformatf("STATUS 0x%08h while flushed, expected 0x%08h (bit 5 not checked)", data, model.status_word(0)));
+    reg_read(REG_PATTERNS, patterns);
+    reg_read(REG_WORDS_RECEIVED, received);
+    reg_read(REG_WORDS_COMPARED, compared);
+    if (int'(compared) < flush_low[0] || int'(compared) > flush_high[0])
+      fail($sformatf("flush: WORDS_COMPARED %0d, expected %0d to %0d from the FLUSH write's handshake", compared,
+                     flush_low[0], flush_high[0]));
+    if (int'(received) < int'(compared) || int'(received) < flush_low[1] || int'(received) > flush_high[1])
+      fail($sformatf("flush: WORDS_RECEIVED %0d, expected %0d to %0d and not below WORDS_COMPARED %0d", received,
+                     flush_low[1], flush_high[1], compared));
+    if (int'(patterns) < flush_low[2] || int'(patterns) > flush_high[2])
+      fail($sformatf("flush: PATTERNS %0d, expected %0d to %0d", patterns, flush_low[2], flush_high[2]));
+    note($sformatf("flush: landed with %0d words compared, window %0d to %0d", compared, flush_low[0], flush_high[0]));
+    compared_at_feed_start += int'(compared) - model.words_compared;
+    model.patterns_done = int'(patterns);
+    model.words_compared = int'(compared);
+    model.words_received = int'(received);
+    history_fill();
   endtask
 
   task automatic flush_lane(int first_layout);
@@ -1112,33 +1244,29 @@ module sfd_lane_tb;
 
   task automatic test_workload();
     note("workload: rate A, K fields a packet, random fields and fails, source and sink at full rate");
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
     prime_feed();
     run_stream(120, 256);
     settle();
-    if (model.max_backlog > 1) begin
-      note($sformatf("workload: the ideal merge backlog reached %0d, drops allowed", model.max_backlog));
-      drops_allowed = 1;
-    end
     check_quiet("workload full rate");
 
     note("workload: layouts with disabled slots, random sink backpressure and source gaps, denser fails");
     start_layouts(0);
+    // a sink that holds back can fill the record FIFO and stall the merge, so any record may drop
     ready_pct = 45;
+    model.merge_may_stall = 1;
     exp_pct = 85;
     fail_permille = 150;
-    drops_allowed = 1;
     gen_random(64);
     prime_feed();
     run_stream(120, 256);
     settle();
     check_quiet("workload backpressure");
     ready_pct = 100;
+    model.merge_may_stall = 0;
     exp_pct = 100;
-    drops_allowed = 0;
 
     check_register_map();
   endtask
@@ -1185,7 +1313,6 @@ module sfd_lane_tb;
 
   task automatic test_rate();
     note("rate: traffic at rate A, switch to B with the lane idle, 500 packets, back to A, 500 packets");
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 20;
     gen_random(64);
@@ -1247,7 +1374,6 @@ module sfd_lane_tb;
     bit [31:0] data;
     bit ok;
     note("resets: lane_rst_n alone inside a pattern");
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
@@ -1298,7 +1424,6 @@ module sfd_lane_tb;
 
   task automatic test_flush();
     note("flush: header train while FLUSH returns to 0 (shadow set not complete, cause 4)");
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
@@ -1333,7 +1458,7 @@ module sfd_lane_tb;
     prime_feed();
     run_stream(15, 128);
     settle();
-    check_quiet("after flush inside a pattern", 0);
+    check_quiet("after flush inside a pattern");
   endtask
 
   task automatic recover_after_error();
@@ -1351,7 +1476,7 @@ module sfd_lane_tb;
       note("recovery by flush failed, lane reset to go on");
       wait_stream_done();
       mon_off = 1;
-      for (int slot = 0; slot < K; slot++) sb_q[slot].delete();
+      sb_clear();
       lane_reset_pulse(60);
       while (!lane_ok_pclk) @(posedge pclk);
       lane_cycles(20);
@@ -1377,7 +1502,6 @@ module sfd_lane_tb;
   endtask
 
   task automatic test_framing();
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
@@ -1454,7 +1578,6 @@ module sfd_lane_tb;
 
   task automatic test_underrun();
     note("underrun: entries withheld inside a pattern (cause 5)");
-    drops_allowed = 0;
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
@@ -1487,7 +1610,6 @@ module sfd_lane_tb;
   // then all slots failing in consecutive minimum packets (R10)
   task automatic test_layouts();
     note("layouts: back-to-back patterns on changing layouts, fail in the last slot's first packet");
-    drops_allowed = 0;
     gap_pct = 0;
     start_layouts(1);
     fail_permille = 0;
@@ -1504,7 +1626,6 @@ module sfd_lane_tb;
     if (model.per_slot[K - 1] < 40) fail($sformatf("R9: last slot made %0d records, expected 40 or more", model.per_slot[K - 1]));
 
     note("layouts: every slot fails in every packet of minimum length (R10)");
-    drops_allowed = 1;
     foreach (layout_starts[index]) write_layout(layout_starts[index], 2);
     lane_cycles(20);
     flip_all = 1;
@@ -1514,6 +1635,38 @@ module sfd_lane_tb;
     settle();
     check_quiet("R10 drops");
     if (exp_drops == 0) fail("R10: no drop counted with every slot failing in every packet");
+
+    // Round robin serves a waiting slot within K + 1 lane cycles, so a slot that fails once in
+    // 3 (K + 1) packets loses nothing while all others overflow. A merge that favours some slots
+    // starves it. Both end slots are tried, for either direction of a fixed priority.
+    for (int pass = 0; pass < 2; pass++) begin
+      int first_record;
+      int made;
+      int droppable;
+      sparse_slot = (pass == 0) ? 0 : K - 1;
+      note($sformatf("layouts: slot %0d fails in one packet of %0d while every other slot fails in every packet",
+                     sparse_slot, 3 * (K + 1)));
+      first_record = model.records.size();
+      sparse_every = 3 * (K + 1);
+      flip_all = 1;
+      for (int index = 0; index < 4; index++) gen_pattern(64, 64, 64, layout_starts[index % layout_starts.size()], 1 << 30, -1, 4);
+      flip_all = 0;
+      sparse_every = 0;
+      run_stream(1, 64);
+      settle();
+      made = 0;
+      droppable = 0;
+      for (int index = first_record; index < model.records.size(); index++) begin
+        if (model.record_slots[index] == sparse_slot) begin
+          made++;
+          if (model.record_may_drop[index]) droppable++;
+        end
+      end
+      if (made < 8 || droppable > 0)
+        fail($sformatf("R10: sparse slot %0d made %0d records, %0d droppable; the case needs 8 or more, none droppable",
+                       sparse_slot, made, droppable));
+      check_quiet($sformatf("R10 sparse slot %0d among overflowing slots", sparse_slot));
+    end
     gap_pct = 10;
   endtask
 
@@ -1533,7 +1686,6 @@ module sfd_lane_tb;
 
   task automatic test_drift();
     note("drift: SerDes clock 200 ppm fast, patterns of 8192 words, short patterns at the minimum spacing");
-    drops_allowed = 0;
     ppm = 200;
     rx_ns = RATE_A_NS * (1.0 - ppm * 1e-6);
     start_layouts(1);
@@ -1645,7 +1797,6 @@ module sfd_lane_tb;
 
   task automatic test_handshake();
     note("handshake: lane_rst_n and the APB reset at each phase of a table write");
-    drops_allowed = 0;
     start_layouts(1);
     for (int phase = 0; phase < 4; phase++) begin
       for (int side = 0; side < 2; side++) begin
@@ -1683,7 +1834,6 @@ module sfd_lane_tb;
     set_first_layout(first);
     restart_stream(first);
     lane_cycles(K + 8);
-    drops_allowed = 1;
     flip_all = 1;
     for (int index = 0; index < layout_starts.size(); index++) begin
       int packet_bits;
@@ -1696,7 +1846,6 @@ module sfd_lane_tb;
     for (int slot = 0; slot < K; slot++)
       if (model.per_slot[slot] == 0) fail($sformatf("%s: slot %0d made no record", where, slot));
     check_quiet(where);
-    drops_allowed = 0;
   endtask
 
   // a pattern with one fail in the first packet of slot 0 of the current layout
@@ -1820,6 +1969,8 @@ module sfd_lane_tb;
     apb_reset = 0;
     irq_hold = 0;
     flip_all = 0;
+    sparse_slot = 0;
+    sparse_every = 0;
     cfg_busy = 0;
     cfg_go = 0;
     gen_go = 0;
@@ -1849,7 +2000,6 @@ module sfd_lane_tb;
     sb_matched = 0;
     sb_skipped = 0;
     records_taken = 0;
-    drops_allowed = 0;
     exp_records = 0;
     exp_drops = 0;
     exp_drops_checked = 0;
@@ -1868,7 +2018,8 @@ module sfd_lane_tb;
     pattern_number = 0;
     current_layout = 0;
     core_base = 0;
-    for (int slot = 0; slot < MAX_SLOTS; slot++) sb_q[slot].delete();
+    sb_clear();
+    sb_droppable = 0;
     rx_q.delete();
     exp_q.delete();
     layout_starts.delete();
@@ -1882,6 +2033,9 @@ module sfd_lane_tb;
     if (!$value$plusargs("period_ns=%f", core_ns)) core_ns = 0.6779;
     void'($urandom(seed));
     model = new(K);
+    model.track_drops = 1;
+    flush_watch = 0;
+    history_fill();
     $display("run %s, seed %0d, K %0d, core_clk %0.4f ns", test_name, seed, K, core_ns);
     bring_up();
     case (test_name)
