@@ -43,3 +43,8 @@ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n presetn}]
 set_max_delay 677.9 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 # no hold check across the flush synchronizers
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+
+# partition acknowledges and interrupt requests pass two-flop synchronizers into pclk: one pclk period
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks {rate_a rate_b}] -to [get_clocks pclk]
+# no hold check across the acknowledge and interrupt synchronizers
+set_false_path -hold -from [get_clocks {rate_a rate_b}] -to [get_clocks pclk]
