@@ -1,0 +1,59 @@
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "sfd_lane"} {
+  # rails on M1 and M2, straps on M5 that are the partition's supply pins; the top reaches them from M6
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset 1.5
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+
+  # macros: their M4 supply bars meet the M5 straps that cross them
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  add_pdn_connect -grid macros -layers {M4 M5}
+} else {
+  # rails on M1 and M2 and M5 straps in the strip; M6 and M7 straps run over the whole die
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $m6_strap_pitch -offset 2.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset 4.0 -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+  # partitions: the M6 straps land on their M5 supply pins
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters \
+    -halo [list $block_halo $block_halo $block_halo $block_halo]
+  add_pdn_connect -grid partitions -layers {M5 M6}
+
+  # macros: M5 straps over each macro join its M4 bars to the M6 straps
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+  add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset 1.0
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
+pdngen
+
+source [file join $flow_dir supply_check.tcl]
+check_supply_pins
+check_supply_nets -floorplanning
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,95 @@
+# pewee_sfd settings by stage
+
+set design pewee_sfd
+set macro_masters {fakeram_256x128}
+set block_masters {sfd_lane}
+
+# floorplan
+# The outline is 5:1 around four partitions in a row along the north edge and the strip below them.
+set top_aspect 5.0
+# channels come out at 9.5 um once the partitions snap to the tracks
+set top_channel 8.0
+set top_margin 2.16
+set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# the ten 256x128 macros flush with the south core edge, in facing pairs, west to east;
+# a pair is {west macro, pins east (MY)} {east macro, pins west (R0)}
+set macro_pairs {
+  {u_bank0.* u_bank1.*}
+  {u_bank2.* u_bank3.*}
+  {u_log0.*  u_log1.*}
+  {u_bank4.* u_bank5.*}
+  {u_bank6.* u_bank7.*}
+}
+# output registers and the hold buffers of both macros share the channel between a pair
+set macro_pair_channel 14.0
+# Registers are fenced where the read path plans them: each bank's output register in its pair's
+# channel, arbiter and lane feeds in the middle, crossbar stage 2 below its partition. Crossbar stage 1
+# is fenced for each lane and half, halfway between the half's banks and the lane's stage 2 (in the
+# middle of each half alone, stage 2 of lane 1 missed by 156 ps).
+# The banks' write queues stay free. Fenced in the pair channels as well, they cost 12,500 more cells
+# and left core_clk with 32 ps instead of 76 at the slow corner.
+set fence_queue_registers {}
+set fence_middle_width 80.0
+set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macro*}
+set fence_lane_depth 16.0
+set fence_lane_registers {u_xbar.exp_data* u_xbar.exp_valid*}
+set fence_stage1_width 40.0
+set fence_stage1_registers {u_xbar.stage1*}
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+# the partitions keep their own rows; the top's rows stop this far from them
+set block_halo 1.08
+
+set tap_distance 25
+
+# pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set pin_groups {
+  {north     lane0      {rx0_* rx_wclk0}}
+  {north     lane1      {rx1_* rx_wclk1}}
+  {north     lane2      {rx2_* rx_wclk2}}
+  {north     lane3      {rx3_* rx_wclk3}}
+  {south     pattern    {pat_valid pat_ready* pat_lane* pat_data*}}
+  {south     fail       {fail_valid fail_ready fail_data*}}
+  {west      all        {core_clk rate_a rate_b pclk scan_clk core_rst_n lane_rst_n presetn
+                         psel penable pwrite paddr* pwdata* prdata* pready pslverr irq
+                         scan_mode scan_en scan_in* scan_out*}}
+}
+# span of the pattern pins, centred on the south edge; the fail pins follow east of it
+set pattern_span 160.0
+set fail_span 60.0
+
+# routing and power
+set min_routing_layer M2
+set max_routing_layer M7
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 21.6
+
+# scan: the top's own chains, scan_in[32] upwards; chains 0 to 31 belong to the partitions
+set scan_enable_port scan_en
+set scan_port_base 32
+set scan_domains {
+  {core {core_clk} 7}
+  {apb  {pclk}     1}
+}
+set scan_exclude {*.stage1$* *.stage2$*}
+set scan_enable_fanout 32
+
+# placement
+# Wires are priced as M6, where the timing plan puts the long crossbar, request and pattern nets
+# (about 12 ohm and 0.17 fF a micron); the kit's default prices every wire as the lower layers.
+set signal_wire_layer M6
+# The strip is far from full: a density well above the utilization keeps the top's logic near the
+# macros, pins and partition edges that it joins instead of spreading it thinly.
+set place_density 0.60
+set setup_margin 0
+set hold_margin 10

@@ -1,0 +1,78 @@
+# sfd_lane settings by stage
+
+set design sfd_lane
+set macro_masters {fakeregfile_64x64 fakeregfile_32x46 fakeram7_64x28}
+set block_masters {}
+
+# floorplan
+# The outline follows the synthesized area: cells after scan fill 62% of the core without the macros.
+# Its aspect is chosen so that four partitions in a row, the channels and the top's strip make a 5:1 top.
+set target_utilization 0.62
+# the core edge sits on the M4 track grid (0.048 um) as well as on rows, so that macro pins flush
+# with it land on tracks
+set core_margin 2.16
+set top_aspect 5.0
+set top_strip 100.0
+set top_channel 8.0
+set top_margin 2.16
+
+# five macros along the south edge, flush with the core; R0 has its pins on the west edge, MY on the east
+set macro_row {
+  {exp_pair  {fakeregfile_64x64 u_exp_fifo.u_data.* MY}  {fakeregfile_64x64 u_exp_fifo.u_mask.* R0}}
+  {rec_pair  {fakeregfile_32x46 u_rec_fifo.u_high.* MY} {fakeregfile_32x46 u_rec_fifo.u_low.* R0}}
+  {table     {fakeram7_64x28 u_schedule.u_table.* R0}}
+}
+# The core-clock pins sit in the middle, between the two FIFO pairs. The facing pins of a pair share
+# one channel; both channel and gap are 30 um because the row of tall macros leaves only the 12 um above
+# them for east-west wires, and with 16 um a fifth of the core overflowed at global routing.
+set macro_clock_gap 30.0
+set macro_pair_channel 30.0
+set macro_group_gap 10.0
+# macros with a core-clock side, held near the clock pins
+set core_clock_macros {fakeregfile_64x64 fakeregfile_32x46}
+# rows stop this far from a macro
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+set tap_distance 25
+
+# pins: layers and regions by group; a region is an edge and a span named after the macro row
+set pin_hor_layers {M4}
+set pin_ver_layers {M3 M5}
+set pin_groups {
+  {north     all        {rx_wclk rx_valid rx_data*}}
+  {south     clock_gap  {core_clk rate_a rate_b scan_clk}}
+  {south     exp_pair   {exp_valid exp_data* exp_credit*}}
+  {south     rec_pair   {rec_valid rec_ready rec_data*}}
+  {south     east_end   {cfg_* rate_sel_b irq_req* irq_ack*}}
+  {south     west_end   {core_rst_n lane_rst_n scan_mode scan_en scan_in* scan_out*}}
+}
+
+# routing and power
+set min_routing_layer M2
+set max_routing_layer M5
+set supply_pin_layer M5
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+
+# scan: chains by clock domain, numbered in this order from scan_in[0]
+set scan_enable_port scan_en
+set scan_port_base 0
+set scan_domains {
+  {lane {rate_a rate_b} 6}
+  {rx   {rx_wclk}       1}
+  {core {core_clk}      1}
+}
+# synchronizer stages and the glitch-free mux select flops stay out of the chains
+set scan_exclude {*.stage1$* *.stage2$* u_clocks.u_rate_mux.sync_* u_clocks.u_rate_mux.enable_*}
+set scan_enable_fanout 32
+
+# placement
+# Uniform density spreads the cells over the whole core, so repair buffers and the clock tree find
+# room everywhere, the FIFO channels between the macros included.
+set place_density uniform
+# Hold is repaired at the fast corner with ideal clocks: the margin covers the macros' hold on their
+# inputs and the short scan paths, and leaves the tree's own skew to the clock tree step.
+set setup_margin 0
+set hold_margin 10
