@@ -77,7 +77,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -108,14 +108,26 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collide",
+      "+test=idle_lane",
+      "+test=drain",
+      "+test=fail_burst",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_apb",
+      "+test=flush",
+      "+test=apb"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sfd_model_pkg.sv",
   "macros": [
-    "fakeram_256x128", "fakeregfile_64x64", "fakeregfile_32x46", "fakeram7_64x28",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_32x46",
+    "fakeram7_64x28",
     "sfd_lane"
   ],
   "platform": "asap7",

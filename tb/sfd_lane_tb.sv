@@ -5,7 +5,7 @@ module sfd_lane_tb;
   import sfd_model_pkg::*;
 
   // slot count: must equal the default CORE_SLOTS of sfd_lane (4 to 10)
-  localparam int K = 10;
+  localparam int K = 8;
 
   localparam real RATE_A_NS = 1.0;
   localparam real RATE_B_NS = 1.6;

@@ -116,7 +116,7 @@ module sfd_lane_cfg #(
     read_value = 32'd0;
     case (word_addr)
       A_CTRL:           read_value = {18'd0, first_layout, 7'd0, flush};
-      A_STATUS:         read_value = {6'd0, last_pattern, 10'd0, layout_ready, error_cause, stopped, in_pattern};
+      A_STATUS:         read_value = {6'd0, last_pattern, 10'd0, layout_ready, error_cause, stopped, in_pattern & ~stopped};
       A_TABLE_ADDR:     read_value = {26'd0, table_addr};
       A_PATTERNS:       read_value = patterns;
       A_WORDS_RECEIVED: read_value = words_received;

@@ -1,0 +1,2055 @@
+module pewee_sfd_tb;
+  timeunit 1ns;
+  timeprecision 10fs;
+
+  import sfd_model_pkg::*;
+
+  // must equal the partition's CORE_SLOTS default
+  localparam int CORE_SLOTS = 8;
+  // layouts start 16 rows apart, so that layouts of up to 16 slots never overlap in the table
+  localparam int LAYOUT_STRIDE = 16;
+  localparam int LANES = 4;
+  localparam bit [31:0] ID_VALUE = 32'h5346_4401;
+
+  // global register addresses
+  localparam bit [11:0] G_ID = 12'h000;
+  localparam bit [11:0] G_CTRL = 12'h004;
+  localparam bit [11:0] G_IRQ_STATUS = 12'h008;
+  localparam bit [11:0] G_IRQ_MASK = 12'h00C;
+  localparam bit [11:0] G_LANE_STATE = 12'h010;
+
+  // design ports
+
+  logic        core_clk;
+  logic        rate_a;
+  logic        rate_b;
+  logic        pclk;
+  logic        scan_clk;
+  logic        rx_wclk [LANES];
+  logic        rx_valid [LANES];
+  logic [63:0] rx_data [LANES];
+  logic        core_rst_n;
+  logic        lane_rst_n;
+  logic        presetn;
+  logic        pat_valid;
+  logic [1:0]  pat_lane;
+  logic [511:0] pat_data;
+  wire  [3:0]  pat_ready;
+  wire         fail_valid;
+  logic        fail_ready;
+  wire [127:0] fail_data;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+  wire         irq;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [39:0] scan_in;
+  wire  [39:0] scan_out;
+
+  pewee_sfd dut (
+    .rx0_data   (rx_data[0]),
+    .rx0_valid  (rx_valid[0]),
+    .rx_wclk0   (rx_wclk[0]),
+    .rx1_data   (rx_data[1]),
+    .rx1_valid  (rx_valid[1]),
+    .rx_wclk1   (rx_wclk[1]),
+    .rx2_data   (rx_data[2]),
+    .rx2_valid  (rx_valid[2]),
+    .rx_wclk2   (rx_wclk[2]),
+    .rx3_data   (rx_data[3]),
+    .rx3_valid  (rx_valid[3]),
+    .rx_wclk3   (rx_wclk[3]),
+    .pat_valid  (pat_valid),
+    .pat_lane   (pat_lane),
+    .pat_data   (pat_data),
+    .pat_ready  (pat_ready),
+    .fail_valid (fail_valid),
+    .fail_ready (fail_ready),
+    .fail_data  (fail_data),
+    .psel       (psel),
+    .penable    (penable),
+    .pwrite     (pwrite),
+    .paddr      (paddr),
+    .pwdata     (pwdata),
+    .prdata     (prdata),
+    .pready     (pready),
+    .pslverr    (pslverr),
+    .irq        (irq),
+    .core_clk   (core_clk),
+    .rate_a     (rate_a),
+    .rate_b     (rate_b),
+    .pclk       (pclk),
+    .scan_clk   (scan_clk),
+    .core_rst_n (core_rst_n),
+    .lane_rst_n (lane_rst_n),
+    .presetn    (presetn),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // run control and reporting
+
+  string test_name;
+  bit    verbose;
+  int    errors;
+  int    checks;
+  bit    run_done;
+  real   watchdog_ns;
+
+  function automatic void fail_msg(input string text);
+    errors++;
+    $display("BENCH FAIL %0.1f ns: %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // random numbers (own generator, so both simulators see the same stimulus)
+
+  bit [63:0] rand_state;
+
+  function automatic bit [63:0] rnd64();
+    rand_state ^= rand_state << 13;
+    rand_state ^= rand_state >> 7;
+    rand_state ^= rand_state << 17;
+    return rand_state;
+  endfunction
+
+  function automatic int urand(input int n);
+    bit [63:0] value;
+    if (n <= 1) return 0;
+    value = rnd64();
+    return int'(value[62:32] % n);
+  endfunction
+
+  function automatic bit chance(input int per_1024);
+    return urand(1024) < per_1024;
+  endfunction
+
+  // clocks
+
+  real core_half;
+  real rx_period [LANES];
+  real rx_ppm [LANES];
+  real rx_phase [LANES];
+  bit  rate_b_sel;
+
+  initial begin
+    real period;
+    core_half = 0.33895;
+    if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
+    core_clk = 1'b0;
+    forever #(core_half) core_clk = ~core_clk;
+  end
+
+  initial begin
+    rate_a = 1'b0;
+    forever #(0.5) rate_a = ~rate_a;
+  end
+
+  initial begin
+    rate_b = 1'b0;
+    #(0.13);
+    forever #(0.8) rate_b = ~rate_b;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(1.7);
+    forever #(5.0) pclk = ~pclk;
+  end
+
+  // scan clock runs but selects nothing while scan_mode is 0
+  initial begin
+    scan_clk = 1'b0;
+    #(3.1);
+    forever #(5.0) scan_clk = ~scan_clk;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
+    initial begin
+      rx_wclk[lane] = 1'b0;
+      #(0.05);
+      #(rx_phase[lane]);
+      forever begin
+        #(rx_period[lane] * (1.0 + rx_ppm[lane] * 1.0e-6) / 2.0);
+        rx_wclk[lane] = ~rx_wclk[lane];
+      end
+    end
+  end
+
+  function automatic void set_rx_rate(input bit rate_b_now);
+    for (int lane = 0; lane < LANES; lane++) rx_period[lane] = rate_b_now ? 1.6 : 1.0;
+  endfunction
+
+  // lane models, generator state and queues
+
+  typedef struct packed {
+    bit        valid;
+    bit        header;
+    bit        payload;
+    bit [2:0]  force_cause;
+    bit [63:0] data;
+    bit [63:0] expected;
+    bit [63:0] mask;
+  } word_t;
+
+  sfd_lane_model model [LANES];
+
+  word_t      word_q [LANES][$];
+  bit [127:0] entry_q [LANES][$];
+  bit [91:0]  expect_q [LANES][CORE_SLOTS][$];
+
+  // table copy and layouts
+  bit [27:0] table_copy [LANES][64];
+  int        layout_extent [LANES][64];
+  int        layout_list [LANES][$];
+  int        first_layout [LANES];
+
+  // generator controls
+  int  pattern_number [LANES];
+  int  generate_layout [LANES];
+  bit  generate_on [LANES];
+  int  generate_lead;
+  int  fail_rate [LANES];
+  int  fail_mode [LANES];
+  int  words_min;
+  int  words_max;
+  int  packet_extra;
+  int  idle_extra;
+  int  gap_rate;
+  bit  same_shape;
+  int  shape_words [$];
+  int  shape_idles [$];
+  int  shape_index [LANES];
+  bit  filler_mask_random;
+  int  inject [LANES];
+
+  // word driver controls; a header waits until the stream has taken its pattern's entries
+  bit  pause [LANES];
+  int  entries_generated [LANES];
+  int  entries_streamed [LANES];
+  int  source_stalls [LANES];
+  bit  idle_invalid [LANES];
+  int  words_sent [LANES];
+  int  payload_sent [LANES];
+  int  packets_sent [LANES];
+
+  // pattern stream controls
+  bit  stream_on [LANES];
+  int  stream_duty;
+  bit  offer_blocked;
+  int  beats_taken [LANES];
+  int  blocked_offers;
+
+  // scoreboard
+  bit  lossy [LANES];
+  int  records_expected [LANES];
+  int  records_seen [LANES];
+  int  records_skipped [LANES];
+  int  records_total;
+
+  // fail stream controls
+  int  fail_ready_mode;
+  int  fail_ready_duty;
+
+  // reset views for the checkers
+  int  core_reset_age;
+  int  core_release_age;
+  bit  flush_view [LANES];
+  bit  checks_on;
+
+  function automatic int slot_of_core(input int core);
+    if (core < CORE_SLOTS) return core;
+    return core - CORE_SLOTS;
+  endfunction
+
+  // records made by the model since the last call move to the per-slot queues
+  function automatic void harvest(input int lane);
+    while (model[lane].records.size() > 0) begin
+      bit [91:0] record;
+      int slot;
+      record = model[lane].records.pop_front();
+      slot = model[lane].record_slots.pop_front();
+      expect_q[lane][slot].push_back(record);
+      records_expected[lane]++;
+      if (slot_of_core(int'(record[91:88])) != slot) begin
+        $display("BENCH FAIL bench layout breaks the core to slot rule: lane %0d slot %0d core %0d",
+                 lane, slot, record[91:88]);
+      end
+    end
+  endfunction
+
+  function automatic int expect_pending(input int lane);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < CORE_SLOTS; slot++) total += expect_q[lane][slot].size();
+    return total;
+  endfunction
+
+  function automatic int expect_pending_all();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) total += expect_pending(lane);
+    return total;
+  endfunction
+
+  // layouts
+
+  // K enabled slots, slot s uses core s or s + K, fields inside the extent
+  function automatic void make_layout(input int lane, input int base, input int extent,
+                                      input int disable_per_1024);
+    int max_end;
+    max_end = 0;
+    for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+      int width;
+      int offset;
+      int core;
+      bit enable;
+      width = 1 + urand(64);
+      if (width > extent) width = extent;
+      if (chance(256)) width = 64 < extent ? 64 : extent;
+      offset = urand(extent - width + 1);
+      core = slot;
+      if (slot + CORE_SLOTS < 16 && chance(512)) core = slot + CORE_SLOTS;
+      enable = !chance(disable_per_1024);
+      table_copy[lane][(base + slot) & 63] = make_row(enable, core, width, offset);
+      if (offset + width > max_end) max_end = offset + width;
+    end
+    layout_extent[lane][base & 63] = max_end;
+  endfunction
+
+  // burst layout: eight-bit fields at offset 8 s of a 64-bit packet
+  function automatic void make_burst_layout(input int lane, input int base);
+    for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+      table_copy[lane][(base + slot) & 63] = make_row(1'b1, slot, 64 / CORE_SLOTS, slot * (64 / CORE_SLOTS));
+    end
+    layout_extent[lane][base & 63] = 64;
+  endfunction
+
+  // pattern generator
+
+  function automatic void push_word(input int lane, input bit valid, input bit header, input bit payload,
+                                    input bit [63:0] data, input bit [63:0] expected, input bit [63:0] mask);
+    word_t word;
+    word.valid = valid;
+    word.header = header;
+    word.payload = payload;
+    word.force_cause = 3'd0;
+    word.data = data;
+    word.expected = expected;
+    word.mask = mask;
+    word_q[lane].push_back(word);
+  endfunction
+
+  function automatic void push_idles(input int lane, input int count);
+    for (int index = 0; index < count; index++) begin
+      push_word(lane, 1'b1, 1'b0, 1'b0, IDLE_WORD, '0, '0);
+    end
+  endfunction
+
+  // one pattern: header, W payload words with their entries, then idle words
+  function automatic void generate_pattern(input int lane, input int words_force, input int packet_force,
+                                           input int packets_force, input bit [63:0] header_flip);
+    int row;
+    int extent;
+    int packet_bits;
+    int words;
+    int packets;
+    int packets_max;
+    int next;
+    int idles;
+    int compared_bits;
+    int fail_word;
+    int header_index;
+    bit [63:0] header;
+
+    row = generate_layout[lane];
+    extent = layout_extent[lane][row];
+    packet_bits = extent < 64 ? 64 : extent;
+    if (packet_extra > 0) begin
+      int room;
+      room = 640 - packet_bits;
+      if (room > packet_extra) room = packet_extra;
+      packet_bits = packet_bits + urand(room + 1);
+    end
+    if (packet_force > 0) packet_bits = packet_force;
+
+    if (same_shape) begin
+      int index;
+      index = shape_index[lane];
+      while (shape_words.size() <= index) begin
+        shape_words.push_back(words_min + 4 * urand((words_max - words_min) / 4 + 1));
+        shape_idles.push_back(4 + urand(idle_extra + 1));
+      end
+      words = shape_words[index];
+      idles = shape_idles[index];
+      shape_index[lane] = index + 1;
+    end else begin
+      words = words_min + 4 * urand((words_max - words_min) / 4 + 1);
+      idles = 4 + urand(idle_extra + 1);
+    end
+    if (words_force > 0) words = words_force;
+
+    packets_max = (64 * words) / packet_bits;
+    packets = packets_max;
+    if (!same_shape && packets_max > 1 && chance(512)) packets = packets_max - urand(packets_max > 3 ? 3 : packets_max);
+    if (packets_force > 0) packets = packets_force;
+    compared_bits = packets * packet_bits;
+
+    next = layout_list[lane][urand(layout_list[lane].size())];
+    header = make_header(pattern_number[lane], words, packet_bits, packets, next) ^ header_flip;
+    case (inject[lane])
+      1: push_word(lane, 1'b1, 1'b0, 1'b0, 64'h0123_4567_89AB_CDEF, '0, '0);
+      2: header[55:46] = header[55:46] + 10'd5;
+      3: header[45:32] = header[45:32] + 14'd1;
+      default: ;
+    endcase
+    header_index = word_q[lane].size();
+    push_word(lane, 1'b1, 1'b1, 1'b0, header, '0, '0);
+    if (inject[lane] == 5) word_q[lane][word_q[lane].size() - 1].force_cause = 3'd5;
+    fail_word = (fail_mode[lane] == 3) ? urand(packets < words ? packets : words) : -1;
+
+    for (int word_index = 0; word_index < words; word_index++) begin
+      bit [63:0] expected;
+      bit [63:0] mask;
+      bit [63:0] data;
+      expected = rnd64();
+      if (chance(512)) mask = '1;
+      else mask = rnd64() | rnd64();
+      data = expected;
+      // filler bits after the last packet
+      if (64 * word_index + 64 > compared_bits) begin
+        if (!filler_mask_random) begin
+          for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            if (64 * word_index + bit_index >= compared_bits) mask[bit_index] = 1'b0;
+          end
+        end
+        data = data ^ rnd64();
+      end
+      case (fail_mode[lane])
+        1: begin
+          // one failing field a word, rotating over the slots
+          int field_bits;
+          int bit_index;
+          field_bits = 64 / CORE_SLOTS;
+          bit_index = (word_index % CORE_SLOTS) * field_bits + urand(field_bits);
+          mask = '1;
+          data = expected ^ (64'd1 << bit_index);
+        end
+        2: begin
+          // every field fails
+          mask = '1;
+          data = ~expected;
+        end
+        3: begin
+          // one record a pattern
+          mask = '1;
+          if (word_index == fail_word) begin
+            data = expected ^ (64'd1 << ((word_index % CORE_SLOTS) * (64 / CORE_SLOTS)));
+          end
+        end
+        default: begin
+          if (chance(fail_rate[lane])) begin
+            int flips;
+            flips = 1 + urand(3);
+            for (int flip = 0; flip < flips; flip++) data[urand(64)] ^= 1'b1;
+          end
+        end
+      endcase
+      entry_q[lane].push_back({mask, expected});
+      entries_generated[lane]++;
+      model[lane].push_entry({mask, expected});
+      push_word(lane, 1'b1, 1'b0, 1'b1, data, expected, mask);
+      if (inject[lane] == 6 && word_index == words / 2) begin
+        for (int gap = 0; gap < 24; gap++) push_word(lane, 1'b0, 1'b0, 1'b0, IDLE_WORD, '0, '0);
+        word_q[lane][word_q[lane].size() - 24].force_cause = 3'd6;
+      end
+    end
+    word_q[lane][header_index].expected = (inject[lane] == 5) ? 64'd0 : 64'(entries_generated[lane]);
+    inject[lane] = 0;
+
+    for (int index = 0; index < idles; index++) begin
+      if (gap_rate > 0 && chance(gap_rate)) begin
+        push_word(lane, 1'b0, 1'b0, 1'b0, IDLE_WORD, '0, '0);
+      end
+      push_word(lane, 1'b1, 1'b0, 1'b0, IDLE_WORD, '0, '0);
+    end
+
+    pattern_number[lane] = (pattern_number[lane] + 1) & 1023;
+    generate_layout[lane] = next;
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (generate_on[lane] && word_q[lane].size() < generate_lead) begin
+        generate_pattern(lane, 0, 0, 0, '0);
+      end
+    end
+  end
+
+  // take the fails out of every queued word of a lane
+  function automatic void clear_fails(input int lane);
+    for (int index = 0; index < word_q[lane].size(); index++) begin
+      if (word_q[lane][index].payload) word_q[lane][index].data = word_q[lane][index].expected;
+    end
+  endfunction
+
+  function automatic bit at_boundary(input int lane);
+    if (word_q[lane].size() == 0) return 1'b1;
+    return word_q[lane][0].header;
+  endfunction
+
+  // drop every queued word and entry of a lane and restart its stream numbering
+  function automatic void restart_lane(input int lane);
+    word_q[lane].delete();
+    entry_q[lane].delete();
+    entries_generated[lane] = 0;
+    entries_streamed[lane] = 0;
+    pause[lane] = 1'b1;
+    generate_layout[lane] = first_layout[lane];
+    pattern_number[lane] = urand(1024);
+    shape_index[lane] = 0;
+  endfunction
+
+  function automatic void restart_shapes();
+    shape_words.delete();
+    shape_idles.delete();
+    for (int lane = 0; lane < LANES; lane++) shape_index[lane] = 0;
+  endfunction
+
+  // SerDes word drivers
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_word
+    always @(negedge rx_wclk[lane]) begin
+      word_t word;
+      bit hold;
+      hold = 1'b0;
+      if (word_q[lane].size() > 0 && word_q[lane][0].header && !pause[lane] &&
+          64'(entries_streamed[lane]) < word_q[lane][0].expected) begin
+        hold = 1'b1;
+        source_stalls[lane]++;
+      end
+      if (word_q[lane].size() > 0 && !(pause[lane] && word_q[lane][0].header) && !hold) begin
+        word = word_q[lane].pop_front();
+        rx_valid[lane] <= word.valid;
+        rx_data[lane] <= word.data;
+        if (word.valid) begin
+          if (verbose && word.header) note($sformatf("lane %0d header %h needs %0d entries, %0d streamed, %0d words sent", lane, word.data, word.expected, entries_streamed[lane], payload_sent[lane]));
+          model[lane].push_word(word.data);
+          words_sent[lane]++;
+          if (word.payload) payload_sent[lane]++;
+          if (word.header) packets_sent[lane] += int'(word.data[21:8]);
+        end
+        if (word.force_cause != 0) model[lane].force_error(int'(word.force_cause));
+        harvest(lane);
+      end else begin
+        rx_valid[lane] <= !idle_invalid[lane];
+        rx_data[lane] <= IDLE_WORD;
+        if (!idle_invalid[lane]) model[lane].push_word(IDLE_WORD);
+      end
+    end
+  end
+
+  // pattern stream driver
+
+  bit [3:0] ready_seen;
+  bit       pat_lane_real;
+
+  always @(negedge core_clk) begin
+    int chosen;
+    int eligible [$];
+    if (pat_valid && ready_seen[pat_lane]) begin
+      if (pat_lane_real) begin
+        for (int index = 0; index < 4; index++) void'(entry_q[pat_lane].pop_front());
+        beats_taken[pat_lane]++;
+        entries_streamed[pat_lane] += 4;
+      end else begin
+        fail_msg($sformatf("a beat offered to lane %0d while its pat_ready was low moved", pat_lane));
+      end
+    end
+    ready_seen = pat_ready;
+    eligible.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stream_on[lane] && ready_seen[lane] === 1'b1 && entry_q[lane].size() >= 4) eligible.push_back(lane);
+    end
+    pat_lane_real = 1'b0;
+    if (eligible.size() > 0 && urand(100) < stream_duty) begin
+      chosen = eligible[urand(eligible.size())];
+      pat_valid <= 1'b1;
+      pat_lane <= 2'(chosen);
+      pat_data <= {entry_q[chosen][3], entry_q[chosen][2], entry_q[chosen][1], entry_q[chosen][0]};
+      pat_lane_real = 1'b1;
+    end else if (offer_blocked && ready_seen !== 4'hF && urand(4) == 0) begin
+      // a beat to a lane that is not ready must not move
+      do chosen = urand(LANES); while (ready_seen[chosen] !== 1'b0);
+      pat_valid <= 1'b1;
+      pat_lane <= 2'(chosen);
+      pat_data <= {8{rnd64()}};
+      blocked_offers++;
+    end else begin
+      pat_valid <= 1'b0;
+      pat_lane <= 2'(urand(LANES));
+    end
+  end
+
+  // fail stream monitor and scoreboard
+
+  bit         fail_valid_seen;
+  bit         fail_ready_seen;
+  bit [127:0] fail_data_seen;
+  int         transfers_in_row;
+  int         max_transfers_in_row;
+  int         fail_cycles;
+
+  function automatic void score_record(input bit [127:0] data);
+    int lane;
+    int core;
+    int slot;
+    bit [91:0] record;
+    lane = int'(data[93:92]);
+    record = data[91:0];
+    core = int'(record[91:88]);
+    slot = slot_of_core(core);
+    records_seen[lane]++;
+    records_total++;
+    checks++;
+    if (data[127:94] != 0) begin
+      fail_msg($sformatf("fail_data[127:94] not zero: %h", data));
+      return;
+    end
+    if (slot >= CORE_SLOTS) begin
+      fail_msg($sformatf("lane %0d record of unknown core: %s", lane, record_text(record)));
+      return;
+    end
+    if (expect_q[lane][slot].size() == 0) begin
+      fail_msg($sformatf("lane %0d unexpected record: %s", lane, record_text(record)));
+      return;
+    end
+    if (expect_q[lane][slot][0] == record) begin
+      void'(expect_q[lane][slot].pop_front());
+      return;
+    end
+    if (lossy[lane]) begin
+      for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
+        if (expect_q[lane][slot][index] == record) begin
+          for (int skip = 0; skip <= index; skip++) void'(expect_q[lane][slot].pop_front());
+          records_skipped[lane] += index;
+          return;
+        end
+      end
+      fail_msg($sformatf("lane %0d slot %0d record not among the expected: %s", lane, slot,
+                         record_text(record)));
+      return;
+    end
+    for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
+      if (expect_q[lane][slot][index] == record) begin
+        fail_msg($sformatf("lane %0d slot %0d record %s came, %0d earlier records missing, first %s", lane, slot,
+                           record_text(record), index, record_text(expect_q[lane][slot][0])));
+        for (int skip = 0; skip <= index; skip++) void'(expect_q[lane][slot].pop_front());
+        return;
+      end
+    end
+    fail_msg($sformatf("lane %0d slot %0d record %s not expected, next expected %s", lane, slot, record_text(record),
+                       record_text(expect_q[lane][slot][0])));
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (checks_on) begin
+      if ($isunknown(fail_valid) || $isunknown(pat_ready)) begin
+        fail_msg($sformatf("fail_valid %b or pat_ready %b unknown", fail_valid, pat_ready));
+      end
+      if (fail_valid_seen && fail_ready_seen) begin
+        score_record(fail_data_seen);
+        transfers_in_row++;
+        if (transfers_in_row > max_transfers_in_row) max_transfers_in_row = transfers_in_row;
+      end else begin
+        transfers_in_row = 0;
+      end
+      if (fail_valid_seen && !fail_ready_seen && core_reset_age == 0 && core_release_age > 2) begin
+        if (fail_valid !== 1'b1 || fail_data !== fail_data_seen) begin
+          fail_msg($sformatf("fail stream changed while not ready: valid %b data %h, held %h", fail_valid,
+                             fail_data, fail_data_seen));
+        end
+      end
+      if (fail_valid === 1'b1 && $isunknown(fail_data)) fail_msg("fail_data unknown while fail_valid");
+    end
+    fail_valid_seen = (fail_valid === 1'b1);
+    fail_data_seen = fail_data;
+    case (fail_ready_mode)
+      0: fail_ready_seen = 1'b1;
+      1: fail_ready_seen = 1'b0;
+      default: fail_ready_seen = (urand(100) < fail_ready_duty);
+    endcase
+    fail_ready <= fail_ready_seen;
+    fail_cycles++;
+  end
+
+  // pat_ready against resets and flush
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n || !lane_rst_n) begin
+      core_reset_age++;
+      core_release_age = 0;
+    end else begin
+      if (core_reset_age > 0) core_release_age = 0;
+      core_reset_age = 0;
+      core_release_age++;
+    end
+    if (checks_on) begin
+      if ((core_reset_age >= 3 || (core_reset_age == 0 && core_release_age <= 2)) && pat_ready !== 4'h0) begin
+        fail_msg($sformatf("pat_ready %b while a loop reset is in effect", pat_ready));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (flush_view[lane] && pat_ready[lane] !== 1'b0) begin
+          fail_msg($sformatf("pat_ready[%0d] high while the lane is flushed", lane));
+        end
+      end
+    end
+  end
+
+  // APB master
+
+  realtime apb_free_at;
+  bit      apb_abort;
+  int      apb_accesses;
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output int waits);
+    bit ready;
+    if ($realtime != apb_free_at) @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = wdata;
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    rdata = '0;
+    error = 1'b0;
+    apb_accesses++;
+    forever begin
+      #(4.9);
+      ready = (pready === 1'b1);
+      if (pready !== 1'b0 && pready !== 1'b1) fail_msg($sformatf("pready unknown at %h", address));
+      if (ready) begin
+        rdata = prdata;
+        error = pslverr;
+        if ($isunknown(pslverr)) fail_msg($sformatf("pslverr unknown at %h", address));
+        if (!write && $isunknown(prdata)) fail_msg($sformatf("prdata unknown at %h", address));
+      end
+      @(posedge pclk);
+      if (ready) break;
+      if (apb_abort) begin
+        waits = -1;
+        break;
+      end
+      waits++;
+      if (waits > 300) begin
+        fail_msg($sformatf("no pready for %s at %h", write ? "write" : "read", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    apb_free_at = $realtime;
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] rdata);
+    bit error;
+    int waits;
+    apb_access(1'b0, address, '0, rdata, error, waits);
+    if (error) fail_msg($sformatf("read of %h ended with pslverr", address));
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] wdata);
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(1'b1, address, wdata, rdata, error, waits);
+    if (error) fail_msg($sformatf("write of %h ended with pslverr", address));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] rdata;
+    apb_read(address, rdata);
+    checks++;
+    if (rdata !== expected) fail_msg($sformatf("%s at %h read %h, expected %h", what, address, rdata, expected));
+  endtask
+
+  function automatic bit [11:0] lane_address(input int lane, input bit [7:0] offset);
+    return 12'h400 + 12'(lane * 256) + {4'd0, offset};
+  endfunction
+
+  task automatic lane_read(input int lane, input bit [7:0] offset, output bit [31:0] rdata);
+    apb_read(lane_address(lane, offset), rdata);
+  endtask
+
+  task automatic lane_write(input int lane, input bit [7:0] offset, input bit [31:0] wdata);
+    apb_write(lane_address(lane, offset), wdata);
+  endtask
+
+  task automatic lane_expect(input int lane, input bit [7:0] offset, input bit [31:0] expected, input string what);
+    apb_expect(lane_address(lane, offset), expected, $sformatf("lane %0d %s", lane, what));
+  endtask
+
+  // common sequences
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ns(input real time_ns);
+    #(time_ns);
+  endtask
+
+  task automatic write_ctrl(input int lane, input bit flush);
+    lane_write(lane, REG_CTRL, {18'd0, 6'(first_layout[lane]), 7'd0, flush});
+    model[lane].set_first_layout(first_layout[lane]);
+  endtask
+
+  task automatic load_layout(input int lane, input int base);
+    lane_write(lane, REG_TABLE_ADDR, 32'(base & 63));
+    for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+      lane_write(lane, REG_TABLE_DATA, {4'd0, table_copy[lane][(base + slot) & 63]});
+      model[lane].write_row((base + slot) & 63, table_copy[lane][(base + slot) & 63]);
+    end
+  endtask
+
+  // all resets low from the start, then released together
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    lane_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(60.0);
+    @(negedge pclk);
+    #(1.3);
+    lane_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(negedge pclk);
+    checks_on = 1'b1;
+  endtask
+
+  // layouts: count per lane, extents random unless burst
+  task automatic setup_layouts(input int count, input bit burst, input int disable_per_1024);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int base;
+      base = (lane == 3 && count > 1) ? 60 : LAYOUT_STRIDE * urand(4);
+      layout_list[lane].delete();
+      for (int index = 0; index < count; index++) begin
+        int row;
+        row = (base + LAYOUT_STRIDE * index) & 63;
+        if (burst) make_burst_layout(lane, row);
+        else make_layout(lane, row, 64 + urand(577), disable_per_1024);
+        layout_list[lane].push_back(row);
+      end
+      for (int index = 0; index < count; index++) begin
+        load_layout(lane, (base + LAYOUT_STRIDE * index) & 63);
+      end
+      first_layout[lane] = base;
+      write_ctrl(lane, 1'b0);
+      generate_layout[lane] = base;
+    end
+  endtask
+
+  // lanes stop at their next pattern boundary and the design finishes their words
+  task automatic quiesce(input bit [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) pause[lane] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        while (!at_boundary(lane)) @(negedge core_clk);
+      end
+    end
+    #(60.0);
+  endtask
+
+  task automatic resume(input bit [3:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) pause[lane] = 1'b0;
+  endtask
+
+  task automatic wait_records(input real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (expect_pending_all() > 0 && $realtime - start < limit_ns) @(negedge core_clk);
+    if (expect_pending_all() > 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (expect_pending(lane) > 0 && !lossy[lane]) begin
+          fail_msg($sformatf("lane %0d: %0d expected records never came", lane, expect_pending(lane)));
+        end
+      end
+    end
+    wait_core(20);
+  endtask
+
+  task automatic read_counts(output int received [LANES], output int compared [LANES]);
+    bit [31:0] value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read(lane, REG_WORDS_RECEIVED, value);
+      received[lane] = int'(value);
+      lane_read(lane, REG_WORDS_COMPARED, value);
+      compared[lane] = int'(value);
+    end
+  endtask
+
+  // lane rate over a window read at quiet points
+  function automatic int lane_rate(input int received, input int compared);
+    longint ratio;
+    if (received <= 0) return 0;
+    ratio = (longint'(compared) * 100) / longint'(received);
+    return int'(ratio);
+  endfunction
+
+  // counters, status and sticky fails against the model
+  int base_dut [LANES][5];
+  int base_model [LANES][5];
+
+  function automatic void model_counts(input int lane, output int counts [5]);
+    counts[0] = model[lane].patterns_done;
+    counts[1] = model[lane].words_received;
+    counts[2] = model[lane].words_compared;
+    counts[3] = records_expected[lane] - records_skipped[lane] - expect_pending(lane);
+    counts[4] = records_skipped[lane] + (lossy[lane] ? expect_pending(lane) : 0);
+  endfunction
+
+  task automatic read_lane_counts(input int lane, output int counts [5]);
+    bit [31:0] value;
+    lane_read(lane, REG_PATTERNS, value);
+    counts[0] = int'(value);
+    lane_read(lane, REG_WORDS_RECEIVED, value);
+    counts[1] = int'(value);
+    lane_read(lane, REG_WORDS_COMPARED, value);
+    counts[2] = int'(value);
+    lane_read(lane, REG_RECORDS, value);
+    counts[3] = int'(value);
+    lane_read(lane, REG_DROPS, value);
+    counts[4] = int'(value);
+  endtask
+
+  // counters from here on are compared as differences
+  task automatic rebase_counts(input int lane);
+    int counts [5];
+    int mine [5];
+    read_lane_counts(lane, counts);
+    model_counts(lane, mine);
+    for (int index = 0; index < 5; index++) begin
+      base_dut[lane][index] = counts[index];
+      base_model[lane][index] = mine[index];
+    end
+  endtask
+
+  task automatic check_lane(input int lane, input bit sticky);
+    int counts [5];
+    int mine [5];
+    string names [5];
+    bit [31:0] value;
+    names = '{"PATTERNS", "WORDS_RECEIVED", "WORDS_COMPARED", "RECORDS", "DROPS"};
+    read_lane_counts(lane, counts);
+    model_counts(lane, mine);
+    for (int index = 0; index < 5; index++) begin
+      checks++;
+      if (counts[index] - base_dut[lane][index] != mine[index] - base_model[lane][index]) begin
+        fail_msg($sformatf("lane %0d %s %0d (from %0d), expected %0d (from %0d)", lane, names[index],
+                           counts[index], base_dut[lane][index], mine[index], base_model[lane][index]));
+      end
+    end
+    lane_expect(lane, REG_STATUS, model[lane].status_word(1'b1), "STATUS");
+    if (sticky) begin
+      for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+        lane_expect(lane, 8'(REG_SLOT_FAILS + 8 * slot), model[lane].slot_fails[slot][31:0], $sformatf("SLOT_FAILS %0d low", slot));
+        lane_expect(lane, 8'(REG_SLOT_FAILS + 8 * slot + 4), model[lane].slot_fails[slot][63:32], $sformatf("SLOT_FAILS %0d high", slot));
+      end
+    end
+  endtask
+
+  task automatic show_status(input string what);
+    bit [31:0] value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read(lane, REG_STATUS, value);
+      note($sformatf("%s: lane %0d STATUS %h (model %h), entries queued %0d, words queued %0d", what, lane, value,
+                     model[lane].status_word(1'b1), entry_q[lane].size(), word_q[lane].size()));
+    end
+  endtask
+
+  // the loop of every lane restarts: queues, models and numbering
+  int words_cut [LANES];
+
+  function automatic void loop_restart_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      words_cut[lane] = 0;
+      for (int index = 0; index < word_q[lane].size() && !word_q[lane][index].header; index++) begin
+        if (word_q[lane][index].payload) words_cut[lane]++;
+      end
+      restart_lane(lane);
+      model[lane].core_reset();
+      for (int slot = 0; slot < CORE_SLOTS; slot++) expect_q[lane][slot].delete();
+    end
+    restart_shapes();
+  endfunction
+
+  // fails off and every record of words already sent delivered, before a reset or flush
+  task automatic settle_fails(input bit [3:0] lanes);
+    int keep_mode;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        fail_rate[lane] = 0;
+        fail_mode[lane] = 0;
+        clear_fails(lane);
+      end
+    end
+    keep_mode = fail_ready_mode;
+    fail_ready_mode = 0;
+    #(100.0);
+    wait_records(3000.0);
+    fail_ready_mode = keep_mode;
+  endtask
+
+  // defaults
+
+  initial begin
+    errors = 0;
+    checks = 0;
+    checks_on = 1'b0;
+    rand_state = 64'h2545_F491_4F6C_DD1D;
+    apb_free_at = -1.0;
+    apb_abort = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    pat_valid = 1'b0;
+    pat_lane = '0;
+    pat_data = '0;
+    fail_ready = 1'b0;
+    fail_ready_mode = 0;
+    fail_ready_duty = 50;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    lane_rst_n = 1'b0;
+    presetn = 1'b0;
+    generate_lead = 400;
+    words_min = 16;
+    words_max = 128;
+    packet_extra = 64;
+    idle_extra = 2;
+    gap_rate = 0;
+    same_shape = 1'b0;
+    filler_mask_random = 1'b1;
+    stream_duty = 100;
+    offer_blocked = 1'b1;
+    core_reset_age = 1;
+    core_release_age = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      model[lane] = new(CORE_SLOTS);
+      rx_valid[lane] = 1'b0;
+      rx_data[lane] = IDLE_WORD;
+      rx_period[lane] = 1.0;
+      rx_ppm[lane] = 0.0;
+      rx_phase[lane] = 0.0;
+      pause[lane] = 1'b1;
+      idle_invalid[lane] = 1'b0;
+      generate_on[lane] = 1'b0;
+      stream_on[lane] = 1'b1;
+      fail_rate[lane] = 0;
+      fail_mode[lane] = 0;
+      lossy[lane] = 1'b0;
+      flush_view[lane] = 1'b0;
+      first_layout[lane] = 0;
+      pattern_number[lane] = 0;
+      inject[lane] = 0;
+    end
+  end
+
+  // shared steps of the runs
+
+  int window_received [LANES];
+  int window_compared [LANES];
+  int window_stalls [LANES];
+
+  task automatic start_traffic(input bit [3:0] lanes, input real fill_ns);
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) generate_on[lane] = 1'b1;
+    #(fill_ns);
+    resume(lanes);
+  endtask
+
+  task automatic window_open();
+    int received [LANES];
+    int compared [LANES];
+    quiesce(4'hF);
+    read_counts(received, compared);
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_received[lane] = received[lane];
+      window_compared[lane] = compared[lane];
+      window_stalls[lane] = source_stalls[lane];
+    end
+    resume(4'hF);
+  endtask
+
+  // closes the window and returns the lowest lane rate
+  task automatic window_close(input string what, input int words_needed, output int lowest);
+    int received [LANES];
+    int compared [LANES];
+    quiesce(4'hF);
+    read_counts(received, compared);
+    lowest = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int got;
+      int done;
+      int rate;
+      got = received[lane] - window_received[lane];
+      done = compared[lane] - window_compared[lane];
+      rate = lane_rate(got, done);
+      note($sformatf("%s lane %0d: %0d payload words received, %0d compared, rate %0d", what, lane, got, done, rate));
+      if (rate < lowest) lowest = rate;
+      checks++;
+      if (got < words_needed) fail_msg($sformatf("%s lane %0d window holds %0d words, fewer than %0d", what, lane, got, words_needed));
+      if (rate != 100) fail_msg($sformatf("%s lane %0d rate %0d", what, lane, rate));
+      checks++;
+      if (source_stalls[lane] != window_stalls[lane]) begin
+        fail_msg($sformatf("%s lane %0d: the pattern stream fell behind, a header waited %0d lane cycles for its entries",
+                           what, lane, source_stalls[lane] - window_stalls[lane]));
+      end
+    end
+  endtask
+
+  task automatic wait_payload(input int lane, input int words);
+    int start;
+    start = payload_sent[lane];
+    while (payload_sent[lane] - start < words) @(negedge core_clk);
+  endtask
+
+  // final drain and register checks of every lane
+  task automatic finish_lanes(input bit sticky);
+    quiesce(4'hF);
+    fail_ready_mode = 0;
+    wait_records(4000.0);
+    for (int lane = 0; lane < LANES; lane++) check_lane(lane, sticky);
+  endtask
+
+  task automatic expect_irq_status(input bit [11:0] expected, input string what);
+    apb_expect(G_IRQ_STATUS, {20'd0, expected}, what);
+  endtask
+
+  // the FAIL bit of every lane that made a record since the last clear
+  function automatic bit [11:0] fail_bits(input bit [3:0] lanes);
+    bit [11:0] bits;
+    bits = '0;
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) bits[3 * lane + 1] = 1'b1;
+    return bits;
+  endfunction
+
+  // irq pulse counter (pclk)
+  int irq_pulses;
+  int irq_long_pulses;
+  int irq_length;
+  bit irq_seen;
+
+  always @(negedge pclk) begin
+    if (checks_on && presetn && $isunknown(irq)) fail_msg("irq unknown");
+    if (irq === 1'b1) begin
+      if (!irq_seen) irq_pulses++;
+      irq_length++;
+    end else begin
+      if (irq_seen && irq_length >= 2) irq_long_pulses++;
+      irq_length = 0;
+    end
+    irq_seen = (irq === 1'b1);
+  end
+
+  task automatic expect_irq(input bit level, input string what);
+    repeat (2) @(negedge pclk);
+    checks++;
+    if (irq !== level) fail_msg($sformatf("irq %b, expected %b: %s", irq, level, what));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int lowest;
+    int start [LANES];
+    rx_ppm = '{100.0, -100.0, 60.0, -60.0};
+    rx_phase = '{0.0, 0.31, 0.57, 0.83};
+    power_on();
+    setup_layouts(2, 1'b0, 0);
+    words_min = 16;
+    words_max = 256;
+    generate_lead = 900;
+    offer_blocked = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 24;
+    start_traffic(4'hF, 450.0);
+    wait_ns(500.0);
+    window_open();
+    for (int lane = 0; lane < LANES; lane++) start[lane] = payload_sent[lane];
+    for (int lane = 0; lane < LANES; lane++) wait_payload(lane, 6200 - (payload_sent[lane] - start[lane]));
+    window_close("workload", 6000, lowest);
+    $display("FIGURE lane_rate_pct %0d", lowest);
+    finish_lanes(1'b1);
+    note($sformatf("workload: %0d records checked, %0d blocked offers not taken", records_total, blocked_offers));
+  endtask
+
+  // R2: lanes in step on identical clocks and pattern shapes, so their feeds ask for the same banks
+  task automatic run_collide();
+    int lowest;
+    power_on();
+    setup_layouts(1, 1'b0, 0);
+    same_shape = 1'b1;
+    words_min = 16;
+    words_max = 64;
+    idle_extra = 0;
+    generate_lead = 700;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    start_traffic(4'hF, 450.0);
+    window_open();
+    for (int round = 0; round < 4; round++) begin
+      wait_payload(0, 300);
+      quiesce(4'hF);
+      resume(4'hF);
+    end
+    window_close("collide before reset", 1000, lowest);
+
+    // release every feed in one cycle with zero pointers
+    settle_fails(4'hF);
+    note("collide: core reset with all lanes running in step");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    loop_restart_all();
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    #(30.0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    start_traffic(4'hF, 450.0);
+    window_open();
+    wait_payload(0, 1500);
+    window_close("collide after reset", 1400, lowest);
+    finish_lanes(1'b0);
+  endtask
+
+  // R3: lane 3 idles 2 us while lanes 0 to 2 go on
+  task automatic run_idle_lane();
+    int lowest;
+    int low_cycles;
+    int beats [LANES];
+    rx_ppm = '{-40.0, 80.0, 0.0, 160.0};
+    power_on();
+    setup_layouts(2, 1'b0, 100);
+    // a third layout of lane 1, written while the lane runs
+    make_layout(1, (layout_list[1][0] + 16) & 63, 64 + urand(577), 0);
+    generate_lead = 800;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    start_traffic(4'hF, 450.0);
+    window_open();
+    wait_ns(600.0);
+    load_layout(1, (layout_list[1][0] + 16) & 63);
+    layout_list[1].push_back((layout_list[1][0] + 16) & 63);
+    note("idle_lane: lane 3 idles for 2 us");
+    quiesce(4'h8);
+    beats = beats_taken;
+    low_cycles = 0;
+    fork
+      begin
+        #(1000.0);
+        idle_invalid[3] = 1'b1;
+        #(1000.0);
+        idle_invalid[3] = 1'b0;
+      end
+      begin
+        repeat (2800) begin
+          @(negedge core_clk);
+          if (pat_ready[3] === 1'b0) low_cycles++;
+        end
+      end
+    join
+    checks++;
+    if (low_cycles < 1000) fail_msg($sformatf("pat_ready[3] low for only %0d cycles while lane 3 idled", low_cycles));
+    for (int lane = 0; lane < 3; lane++) begin
+      checks++;
+      if (beats_taken[lane] - beats[lane] < 400) fail_msg($sformatf("lane %0d took only %0d beats while lane 3 idled", lane, beats_taken[lane] - beats[lane]));
+    end
+    note($sformatf("idle_lane: pat_ready[3] low %0d of 2800 cycles; beats to lanes 0-2: %0d %0d %0d", low_cycles,
+                   beats_taken[0] - beats[0], beats_taken[1] - beats[1], beats_taken[2] - beats[2]));
+    resume(4'h8);
+    wait_ns(800.0);
+    window_close("idle_lane", 600, lowest);
+    finish_lanes(1'b1);
+  endtask
+
+  // R4: 64 or more records queued, then fail_ready high: one distinct record a cycle
+  task automatic run_drain();
+    int queued;
+    int lowest;
+    power_on();
+    setup_layouts(1, 1'b1, 0);
+    generate_lead = 250;
+    words_min = 16;
+    words_max = 64;
+    packet_extra = 0;
+
+    // random backpressure with a steady record load
+    fail_ready_mode = 2;
+    fail_ready_duty = 40;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 150;
+    start_traffic(4'hF, 400.0);
+    window_open();
+    wait_payload(0, 700);
+    fail_ready_duty = 85;
+    for (int lane = 0; lane < LANES; lane++) fail_mode[lane] = 1;
+    wait_payload(0, 100);
+    for (int lane = 0; lane < LANES; lane++) fail_mode[lane] = 0;
+    wait_payload(0, 300);
+    window_close("drain backpressure", 800, lowest);
+    resume(4'hF);
+    note($sformatf("drain: %0d records through random fail_ready", records_total));
+
+    // queue records with fail_ready low
+    settle_fails(4'hF);
+    for (int lane = 0; lane < LANES; lane++) generate_on[lane] = 1'b0;
+    while (word_q[0].size() + word_q[1].size() + word_q[2].size() + word_q[3].size() > 0) @(negedge core_clk);
+    quiesce(4'hF);
+    fail_ready_mode = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fail_mode[lane] = 1;
+      generate_pattern(lane, 40, 64, 40, '0);
+      fail_mode[lane] = 0;
+    end
+    #(300.0);
+    resume(4'hF);
+    #(700.0);
+    queued = expect_pending_all();
+    note($sformatf("drain: %0d records queued with fail_ready low", queued));
+    checks++;
+    if (queued < 64) fail_msg($sformatf("only %0d records queued", queued));
+    checks++;
+    if (fail_valid !== 1'b1) fail_msg("fail_valid low with records queued");
+    max_transfers_in_row = 0;
+    fail_ready_mode = 0;
+    wait_records(2000.0);
+    checks++;
+    if (max_transfers_in_row < queued) begin
+      fail_msg($sformatf("longest run of transfers %0d, expected %0d records in consecutive cycles", max_transfers_in_row, queued));
+    end
+    note($sformatf("drain: %0d records left in %0d consecutive cycles", queued, max_transfers_in_row));
+
+    // alternating fail_ready on a full log
+    quiesce(4'hF);
+    fail_ready_mode = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fail_mode[lane] = 1;
+      generate_pattern(lane, 40, 64, 40, '0);
+      fail_mode[lane] = 0;
+    end
+    #(300.0);
+    resume(4'hF);
+    #(600.0);
+    fail_ready_mode = 2;
+    fail_ready_duty = 50;
+    wait_records(3000.0);
+    finish_lanes(1'b1);
+  endtask
+
+  // R11: 400 records in 100 ns with fail_ready high, then a log overflow with drops
+  task automatic run_fail_burst();
+    bit [31:0] value;
+    int drops;
+    power_on();
+    setup_layouts(1, 1'b1, 0);
+    generate_lead = 200;
+    packet_extra = 0;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 60;
+    start_traffic(4'hF, 400.0);
+    wait_payload(0, 400);
+    if (verbose) show_status("fail_burst warm");
+    settle_fails(4'hF);
+    if (verbose) show_status("fail_burst settled");
+    for (int lane = 0; lane < LANES; lane++) generate_on[lane] = 1'b0;
+    while (word_q[0].size() + word_q[1].size() + word_q[2].size() + word_q[3].size() > 0) @(negedge core_clk);
+    quiesce(4'hF);
+
+    // burst: one record a word on every lane
+    fail_ready_mode = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fail_mode[lane] = 1;
+      generate_pattern(lane, 100, 64, 100, '0);
+      fail_mode[lane] = 0;
+    end
+    #(300.0);
+    if (verbose) show_status("fail_burst quiet");
+    note("fail_burst: 400 records in 100 ns");
+    resume(4'hF);
+    wait_records(2000.0);
+    if (verbose) show_status("fail_burst after burst");
+    for (int lane = 0; lane < LANES; lane++) lane_expect(lane, REG_DROPS, 32'd0, "DROPS after the burst");
+    expect_irq_status(fail_bits(4'hF), "IRQ_STATUS after the burst");
+
+    // overflow: fail_ready low until logs and record FIFOs are full
+    apb_write(G_IRQ_STATUS, 32'hFFF);
+    quiesce(4'hF);
+    fail_ready_mode = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lossy[lane] = 1'b1;
+      fail_mode[lane] = 1;
+      for (int index = 0; index < 3; index++) generate_pattern(lane, 100, 64, 100, '0);
+      fail_mode[lane] = 0;
+    end
+    #(300.0);
+    if (verbose) show_status("before overflow");
+    resume(4'hF);
+    #(800.0);
+    if (verbose) show_status("overflow");
+    checks++;
+    if (fail_valid !== 1'b1) fail_msg("fail_valid low with the logs full");
+    fail_ready_mode = 0;
+    wait_records(3000.0);
+    drops = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read(lane, REG_DROPS, value);
+      drops += int'(value);
+    end
+    note($sformatf("fail_burst: overflow dropped %0d records in the lanes, %0d skipped by the scoreboard", drops,
+                   records_skipped[0] + records_skipped[1] + records_skipped[2] + records_skipped[3] + expect_pending_all()));
+    checks++;
+    if (drops == 0) fail_msg("no drop counted after 1200 records with fail_ready low");
+    begin
+      bit [11:0] expected;
+      expected = fail_bits(4'hF);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int counts [5];
+        int mine [5];
+        model_counts(lane, mine);
+        if (mine[4] > 0) expected[3 * lane + 2] = 1'b1;
+      end
+      expect_irq_status(expected, "IRQ_STATUS after the overflow");
+    end
+    for (int lane = 0; lane < LANES; lane++) check_lane(lane, 1'b0);
+
+    // strict again
+    if (verbose) apb_write(G_IRQ_MASK, 32'h249);
+    if (verbose) apb_write(G_IRQ_STATUS, 32'hFFF);
+    if (verbose) fork begin wait (irq === 1'b1); note("irq: frame error"); show_status("frame error"); end join_none
+    for (int lane = 0; lane < LANES; lane++) begin
+      records_skipped[lane] += expect_pending(lane);
+      for (int slot = 0; slot < CORE_SLOTS; slot++) expect_q[lane][slot].delete();
+      lossy[lane] = 1'b0;
+      fail_rate[lane] = 60;
+      generate_on[lane] = 1'b1;
+    end
+    fail_ready_mode = 2;
+    fail_ready_duty = 70;
+    #(300.0);
+    wait_payload(0, 500);
+    finish_lanes(1'b1);
+  endtask
+
+  // R5: core_rst_n alone in mid-traffic with the expected FIFOs full
+  task automatic run_reset_core();
+    int lowest;
+    int sent_before [LANES];
+    bit [31:0] value;
+    power_on();
+    setup_layouts(2, 1'b0, 0);
+    apb_write(G_IRQ_MASK, 32'h555);
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    generate_lead = 800;
+    start_traffic(4'hF, 450.0);
+    wait_ns(700.0);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      settle_fails(4'hF);
+      if (episode == 1) begin
+        // records waiting in the logs are lost by the reset
+        resume(4'hF);
+        fail_ready_mode = 1;
+        for (int lane = 0; lane < LANES; lane++) fail_mode[lane] = 1;
+        wait_payload(0, 60);
+        settle_fails(4'hF);
+        fail_ready_mode = 1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+            records_skipped[lane] += expect_q[lane][slot].size();
+          end
+        end
+      end
+      wait_ns(100.0 + 7.0 * episode);
+      for (int lane = 0; lane < LANES; lane++) sent_before[lane] = model[lane].words_received;
+      if (verbose) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_read(lane, REG_WORDS_RECEIVED, value);
+          note($sformatf("lane %0d WORDS_RECEIVED %0d, model %0d, payload sent %0d", lane, value, model[lane].words_received, payload_sent[lane]));
+        end
+        for (int lane = 0; lane < LANES; lane++) sent_before[lane] = model[lane].words_received;
+      end
+      note($sformatf("reset_core: core reset %0d in mid-traffic", episode));
+      core_rst_n = 1'b0;
+      loop_restart_all();
+      // beats are offered from the first cycle after the release
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+      wait_ns(15.0);
+      apb_expect(G_LANE_STATE, 32'h2, "LANE_STATE in core reset");
+      lane_read(1, REG_WORDS_RECEIVED, value);
+      @(negedge pclk);
+      #(2.0);
+      core_rst_n = 1'b1;
+      fail_ready_mode = 0;
+      repeat (2) @(posedge pclk);
+      apb_expect(G_IRQ_MASK, 32'h555, "IRQ_MASK after core reset");
+      apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after core reset");
+      if (verbose) show_status("after core reset");
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_read(lane, REG_WORDS_RECEIVED, value);
+        checks++;
+        if (int'(value) > sent_before[lane] || int'(value) < sent_before[lane] - 40) begin
+          fail_msg($sformatf("lane %0d WORDS_RECEIVED %0d after core reset, %0d words sent before, %0d words of the cut pattern unsent",
+                             lane, value, sent_before[lane], words_cut[lane]));
+        end
+        rebase_counts(lane);
+      end
+      start_traffic(4'hF, 400.0);
+      window_open();
+      wait_payload(0, 900);
+      window_close($sformatf("reset_core after reset %0d", episode), 800, lowest);
+    end
+    finish_lanes(1'b0);
+  endtask
+
+  // R5, R6: lane_rst_n alone, with and without an access pending, at both rates
+  task automatic run_reset_lane();
+    bit [31:0] value;
+    bit [31:0] status_before;
+    bit error;
+    int waits;
+    int lowest;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      layout_list[lane].delete();
+      make_layout(lane, 0, 64 + urand(577), 0);
+      make_layout(lane, LAYOUT_STRIDE, 64 + urand(577), 0);
+      layout_list[lane].push_back(0);
+      layout_list[lane].push_back(LAYOUT_STRIDE);
+      load_layout(lane, 0);
+      load_layout(lane, LAYOUT_STRIDE);
+      first_layout[lane] = LAYOUT_STRIDE;
+      write_ctrl(lane, 1'b0);
+      generate_layout[lane] = LAYOUT_STRIDE;
+    end
+    apb_write(G_IRQ_MASK, 32'hFFF);
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    generate_lead = 800;
+    start_traffic(4'hF, 450.0);
+    wait_ns(600.0);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      settle_fails(4'hF);
+      if (episode == 1) begin
+        // run at rate B, then let the reset return the lanes to rate A
+        quiesce(4'hF);
+        apb_write(G_CTRL, 32'h1);
+        set_rx_rate(1'b1);
+        apb_expect(G_CTRL, 32'h1, "CTRL.RATE_SEL_B");
+        wait_ns(100.0);
+        for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+        resume(4'hF);
+        wait_payload(0, 400);
+        settle_fails(4'hF);
+      end
+      apb_read(G_IRQ_STATUS, status_before);
+      note($sformatf("reset_lane: lane reset %0d, IRQ_STATUS %h", episode, status_before));
+      if (episode == 0) begin
+        fork
+          begin
+            bit [31:0] rdata;
+            apb_access(1'b1, lane_address(1, REG_TABLE_ADDR), 32'h15, rdata, error, waits);
+          end
+          begin
+            wait (psel === 1'b1);
+            #(22.0);
+            lane_rst_n = 1'b0;
+          end
+        join
+        checks++;
+        if (!error) fail_msg("lane write cut by lane_rst_n ended without pslverr");
+      end else begin
+        lane_rst_n = 1'b0;
+      end
+      loop_restart_all();
+      for (int lane = 0; lane < LANES; lane++) begin
+        model[lane].lane_reset();
+        first_layout[lane] = 0;
+        generate_layout[lane] = 0;
+        records_expected[lane] = 0;
+        records_skipped[lane] = 0;
+        for (int index = 0; index < 5; index++) begin
+          base_dut[lane][index] = 0;
+          base_model[lane][index] = 0;
+        end
+      end
+      set_rx_rate(1'b0);
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+      wait_ns(30.0);
+      apb_expect(G_LANE_STATE, 32'h1, "LANE_STATE in lane reset");
+      begin
+        bit [31:0] rdata;
+        apb_access(1'b0, lane_address(2, REG_STATUS), '0, rdata, error, waits);
+        checks++;
+        if (!error || waits != 0) fail_msg($sformatf("access to a lane in reset: pslverr %b after %0d wait cycles", error, waits));
+        apb_access(1'b1, lane_address(3, REG_TABLE_ADDR), 32'h2A, rdata, error, waits);
+        checks++;
+        if (!error || waits != 0) fail_msg($sformatf("write to a lane in reset: pslverr %b after %0d wait cycles", error, waits));
+      end
+      @(negedge pclk);
+      #(1.1);
+      lane_rst_n = 1'b1;
+      repeat (2) @(posedge pclk);
+      lane_expect(0, REG_CTRL, 32'h0, "CTRL after lane reset");
+      apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after lane reset");
+      apb_expect(G_CTRL, 32'h0, "CTRL.RATE_SEL_B after lane reset");
+      apb_expect(G_IRQ_STATUS, status_before, "IRQ_STATUS kept over lane reset");
+      lane_expect(1, REG_TABLE_ADDR, 32'h0, "TABLE_ADDR after a write cut by lane reset");
+      lane_expect(3, REG_TABLE_ADDR, 32'h0, "TABLE_ADDR after a write refused in lane reset");
+      for (int lane = 0; lane < LANES; lane++) check_lane(lane, lane == 2);
+      wait_ns(200.0);
+      lane_expect(1, REG_TABLE_ADDR, 32'h0, "TABLE_ADDR 200 ns later");
+      start_traffic(4'hF, 400.0);
+      window_open();
+      wait_payload(0, 800);
+      window_close($sformatf("reset_lane after reset %0d", episode), 700, lowest);
+    end
+    finish_lanes(1'b1);
+  endtask
+
+  // R6, S5: presetn alone at rate B, with and without a lane access pending; rate A to B and back
+  task automatic run_reset_apb();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int lowest;
+    int packets_at [LANES];
+    rx_ppm = '{20.0, -20.0, 100.0, -160.0};
+    power_on();
+    setup_layouts(1, 1'b1, 0);
+    packet_extra = 0;
+    generate_lead = 300;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    start_traffic(4'hF, 400.0);
+    wait_payload(0, 300);
+
+    // to rate B with the lanes idle
+    quiesce(4'hF);
+    note("reset_apb: switching to rate B");
+    apb_write(G_CTRL, 32'h1);
+    set_rx_rate(1'b1);
+    wait_ns(100.0);
+    packets_at = packets_sent;
+    window_open();
+    wait_payload(0, 200);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      // a record and its interrupt request close before the reset
+      apb_write(G_IRQ_MASK, 32'hFFF);
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 0;
+      for (int lane = 0; lane < LANES; lane++) clear_fails(lane);
+      wait_ns(300.0);
+      apb_write(G_IRQ_STATUS, 32'hFFF);
+      for (int index = 4; index < word_q[0].size(); index++) begin
+        if (word_q[0][index].payload) begin
+          word_q[0][index].data[0] = ~word_q[0][index].expected[0];
+          break;
+        end
+      end
+      if (episode == 0) begin
+        wait_ns(40.0 + 6.0 * 1.6);
+        presetn = 1'b0;
+      end else begin
+        fork
+          apb_access(1'b1, lane_address(2, REG_TABLE_ADDR), 32'h2A, rdata, error, waits);
+          begin
+            wait (penable === 1'b1);
+            #(13.0);
+            apb_abort = 1'b1;
+            presetn = 1'b0;
+          end
+        join
+        apb_abort = 1'b0;
+      end
+      note($sformatf("reset_apb: APB reset %0d%s", episode, episode == 1 ? " with a lane write pending" : ""));
+      wait_ns(45.0);
+      checks++;
+      if (irq !== 1'b0) fail_msg("irq high in APB reset");
+      @(negedge pclk);
+      #(0.7);
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      apb_expect(G_ID, ID_VALUE, "ID after APB reset");
+      apb_expect(G_CTRL, 32'h1, "CTRL.RATE_SEL_B kept over APB reset");
+      apb_expect(G_IRQ_MASK, 32'h0, "IRQ_MASK after APB reset");
+      if (episode == 1) begin
+        lane_read(2, REG_TABLE_ADDR, value);
+        checks++;
+        if (value != 32'h2A && value != 32'(layout_list[2][0] + CORE_SLOTS & 63)) begin
+          fail_msg($sformatf("TABLE_ADDR %h after a write abandoned by APB reset", value));
+        end
+        lane_write(2, REG_TABLE_ADDR, 32'h5);
+        lane_expect(2, REG_TABLE_ADDR, 32'h5, "TABLE_ADDR written after APB reset");
+      end
+      // the request in flight may set its bit once; cleared, it stays clear
+      wait_ns(300.0);
+      apb_read(G_IRQ_STATUS, value);
+      checks++;
+      if ((value & ~32'h2) != 0) fail_msg($sformatf("IRQ_STATUS %h after APB reset", value));
+      apb_write(G_IRQ_STATUS, 32'hFFF);
+      wait_ns(300.0);
+      expect_irq_status(12'h0, "IRQ_STATUS stays clear after APB reset");
+      if (episode == 1) lane_expect(2, REG_TABLE_ADDR, 32'h5, "TABLE_ADDR 600 ns after APB reset");
+      // one new event sets its bit once
+      apb_write(G_IRQ_MASK, 32'h010);
+      for (int index = 4; index < word_q[1].size(); index++) begin
+        if (word_q[1][index].payload) begin
+          word_q[1][index].data[1] = ~word_q[1][index].expected[1];
+          break;
+        end
+      end
+      wait_ns(250.0);
+      apb_read(G_IRQ_STATUS, value);
+      checks++;
+      if (value != 32'h010 && expect_pending(1) == 0 && records_expected[1] > 0) begin
+        // the flipped bit may miss every field; then no event is due
+        note($sformatf("IRQ_STATUS %h after one lane 1 record", value));
+      end
+      expect_irq(value[4], "irq follows lane 1 FAIL");
+      apb_write(G_IRQ_STATUS, 32'hFFF);
+      expect_irq(1'b0, "irq after clear");
+      wait_ns(200.0);
+      expect_irq_status(12'h0, "IRQ_STATUS after one event and its clear");
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+      wait_payload(0, 150);
+    end
+    window_close("reset_apb at rate B", 500, lowest);
+    note($sformatf("reset_apb: packets at rate B on lane 0: %0d", packets_sent[0] - packets_at[0]));
+    checks++;
+    if (packets_sent[0] - packets_at[0] < 250) fail_msg("fewer than 250 packets at rate B");
+
+    // back to rate A with the lanes idle
+    note("reset_apb: switching back to rate A");
+    apb_write(G_CTRL, 32'h0);
+    set_rx_rate(1'b0);
+    wait_ns(100.0);
+    packets_at = packets_sent;
+    window_open();
+    wait_payload(0, 400);
+    window_close("reset_apb at rate A", 350, lowest);
+    note($sformatf("reset_apb: packets at rate A on lane 0: %0d", packets_sent[0] - packets_at[0]));
+    checks++;
+    if (packets_sent[0] - packets_at[0] < 250) fail_msg("fewer than 250 packets back at rate A");
+    finish_lanes(1'b0);
+  endtask
+
+  // R7 at the top: framing errors and flush of one lane while the others run
+  // a lane flushed while it receives may have taken the header of its last words or not
+  task automatic flush_lane(input int lane, input bit running);
+    write_ctrl(lane, 1'b1);
+    flush_view[lane] = 1'b0;
+    wait_core(8);
+    flush_view[lane] = 1'b1;
+    generate_on[lane] = 1'b0;
+    restart_lane(lane);
+    model[lane].flush();
+    for (int slot = 0; slot < CORE_SLOTS; slot++) expect_q[lane][slot].delete();
+    apb_expect(G_LANE_STATE, 32'(1 << (4 + lane)), "LANE_STATE in flush");
+    begin
+      bit [31:0] value;
+      lane_read(lane, REG_STATUS, value);
+      checks++;
+      if ((value & ~32'h20 & (running ? ~32'h03FF_0000 : '1)) != (model[lane].status_word(1'b0) & ~32'h20 & (running ? ~32'h03FF_0000 : '1))) begin
+        fail_msg($sformatf("lane %0d STATUS %h in flush, expected %h", lane, value, model[lane].status_word(1'b0)));
+      end
+    end
+    wait_ns(50.0);
+    flush_view[lane] = 1'b0;
+    write_ctrl(lane, 1'b0);
+    apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after flush");
+  endtask
+
+  task automatic frame_episode(input int lane, input int cause);
+    bit [31:0] value;
+    realtime start;
+    note($sformatf("flush: lane %0d framing error cause %0d", lane, cause));
+    if (cause == 5) begin
+      // withheld entries: flush first, then a pattern with no entries
+      settle_fails(4'(1 << lane));
+      flush_lane(lane, 1'b1);
+      stream_on[lane] = 1'b0;
+      inject[lane] = 5;
+      generate_pattern(lane, 0, 0, 0, '0);
+      pause[lane] = 1'b0;
+    end else begin
+      inject[lane] = cause;
+    end
+    start = $realtime;
+    while (!model[lane].stopped && $realtime - start < 3000.0) @(negedge core_clk);
+    if (!model[lane].stopped) fail_msg($sformatf("lane %0d error of cause %0d never sent", lane, cause));
+    wait_ns(150.0);
+    lane_expect(lane, REG_STATUS, model[lane].status_word(1'b1) & ~32'h1 | 32'h20, "STATUS after a framing error");
+    apb_read(G_IRQ_STATUS, value);
+    checks++;
+    if (value[3 * lane] !== 1'b1) fail_msg($sformatf("lane %0d FRAME_ERR not set: IRQ_STATUS %h", lane, value));
+    for (int other = 0; other < LANES; other++) begin
+      if (other != lane && value[3 * other] !== 1'b0) fail_msg($sformatf("FRAME_ERR of lane %0d set: IRQ_STATUS %h", other, value));
+    end
+    expect_irq(1'b1, "FRAME_ERR unmasked");
+    apb_write(G_IRQ_STATUS, 32'(1 << (3 * lane)));
+    apb_read(G_IRQ_STATUS, value);
+    checks++;
+    if (value[3 * lane] !== 1'b0) fail_msg("FRAME_ERR not cleared");
+    // records made before the error come out, then the lane is flushed
+    wait_records(2000.0);
+    flush_lane(lane, 1'b0);
+    stream_on[lane] = 1'b1;
+    rebase_counts(lane);
+    fail_rate[lane] = 40;
+    generate_on[lane] = 1'b1;
+    #(300.0);
+    pause[lane] = 1'b0;
+  endtask
+
+  task automatic run_flush();
+    int lowest;
+    power_on();
+    setup_layouts(2, 1'b0, 50);
+    apb_write(G_IRQ_MASK, 32'h249);
+    generate_lead = 500;
+    words_max = 96;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    start_traffic(4'hF, 450.0);
+    wait_ns(300.0);
+
+    // flush of a running lane with no error
+    note("flush: lane 2 flushed in mid-pattern");
+    settle_fails(4'h4);
+    flush_lane(2, 1'b1);
+    rebase_counts(2);
+    fail_rate[2] = 40;
+    generate_on[2] = 1'b1;
+    #(300.0);
+    pause[2] = 1'b0;
+    wait_payload(2, 300);
+
+    frame_episode(0, 1);
+    frame_episode(1, 5);
+    frame_episode(2, 2);
+    frame_episode(3, 3);
+    frame_episode(0, 6);
+    window_open();
+    wait_payload(0, 400);
+    window_close("flush after recovery", 300, lowest);
+    finish_lanes(1'b1);
+  endtask
+
+  // register map, reset values, interrupts and the W1C race
+  task automatic run_apb();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit error;
+    int waits;
+    int events;
+    int pulses;
+    int long_pulses;
+    bit stop_writes;
+    power_on();
+    note("apb: reset values and register map");
+    apb_expect(G_ID, ID_VALUE, "ID");
+    apb_expect(12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    apb_expect(G_CTRL, 32'h0, "CTRL");
+    apb_expect(G_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    apb_expect(G_IRQ_MASK, 32'h0, "IRQ_MASK");
+    apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE");
+    checks++;
+    if (irq !== 1'b0) fail_msg("irq high after reset");
+    foreach (model[lane]) begin
+      lane_expect(lane, REG_CTRL, 32'h0, "CTRL");
+      lane_read(lane, REG_STATUS, value);
+      checks++;
+      if ((value & ~32'h20) != 0) fail_msg($sformatf("lane %0d STATUS %h after reset", lane, value));
+      lane_expect(lane, REG_TABLE_ADDR, 32'h0, "TABLE_ADDR");
+      lane_expect(lane, REG_WORDS_RECEIVED, 32'h0, "WORDS_RECEIVED");
+      lane_expect(lane, REG_DROPS, 32'h0, "DROPS");
+    end
+    lane_expect(1, REG_PATTERNS, 32'h0, "PATTERNS");
+    lane_expect(2, REG_WORDS_COMPARED, 32'h0, "WORDS_COMPARED");
+    lane_expect(3, REG_RECORDS, 32'h0, "RECORDS");
+    lane_expect(0, 8'h44, 32'h0, "SLOT_FAILS 0 high");
+    lane_expect(3, 8'(REG_SLOT_FAILS + 8 * (CORE_SLOTS - 1)), 32'h0, "SLOT_FAILS last low");
+
+    // unmapped addresses
+    foreach (model[index]) begin
+      bit [11:0] address;
+      address = (index == 0) ? 12'h014 : (index == 1) ? 12'h3FC : (index == 2) ? 12'h800 : 12'hFFC;
+      apb_access(1'b0, address, '0, rdata, error, waits);
+      checks++;
+      if (!error || waits != 0 || rdata != 0) fail_msg($sformatf("unmapped read %h: pslverr %b waits %0d data %h", address, error, waits, rdata));
+      apb_access(1'b1, address, 32'hFFFF_FFFF, rdata, error, waits);
+      checks++;
+      if (!error || waits != 0) fail_msg($sformatf("unmapped write %h: pslverr %b waits %0d", address, error, waits));
+    end
+    apb_access(1'b0, G_IRQ_MASK, '0, rdata, error, waits);
+    checks++;
+    if (error || waits != 0) fail_msg($sformatf("global read: pslverr %b after %0d wait cycles", error, waits));
+    apb_expect(G_IRQ_MASK, 32'h0, "IRQ_MASK after unmapped writes");
+    apb_expect(G_CTRL, 32'h0, "CTRL after unmapped writes");
+
+    // global fields
+    apb_write(G_ID, 32'h0);
+    apb_expect(G_ID, ID_VALUE, "ID after a write");
+    apb_write(G_IRQ_MASK, 32'hFFFF_FFFF);
+    apb_expect(G_IRQ_MASK, 32'hFFF, "IRQ_MASK all ones");
+    apb_write(12'h00E, 32'h0A5);
+    apb_expect(G_IRQ_MASK, 32'h0A5, "IRQ_MASK through paddr[1:0]");
+    apb_write(G_CTRL, 32'hFFFF_FFFE);
+    apb_expect(G_CTRL, 32'h0, "CTRL with bit 0 clear");
+    apb_write(G_IRQ_STATUS, 32'hFFFF_FFFF);
+    apb_expect(G_IRQ_STATUS, 32'h0, "IRQ_STATUS after a W1C of nothing");
+    apb_write(G_LANE_STATE, 32'hFFFF_FFFF);
+    apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after a write");
+    apb_write(G_IRQ_MASK, 32'h0);
+
+    // lane fields
+    lane_write(2, REG_CTRL, 32'hFFFF_FFFE);
+    lane_expect(2, REG_CTRL, 32'h0000_3F00, "CTRL fields");
+    lane_write(2, REG_CTRL, 32'h0);
+    lane_write(1, REG_TABLE_ADDR, 32'hFFFF_FFFF);
+    lane_expect(1, REG_TABLE_ADDR, 32'h3F, "TABLE_ADDR field");
+    table_copy[1][63] = 28'h0;
+    lane_write(1, REG_TABLE_DATA, 32'hF000_0000);
+    model[1].write_row(63, 28'h0);
+    lane_expect(1, REG_TABLE_ADDR, 32'h0, "TABLE_ADDR wraps after a table write");
+    lane_expect(1, REG_TABLE_DATA, 32'h0, "TABLE_DATA reads 0");
+    lane_write(3, REG_PATTERNS, 32'h1234);
+    lane_write(3, REG_STATUS, 32'hFFFF_FFFF);
+    lane_write(3, 8'h24, 32'hFFFF_FFFF);
+    lane_write(3, 8'(REG_SLOT_FAILS + 8 * CORE_SLOTS), 32'hFFFF_FFFF);
+    lane_expect(3, REG_PATTERNS, 32'h0, "PATTERNS after a write");
+    lane_expect(3, REG_STATUS, 32'h20, "STATUS after a write");
+    lane_expect(3, 8'h24, 32'h0, "offset 0x24");
+    lane_expect(3, 8'h3C, 32'h0, "offset 0x3C");
+    lane_expect(3, 8'(REG_SLOT_FAILS + 8 * CORE_SLOTS), 32'h0, "first offset past the slots");
+    lane_expect(3, 8'hFC, 32'h0, "offset 0xFC");
+
+    // traffic with fails on every lane
+    note("apb: traffic, sticky fails and interrupts");
+    setup_layouts(1, 1'b1, 0);
+    packet_extra = 0;
+    generate_lead = 300;
+    words_min = 64;
+    words_max = 128;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 60;
+    start_traffic(4'hF, 400.0);
+    wait_payload(0, 600);
+    settle_fails(4'hF);
+    expect_irq_status(fail_bits(4'hF), "IRQ_STATUS after fails on every lane");
+    expect_irq(1'b0, "irq with every source masked");
+    apb_write(G_IRQ_MASK, 32'h080);
+    expect_irq(1'b1, "irq with lane 2 FAIL unmasked");
+    apb_write(G_IRQ_STATUS, 32'hF7F);
+    expect_irq(1'b1, "irq after clearing other bits");
+    expect_irq_status(12'h080, "IRQ_STATUS after a partial clear");
+    apb_write(G_IRQ_STATUS, 32'h080);
+    expect_irq(1'b0, "irq after clearing its bit");
+    expect_irq_status(12'h0, "IRQ_STATUS after the last clear");
+    quiesce(4'hF);
+    check_lane(0, 1'b1);
+    resume(4'hF);
+    lane_write(0, REG_SLOT_FAILS, 32'h0000_FFFF);
+    lane_write(0, 8'(REG_SLOT_FAILS + 12), 32'hFFFF_0000);
+    model[0].slot_fails[0][15:0] = '0;
+    model[0].slot_fails[1][63:48] = '0;
+    lane_expect(0, REG_SLOT_FAILS, {model[0].slot_fails[0][31:0]}, "SLOT_FAILS 0 low after W1C");
+    lane_expect(0, 8'(REG_SLOT_FAILS + 12), {model[0].slot_fails[1][63:32]}, "SLOT_FAILS 1 high after W1C");
+
+    // W1C race: back-to-back clears of lane 0 FAIL while single events arrive
+    note("apb: lane 0 FAIL events under back-to-back W1C writes");
+    apb_write(G_IRQ_MASK, 32'h002);
+    fail_mode[0] = 3;
+    for (int lane = 1; lane < LANES; lane++) fail_rate[lane] = 0;
+    wait_ns(200.0);
+    events = records_expected[0];
+    pulses = irq_pulses;
+    long_pulses = irq_long_pulses;
+    stop_writes = 1'b0;
+    fork
+      begin
+        wait_payload(0, 1400);
+        fail_mode[0] = 0;
+        clear_fails(0);
+        wait_ns(300.0);
+        stop_writes = 1'b1;
+      end
+      begin
+        while (!stop_writes) apb_write(G_IRQ_STATUS, 32'h002);
+      end
+    join
+    events = records_expected[0] - events;
+    pulses = irq_pulses - pulses;
+    long_pulses = irq_long_pulses - long_pulses;
+    note($sformatf("apb: %0d FAIL events gave %0d irq pulses, %0d of them two cycles long", events, pulses, long_pulses));
+    checks++;
+    if (pulses != events) fail_msg($sformatf("%0d events under W1C writes gave %0d irq pulses", events, pulses));
+    expect_irq_status(12'h0, "IRQ_STATUS after the race");
+    finish_lanes(1'b1);
+  endtask
+
+  // top
+
+  initial begin
+    real limit;
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seed=%d", seed)) rand_state = rand_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    limit = 30000.0;
+    fork
+      begin
+        #(limit);
+        fail_msg($sformatf("watchdog: run %s still going after %0.0f ns", test_name, limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    note($sformatf("run %s", test_name));
+    case (test_name)
+      "workload": run_workload();
+      "collide": run_collide();
+      "idle_lane": run_idle_lane();
+      "drain": run_drain();
+      "fail_burst": run_fail_burst();
+      "reset_core": run_reset_core();
+      "reset_lane": run_reset_lane();
+      "reset_apb": run_reset_apb();
+      "flush": run_flush();
+      "apb": run_apb();
+      default: fail_msg($sformatf("unknown run %s", test_name));
+    endcase
+    note($sformatf("run %s: %0d checks, %0d records compared, %0d APB accesses", test_name, checks, records_total, apb_accesses));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
