@@ -51,7 +51,8 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - ``lane_rst_n`` alone with the expected FIFO full leaves the feed without credits forever, or with a
        pointer inside an aborted pattern; ``core_rst_n`` alone is the mirror case.
      - The expected-data loop is reset as one unit by either reset, synchronized into each domain.
-     - ``top:test=reset_core`` and ``top:test=reset_lane``; ``lane:test=resets``.
+     - ``lane:test=resets`` passes. ``top:test=reset_core`` and ``top:test=reset_lane`` fail on a record
+       with a random fail vector after the reset, and are listed in signoff/pending.
    * - R6
      - medium
      - Handshake ends reset on one side only: after ``lane_rst_n`` a stale request replays the last write;
@@ -70,7 +71,8 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - A glitch-free mux built from clock gates whose enables are held by case analysis passes no rising
        edge in the timer, leaving the lane domain untimed.
      - Falling-edge select flops and AND/OR cells; the flow leaves ``scan_en`` and ``scan_mode`` free.
-     - Flow timing reports with no unclocked lane register in any mode; shift hold at FF in sign-off.
+     - The early sign-off's ``constrained`` check on the placed partition: no register clock pin without a
+       clock in func_a, func_b or shift. Shift hold at FF in the full sign-off (not run yet).
    * - R9
      - medium
      - A layout read from the one-port table after its header reaches the last slot about K words late.
@@ -82,7 +84,8 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - K cores failing in consecutive minimum packets make K records a lane cycle against one written, and
        the losses are not counted.
      - Two-record queue in every slot, drops counted where they happen.
-     - ``lane:test=burst``: records delivered plus ``DROPS`` equal the model's records.
+     - ``lane:test=layouts``: all K cores failing in consecutive minimum packets; records delivered plus
+       ``DROPS`` equal the model's records, and no record is lost that no round-robin order could drop.
    * - R11
      - medium
      - Single-port fail logs with one read a cycle for the drain leave one write a cycle, so a four-lane
@@ -108,13 +111,14 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        later comparison.
      - W is a multiple of four; the source sends filler words with a zero mask, and the framer consumes
        them as payload.
-     - ``lane:test=filler``: patterns whose packets end inside the last beat.
+     - ``lane:test=drift``: patterns whose packets end inside the last beat, filler words masked.
    * - S3
      - high
      - After an expected-data underrun the next word is compared with the late entry, and every later one
        is one entry off.
      - An empty expected FIFO at a payload word is a framing error (cause 5), recovered by flush.
-     - ``lane:test=framing`` (entries withheld).
+     - ``lane:test=underrun``: entries withheld until a payload word finds the FIFO empty; cause 5, no
+       false record, clean compare after flush.
    * - S4
      - medium
      - With no limit on frequency offset or pattern length, the elastic buffer overflows in a long pattern.
@@ -131,5 +135,13 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - One-packet patterns bring the next header before the shadow set of its layout is complete.
      - Minimum header spacing K + 4 lane cycles (met by W of 16 or more); an early header is a framing
        error (cause 4).
-     - ``lane:test=layouts`` at the minimum spacing, and ``lane:test=framing`` with a header that arrives
-       too early.
+     - ``lane:test=drift`` at the minimum header spacing, and ``lane:test=flush`` with a header that
+       arrives right after a flush, before the shadow set is loaded (cause 4).
+   * - D1
+     - low
+     - ``presetn`` abandons a write to a lane's ``CTRL`` after its request reached the lane: the lane's
+       FLUSH changes but the top's copy, updated on the acknowledge, does not, so the lane feed and the lane
+       disagree until the next write.
+     - Open. Software must write ``CTRL`` of every lane again after an APB reset; the specification's Flush
+       section is to say so.
+     - Not tested yet.

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
+5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
+estimates. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+
+==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
+Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
+==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
+R01  4706aed    sfd_lane  synthesis, K = 8 -35 ps est.  -154 ps      -         -        -     4,100               r01_first_synthesis.rst
+R01  4706aed    pewee_sfd synthesis        -456 ps pclk -            -         -        -     19,097 (own)        r01_first_synthesis.rst
+R02  b107751    sfd_lane  placement, K = 8 +30.0 ps     0            met       -        -     4,038               r02_first_placement.rst
+R02  b107751    pewee_sfd placement        -55.6 ps     -223.5 ps    met       -        -     8,782               r02_first_placement.rst
+R03  96220d1    both      early sign-off   -            -            -         -        -     -                   r03_early_signoff.rst
+R04  d846be7    sfd_lane  bench, mutants   -            -            -         -        -     -                   r04_partition_bench.rst
+R05  890debb    pewee_sfd bench            -            -            -         -        -     -                   r05_top_bench.rst
+R06  d00708f    sfd_lane  placement, K = 10 +38.6 ps    0            met       -        -     4,709               r06_placement_k10.rst
+R06  d00708f    pewee_sfd placement        +41.6 ps     0            met       -        -     8,909               r06_placement_k10.rst
+==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
