@@ -86,19 +86,19 @@ Address        Region
 Global registers
 ~~~~~~~~~~~~~~~~
 
-====== ============ ====== ======= ========= ============================================================
-Offset Name         Bits   Access  Reset     Function
-====== ============ ====== ======= ========= ============================================================
+====== ============ ====== ======= ========== ============================================================
+Offset Name         Bits   Access  Reset      Function
+====== ============ ====== ======= ========== ============================================================
 0x000  ID           31:0   RO      0x53464401 block identity and version
-0x004  CTRL         0      RW      0         RATE_SEL_B: 1 runs every lane from rate B. Reset only by
-                                             ``lane_rst_n``
-0x008  IRQ_STATUS   11:0   W1C     0         sticky sources, bit 3L + n: n = 0 FRAME_ERR, 1 FAIL, 2 DROP
-                                             of lane L. Writing 1 clears a bit
-0x00C  IRQ_MASK     11:0   RW      0         1 enables the source's bit onto ``irq``
-0x010  LANE_STATE   0      RO      -         ``lane_rst_n`` in reset, as seen in ``pclk``
-                    1      RO      -         ``core_rst_n`` in reset, as seen in ``pclk``
-                    7:4    RO      0         the top's copy of each lane's ``CTRL.FLUSH``
-====== ============ ====== ======= ========= ============================================================
+0x004  CTRL         0      RW      0          RATE_SEL_B: 1 runs every lane from rate B. Reset only by
+                                              ``lane_rst_n``
+0x008  IRQ_STATUS   11:0   W1C     0          sticky sources, bit 3L + n: n = 0 FRAME_ERR, 1 FAIL, 2 DROP
+                                              of lane L. Writing 1 clears a bit
+0x00C  IRQ_MASK     11:0   RW      0          1 enables the source's bit onto ``irq``
+0x010  LANE_STATE   0      RO      none       ``lane_rst_n`` in reset, as seen in ``pclk``
+                    1      RO      none       ``core_rst_n`` in reset, as seen in ``pclk``
+                    7:4    RO      0          the top's copy of each lane's ``CTRL.FLUSH``
+====== ============ ====== ======= ========== ============================================================
 
 Unlisted bits read 0 and ignore writes. If an interrupt event of a source and a write of 1 to its bit meet
 in the same ``pclk`` cycle, the event wins and the bit stays set.
@@ -121,7 +121,7 @@ Offset Name           Bits   Access  Reset  Function
                       5      RO      0      LAYOUT_READY: the shadow set holds the named layout
                       25:16  RO      0      LAST_PATTERN: number of the last accepted header
 0x08   TABLE_ADDR     5:0    RW      0      row of the next table write; adds one after each write
-0x0C   TABLE_DATA     27:0   WO      -      writes the row at TABLE_ADDR; reads return 0
+0x0C   TABLE_DATA     27:0   WO      none   writes the row at TABLE_ADDR; reads return 0
 0x10   PATTERNS       31:0   RO      0      patterns whose last payload word was received
 0x14   WORDS_RECEIVED 31:0   RO      0      payload words received
 0x18   WORDS_COMPARED 31:0   RO      0      payload words compared with an expected entry

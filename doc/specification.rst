@@ -14,12 +14,12 @@ review of the plan and the test of each finding are in the design review table (
 Levels and sizing
 -----------------
 
-========== ============ =========== ========================= =====================
-Level      Module       Instances   Cells (plan)              Macros
-========== ============ =========== ========================= =====================
-partition  ``sfd_lane`` 4           64,000 each               5 each
-top        ``pewee_sfd`` 1          30,000 own                10
-========== ============ =========== ========================= =====================
+========== ============== =========== ========================= =====================
+Level      Module         Instances   Cells (plan)              Macros
+========== ============== =========== ========================= =====================
+partition  ``sfd_lane``   4           64,000 each               5 each
+top        ``pewee_sfd``   1          30,000 own                10
+========== ============== =========== ========================= =====================
 
 The number of core slots in a lane is the parameter ``CORE_SLOTS`` (K) of ``sfd_lane``. It is set as the
 module's default and never overridden at the top. The accepted range is 4 to 10 and the planned value is 8.

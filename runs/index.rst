@@ -15,6 +15,8 @@ R02  b107751    pewee_sfd placement        -55.6 ps     -223.5 ps    met       -
 R03  96220d1    both      early sign-off   -            -            -         -        -     -                   r03_early_signoff.rst
 R04  d846be7    sfd_lane  bench, mutants   -            -            -         -        -     -                   r04_partition_bench.rst
 R05  890debb    pewee_sfd bench            -            -            -         -        -     -                   r05_top_bench.rst
-R06  d00708f    sfd_lane  placement, K = 10 +38.6 ps    0            met       -        -     4,709               r06_placement_k10.rst
+R06  d00708f    sfd_lane  place, K = 10    +38.6 ps     0            met       -        -     4,709               r06_placement_k10.rst
 R06  d00708f    pewee_sfd placement        +41.6 ps     0            met       -        -     8,909               r06_placement_k10.rst
+R07  890debb    sfd_lane  placement, K = 8 +47.6 ps     0            met       -        -     4,075               r07_ci_placement_k8.rst
+R07  890debb    pewee_sfd placement        -47.7 ps     -84.6 ps     met       -        -     8,938               r07_ci_placement_k8.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

@@ -5,17 +5,17 @@ The partition was placed at K = 8 from the netlists of R01, then its LEF and its
 views were written from the placed database, one session per corner, and the top was placed against
 them. Clocks are ideal at this stage; timing uses 5% OCV, the locked uncertainty and the scan flops.
 
-================= ================================ ========================================
-Figure            sfd_lane                         pewee_sfd
-================= ================================ ========================================
-outline           179.0 x 44.0 um die              756.0 x 151.2 um (5.00:1)
-cells             21,248 synthesized, 24,081 placed 31,850 synthesized, 54,852 placed
-utilization       62.0% after scan, 65.4% placed  strip 13.5%
-setup at SS       all clocks met (rate_a +30 ps)   core_clk -55.6 ps (6 endpoints),
-                                                   rate_a -248 ps, pclk -539 ps
-hold at SS and FF met                              met
-scan chains       8 (6 lane, 1 rx_wclk, 1 core)    8 (7 core_clk, 1 pclk)
-================= ================================ ========================================
+================= ====================================== ========================================
+Figure            sfd_lane                               pewee_sfd
+================= ====================================== ========================================
+outline           179.0 x 44.0 um die                    756.0 x 151.2 um (5.00:1)
+cells             21,248 synthesized, 24,081 placed       31,850 synthesized, 54,852 placed
+utilization       62.0% after scan, 65.4% placed  strip       13.5%
+setup at SS       all clocks met (rate_a +30 ps)         core_clk -55.6 ps (6 endpoints),
+                                                         rate_a -248 ps, pclk -539 ps
+hold at SS and FF met                                    met
+scan chains       8 (6 lane, 1 rx_wclk, 1 core)          8 (7 core_clk, 1 pclk)
+================= ====================================== ========================================
 
 Findings and what followed:
 
