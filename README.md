@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![placed top level](doc/images/pewee_sfd_placed.png)
+![placed top level, run R07: partitions along the north edge, banks and fail logs flush with the south edge, fences of the crossbar and bank registers in grey](doc/images/pewee_sfd_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
