@@ -25,10 +25,11 @@ set lane_clock_name rate_b
 set lane_period 1600.0
 source [file join $here scan_ports_func.sdc]
 
-# resets reach each domain through its own two-flop synchronizer: one period of the domain less the top's 300 ps share
+# resets reach each domain through its own two-flop synchronizer. The top bounds a raw reset through
+# the pin by one core period whatever domain it reaches, so every domain keeps the core share of 377.9 ps
 set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
 # as above, for the lane clock and rx_wclk
-set_max_delay 1300.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_b rx_wclk}]
+set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_b rx_wclk}]
 # no hold check on a reset input, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
