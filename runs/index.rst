@@ -19,4 +19,6 @@ R06  d00708f    sfd_lane  place, K = 10    +38.6 ps     0            met       -
 R06  d00708f    pewee_sfd placement        +41.6 ps     0            met       -        -     8,909               r06_placement_k10.rst
 R07  890debb    sfd_lane  placement, K = 8 +47.6 ps     0            met       -        -     4,075               r07_ci_placement_k8.rst
 R07  890debb    pewee_sfd placement        -47.7 ps     -84.6 ps     met       -        -     8,938               r07_ci_placement_k8.rst
+R08  c0027a9    sfd_lane  placement, K = 8 +73.2 ps     0            met       -        -     4,107               r08_reset_share.rst
+R08  c0027a9    pewee_sfd placement        +41.5 ps     0            met       -        -     8,792               r08_reset_share.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

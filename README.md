@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![placed top level, run R07: partitions along the north edge, banks and fail logs flush with the south edge, fences of the crossbar and bank registers in grey](doc/images/pewee_sfd_placed.png)
+![placed top level, run R08: partitions along the north edge, banks and fail logs flush with the south edge, fences of the crossbar and bank registers in grey](doc/images/pewee_sfd_placed.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -18,31 +18,32 @@ are listed in [tools/README.rst](tools/README.rst).
 
 The design is **not signed off**. It has been built at full size through placement at both levels
 (trial netlist); clock trees, routing, GDS and the full sign-off of every mode are the next stage. The
-figures below come from the CI flow on a clean checkout of commit 890debb (run R07), at placement with
+figures below come from the flow of commit c0027a9 rebuilt from synthesis (run R08), at placement with
 ideal clocks, SS corner, scan flops, 5% OCV and the locked uncertainty, unless the row says otherwise.
+The whole CI (`.ci/run`) passed on a clean clone of commit 890debb (run R07).
 Figures that rest on the memories' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core_clk setup, partition | 677.9 ps | +193.6 ps slack | R07, 890debb | met at placement |
-| rate A setup, partition | 1000 ps | +47.6 ps slack | R07, 890debb | met at placement |
-| rx_wclk setup, partition | 1000 ps | +301.9 ps slack | R07, 890debb | met at placement |
-| core_clk setup, top | 677.9 ps, miss at most 34 ps at this stage | -47.7 ps (TNS -84.6 ps), crossbar stage 1 | R07, 890debb | open; +41.6 ps in R06 with the K = 10 partition |
-| reset pin bound, top | 677.9 ps through the partition pin | -36.9 ps at u_lane3/lane_rst_n (rx_wclk3) | R07, 890debb | open: the partition keeps 700 ps of its own for the rx_wclk reset share |
-| pclk setup, top | 10 ns | +3162 ps slack | R07, 890debb | met at placement |
-| hold, both levels, SS and FF | 8 ps uncertainty | no violation | R07, 890debb | met at placement (ideal clocks) |
-| partition utilization | 62% | 62.0% after scan | R07, 890debb | met |
-| channels between partitions | at most 10 um | 9.3 um | R06 | met |
-| outline | 5:1 | 5.00:1 | R06, R07 | met |
-| cells a partition | 64,000 planned | 22,962 synthesized at K = 8, 25,437 placed | R07, 890debb | below plan (runs/r01) |
-| cells at the top (own) | 30,000 planned | 32,159 synthesized, 53,733 placed with repair | R07, 890debb | |
+| core_clk setup, partition | 677.9 ps | +204.0 ps slack | R08, c0027a9 | met at placement |
+| rate A setup, partition | 1000 ps | +73.2 ps slack | R08, c0027a9 | met at placement |
+| rx_wclk setup, partition | 1000 ps | +300.1 ps slack | R08, c0027a9 | met at placement |
+| core_clk setup, top | 677.9 ps, miss at most 34 ps at this stage | +48.3 ps (R08); -47.7 ps in R07 with the same RTL | R08, c0027a9 | met at placement, but varies by about 100 ps with the partition's abstract (runs/r08) |
+| reset pin bound, top | 677.9 ps through the partition pin | +41.5 ps | R08, c0027a9 | met; -36.9 ps in R07 before the partition's share came down to 377.9 ps |
+| pclk setup, top | 10 ns | +3179 ps slack | R08, c0027a9 | met at placement |
+| hold, both levels, SS and FF | 8 ps uncertainty | no violation | R08, c0027a9 | met at placement (ideal clocks) |
+| partition utilization | 62% | 62.0% after scan, 65.5% placed | R08, c0027a9 | met |
+| channels between partitions | at most 10 um | 9.4 um | R08, c0027a9 | met |
+| outline | 5:1 | 756.0 x 151.2 um, 5.00:1 | R08, c0027a9 | met |
+| cells a partition | 64,000 planned | 22,962 synthesized at K = 8, 25,688 placed | R08, c0027a9 | below plan (runs/r01) |
+| cells at the top (own) | 30,000 planned | 32,159 synthesized, 56,538 placed with repair | R08, c0027a9 | |
 | CORE_SLOTS | 4 to 10, nearest 64,000 cells | rule gives 10 (25,958 cells); landed at 8 | runs/r01, r05 | open in signoff/pending |
 | lane_rate_pct (workload) | 100 | 100 | top bench, 890debb | met |
 | partition bench | all runs pass | 10 of 10 | signoff bench, 890debb | passes |
 | top bench | all runs pass | 8 of 10 (reset_core, reset_lane fail) | signoff bench, 890debb | open in signoff/pending |
 | partition mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, 890debb | passes; 3 survivors (runs/r04) |
 | top mutants | 26 of 30, 14 of 20 | not run: two bench runs fail | 890debb | open in signoff/pending |
-| early sign-off (constraints, taps) | pass | PARTIAL, nothing failed, both levels | R06, R07 | passes |
+| early sign-off (constraints, taps) | pass | PARTIAL, nothing failed, both levels | R07, R08 | passes |
 | four-state simulation | no control output unknown after reset | top bench: fail_valid unknown in the four-state simulator | runs/r05 | open |
 | insertion delay, skew | 640 ps, 60 ps, 120 ps | not measured | | open: no clock tree yet |
 | SLVT share | at most 25% | 2.6% of the partition, 0.9% of the top at synthesis | R01 | open until routing |
