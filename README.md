@@ -81,7 +81,7 @@ placement, the early sign-off on each placed DEF and the floorplan and scan chec
 |---|---|
 | rtl/ | Verilog of both levels (`rtl/lane`, `rtl/top`) and the wrappers (`rtl/common`) |
 | model/ | reference model used by both benches, and the simulation models of the four macros |
-| tb/ | self-checking benches of both levels, and tb/pending |
+| tb/ | self-checking benches of both levels |
 | constraints/ | SDC of each level by mode (func_a, func_b, shift) and for the flow |
 | flow/ | floorplan, power grid, scan, placement and view scripts, and the floorplan check |
 | tools/ | synthesis script, tool make includes and tool versions |
