@@ -20,7 +20,8 @@ The design is **not signed off**. It has been built at full size through placeme
 (trial netlist); clock trees, routing, GDS and the full sign-off of every mode are the next stage. The
 figures below come from the flow of commit c0027a9 rebuilt from synthesis (run R08), at placement with
 ideal clocks, SS corner, scan flops, 5% OCV and the locked uncertainty, unless the row says otherwise.
-The whole CI (`.ci/run`) passed on a clean clone of commit 890debb (run R07).
+The whole CI (`.ci/run`, about 30 minutes) passed on a clean clone of commit fc4298c with an empty HOME,
+and gave the same placement figures as R08.
 Figures that rest on the memories' typical-only views are estimates.
 
 | target | specification | measured | run | state |
