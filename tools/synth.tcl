@@ -5,6 +5,9 @@ if {$level ni {sfd_lane pewee_sfd} || $out eq ""} {
 }
 file mkdir $out
 set_thread_count 4
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set_thread_count $::env(SYNTH_THREADS)
+}
 
 # slow corner, every Vt; the first library sets ps and fF, the macros come last
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -81,7 +84,8 @@ read_sdc -read_dir /opt/signoff constraints/$level/flow.sdc
 # 5% of late derate above the layout's, as room for what placement loses
 set_timing_derate -late -cell_delay 1.10
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 write_netlist $out/synth.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
