@@ -1,4 +1,5 @@
 BUILD := build
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := sfd_lane pewee_sfd
 VIEWS := $(BUILD)/sfd_lane/views
@@ -9,6 +10,7 @@ all: pewee_sfd-check
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/equiv.mk
 
 .DELETE_ON_ERROR:
 
@@ -28,13 +30,16 @@ $(1)_sdc := $(wildcard constraints/$(1)/*.sdc)
 $(1)_blocks := $(if $(filter pewee_sfd,$(1)),$(VIEW_FILES))
 $(1)_common := flow/setup.tcl flow/$(1).cfg.tcl tools/pnr_hooks.tcl
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture $(1)-cts $(1)-route $(1)-final
 $(1)-floorplan: $$($(1)_dir)/floorplan.odb
 $(1)-scan: $$($(1)_dir)/scan.odb
 $(1)-pdn: $$($(1)_dir)/pdn.odb
 $(1)-place: $$($(1)_dir)/placed.odb
 $(1)-check: $$($(1)_dir)/check.txt
 $(1)-picture: $$($(1)_dir)/placed.png
+$(1)-cts: $$($(1)_dir)/cts.odb
+$(1)-route: $$($(1)_dir)/routed.odb
+$(1)-final: $$($(1)_dir)/final.gds
 
 # outline, macros, partitions, taps and pins
 $$($(1)_dir)/floorplan.hash: $$($(1)_dir)/synth/synth.v flow/floorplan.tcl $$($(1)_common) $$($(1)_sdc) \
@@ -85,10 +90,54 @@ $$($(1)_dir)/check.txt: $$($(1)_dir)/placed.def $$($(1)_dir)/pdn.def flow/check_
 $$($(1)_dir)/placed.png: $$($(1)_dir)/placed.def flow/picture.tcl
 	@$$($(1)_env) DEF_IN=$$< PNG_OUT=$$@ RESOLUTION=$(if $(filter pewee_sfd,$(1)),0.25,0.08) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $$($(1)_dir)/picture.log 2>&1
+
+# clock trees of the level's own clock script, repair at the slow and fast corners
+$$($(1)_dir)/cts.hash: $$($(1)_dir)/placed.odb flow/cts.tcl flow/clock_$(1).tcl flow/stage_report.tcl flow/modes.tcl \
+    flow/supply_check.tcl $$($(1)_common) $$($(1)_sdc) FORCE
+	$$(stamp)
+$$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.hash
+	@echo "clock tree $(1)"
+	@$$($(1)_env) CORNERS="ss ff" DB_IN=$$($(1)_dir)/placed.odb DB_OUT=$$@ REPORT=$$($(1)_dir)/cts.rpt \
+	  $$(call run_pnr,flow/cts.tcl,$$($(1)_dir)/cts.log)
+	@cat $$($(1)_dir)/cts.rpt
+
+# global and detailed route; router violations are counted here and fail the final stage
+$$($(1)_dir)/route.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+    $$($(1)_sdc) FORCE
+	$$(stamp)
+$$($(1)_dir)/routed.odb: $$($(1)_dir)/route.hash
+	@echo "route $(1)"
+	@$$($(1)_env) CORNERS="ss ff" PNR_THREADS=$(PNR_THREADS) DB_IN=$$($(1)_dir)/cts.odb DB_OUT=$$@ \
+	  REPORT=$$($(1)_dir)/route.rpt CONGESTION_REPORT=$$($(1)_dir)/congestion.rpt \
+	  DRC_REPORT=$$($(1)_dir)/route_drc.rpt $$(call run_pnr,flow/route.tcl,$$($(1)_dir)/route.log)
+	@cat $$($(1)_dir)/route.rpt
+
+# fill, final checks, netlist and timing on extracted wires
+$$($(1)_dir)/final.hash: $$($(1)_dir)/routed.odb flow/final.tcl flow/stage_report.tcl flow/modes.tcl flow/supply_check.tcl \
+    $$($(1)_common) $$($(1)_sdc) FORCE
+	$$(stamp)
+$$($(1)_dir)/final.odb: $$($(1)_dir)/final.hash
+	@echo "final $(1)"
+	@$$($(1)_env) CORNERS="ss ff" DB_IN=$$($(1)_dir)/routed.odb DB_OUT=$$@ DEF_OUT=$$($(1)_dir)/final.def \
+	  NETLIST_OUT=$$($(1)_dir)/final.v REPORT=$$($(1)_dir)/final.rpt DRC_REPORT=$$($(1)_dir)/final_drc.rpt \
+	  $$(call run_pnr,flow/final.tcl,$$($(1)_dir)/final.log)
+	@cat $$($(1)_dir)/final.rpt
+$$($(1)_dir)/final.def $$($(1)_dir)/final.v: $$($(1)_dir)/final.odb ;
+
+# GDS: the cell layouts and the partitions' own GDS merged into the final DEF
+$$($(1)_dir)/gds.hash: $$($(1)_dir)/final.def flow/gds.py flow/$(1).cfg.tcl \
+    $$(if $$(filter pewee_sfd,$(1)),$(BUILD)/sfd_lane/final.gds $(VIEWS)/sfd_lane.lef) FORCE
+	$$(stamp)
+$$($(1)_dir)/final.gds: $$($(1)_dir)/gds.hash
+	@echo "gds $(1)"
+	@$(PYTHON_EXE) flow/gds.py --design $(1) --def $$($(1)_dir)/final.def --platform $(PLATFORM_DIR) \
+	  --views $(VIEWS) --build $(BUILD) --allow-empty 'fake*' --out $$@ > $$($(1)_dir)/gds.log 2>&1 \
+	  || { cat $$($(1)_dir)/gds.log; exit 1; }
+	@tail -1 $$($(1)_dir)/gds.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition views from the placed partition, one session a corner, from constraints without drivers
+# partition views from the routed partition, one session a corner, from constraints without drivers
 .PHONY: sfd_lane-views
 sfd_lane-views: $(VIEW_FILES)
 $(VIEWS)/sdc.hash: $(wildcard constraints/sfd_lane/*.sdc) FORCE
@@ -96,13 +145,13 @@ $(VIEWS)/sdc.hash: $(wildcard constraints/sfd_lane/*.sdc) FORCE
 $(VIEWS)/sdc/flow.sdc: $(VIEWS)/sdc.hash
 	@mkdir -p $(@D)
 	@for file in constraints/sfd_lane/*.sdc; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-$(VIEWS)/views.hash: $(BUILD)/sfd_lane/placed.odb $(VIEWS)/sdc/flow.sdc flow/views.tcl flow/setup.tcl \
+$(VIEWS)/views.hash: $(BUILD)/sfd_lane/final.odb $(VIEWS)/sdc/flow.sdc flow/views.tcl flow/setup.tcl \
     flow/sfd_lane.cfg.tcl tools/pnr_hooks.tcl FORCE
 	$(stamp)
 $(VIEWS)/sfd_lane_ss.lib $(VIEWS)/sfd_lane_tt.lib $(VIEWS)/sfd_lane_ff.lib: $(VIEWS)/sfd_lane_%.lib: $(VIEWS)/views.hash
 	@echo "views sfd_lane $*"
 	@DESIGN=sfd_lane PLATFORM_DIR=$(PLATFORM_DIR) CORNERS=$* SDC=$(VIEWS)/sdc/flow.sdc \
-	  DB_IN=$(BUILD)/sfd_lane/placed.odb VIEW_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(VIEWS)/views_$*.log)
+	  DB_IN=$(BUILD)/sfd_lane/final.odb VIEW_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(VIEWS)/views_$*.log)
 $(VIEWS)/sfd_lane.lef: $(VIEWS)/sfd_lane_ss.lib ;
 
 # the floorplan and supply checks must fail on each bad case, at the check that the case names; a case
@@ -119,4 +168,19 @@ test-check:
 	  if [ $$status -eq 1 ] && grep -qF "FAIL $$(cat $$case/expect)" $(BUILD)/check_case.log; then \
 	    echo "ok $$case rejected"; else echo "FAIL $$case (exit $$status)"; cat $(BUILD)/check_case.log; exit 1; fi; done
 
+# the final stage report against the targets: a router violation or a negative slack fails unless
+# signoff/pending lists it under the sign-off check that will see it
+.PHONY: $(LEVELS:%=%-route-check) test-route-check
+$(LEVELS:%=%-route-check): %-route-check: $(BUILD)/%/final.gds
+	@python3 flow/check_route.py --level $* --report $(BUILD)/$*/final.rpt
+test-route-check:
+	@for case in tests/cases/route_check_*/; do \
+	  python3 flow/check_route.py --level sfd_lane --report $$case/final.rpt --pending $$case/pending \
+	    > $(BUILD)/route_check_case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$(cat $$case/expect)" $(BUILD)/route_check_case.log; then \
+	    echo "ok $$case rejected"; else echo "FAIL $$case (exit $$status)"; cat $(BUILD)/route_check_case.log; exit 1; fi; \
+	done
+
+include checks.mk
+include signoff.mk
 include ci.mk

@@ -76,3 +76,39 @@ set place_density uniform
 # inputs and the short scan paths, and leaves the tree's own skew to the clock tree step.
 set setup_margin 0
 set hold_margin 10
+
+# clock tree
+# SLVT buffers throughout, the largest at the roots. BUFx4f is left out: leaves of it with 38 to 41
+# registers reached 97 ps of clock pin slew at the typical corner once routed.
+# Estimates price clock wires as M5, on which the trunks are routed, instead of the platform's 51 ohm/um.
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_route_layers M4-M5
+# skew and slew bounds of the tree builder at the slow corner, against the specification's 60 ps of
+# skew within a clock and sign-off's 60 ps of clock pin slew at the typical corner
+set clock_max_skew 40
+set clock_max_slew 50
+set tree_setup_margin 0
+set tree_hold_margin 10
+# Repair also times shift on its own constraints, where the expected-data inputs count from the
+# scan_clk mean of the lane registers and reach core_clk registers about 30 ps later (sign-off shift
+# hold at FF missed by 3.7 ps with the flow constraints alone).
+set repair_modes {shift}
+# every switching port gets a buffer before the tree, which later repair keeps
+set port_buffers 1
+
+# global route
+# The strip is 4.3 times as wide as it is tall and its east-west demand is 1.4 times the north-south,
+# so the horizontal layers M2 and M4 keep their whole capacity: with 0.5 and 0.3 on them 7,000 gcell
+# edges overflowed, most around the record FIFO pair. M3, a third used, keeps 0.15 for the vias that
+# pass it. M5 is the top layer, so no via lands on it from above, and its free tracks are needed over
+# the record FIFO macro's corner, where 0.15 left one edge short.
+set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0}
+set route_setup_margin 0
+set route_hold_margin 5
+
+# fill
+# each flavour has its own fillers, which continue its implant beside the cells
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

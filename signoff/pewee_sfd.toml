@@ -102,6 +102,7 @@ modes = ["shift"]
 [[macro]]
 name = "sfd_lane"
 lef = "build/sfd_lane/views/sfd_lane.lef"
+gds = "build/sfd_lane/final.gds"
 lib = { slow = "build/sfd_lane/views/sfd_lane_ss.lib", fast = "build/sfd_lane/views/sfd_lane_ff.lib", typical = "build/sfd_lane/views/sfd_lane_tt.lib" }
 
 [[macro]]

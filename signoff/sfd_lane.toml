@@ -3,7 +3,8 @@ design = "designs/sfd_lane.json"
 
 [files]
 synth = "build/sfd_lane/synth/synth.v"
-def = "build/sfd_lane/placed.def"
+def = "build/sfd_lane/final.def"
+gds = "build/sfd_lane/final.gds"
 
 # modes, main mode first
 

@@ -1,0 +1,80 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir stage_report.tcl]
+source [file join $flow_dir modes.tcl]
+set block [ord::get_db_block]
+time_modes
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+if {[info exists clock_route_layers]} {
+  set_routing_layers -clock $clock_route_layers
+}
+unset_dont_use {SDFH* SDFL*}
+if {[info exists ::env(PNR_THREADS)]} {
+  set_thread_count $::env(PNR_THREADS)
+}
+
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# global route; the router writes the congestion report only where gcells overflow, and any
+# overflow stops the stage
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+file delete $::env(CONGESTION_REPORT)
+global_route -congestion_report_file $::env(CONGESTION_REPORT) -allow_congestion -verbose
+set overflow [count_violations $::env(CONGESTION_REPORT)]
+if {$overflow > 0} {
+  error "global route: $overflow gcells overflow, see $::env(CONGESTION_REPORT)"
+}
+
+set report [open $::env(REPORT) w]
+puts $report "global route: no overflow"
+
+# repair on the global routes only where timing misses
+estimate_parasitics -global_routing
+set missed 0
+foreach corner [scene_names] {
+  foreach delay {max min} {
+    if {[worst_slack -corner $corner -$delay] < 0} {
+      set missed 1
+    }
+  }
+}
+if {$missed} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin $route_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts $report "repaired after global route"
+}
+puts $report "timing on global routes"
+report_slack $report
+report_clocks $report
+flush $report
+
+# ASAP7 carries no antenna rules, so this finds nothing there; other kits repair with diodes
+if {[check_antennas] > 0} {
+  repair_antennas
+}
+
+# Detailed route, then the router's checker on the result. Violations are counted here and judged by
+# the final stage. The route itself writes no report, because its snapshots of passing iterations
+# can land in the file after the route has ended clean.
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+file delete $::env(DRC_REPORT)
+detailed_route -check_only -output_drc $::env(DRC_REPORT)
+puts $report "detailed route: [count_violations $::env(DRC_REPORT)] violations"
+report_cells $report
+close $report
+
+write_db $::env(DB_OUT)
