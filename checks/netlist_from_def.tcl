@@ -1,0 +1,11 @@
+# netlist of a placed level, for estimates before the router's final netlist exists
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
+write_verilog $::env(NETLIST_OUT)
