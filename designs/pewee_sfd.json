@@ -117,7 +117,8 @@
       "+test=reset_lane",
       "+test=reset_apb",
       "+test=flush",
-      "+test=apb"
+      "+test=apb",
+      "+test=switch"
     ],
     "timescale": "1ns/1ps"
   },

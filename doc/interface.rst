@@ -21,7 +21,8 @@ rx_wclkN            in    1                  recovered word clock of lane N
 pat_valid           in    1      core_clk    a beat is offered
 pat_lane            in    2      core_clk    lane of the offered beat
 pat_data            in    512    core_clk    four expected entries, entry k in bits [128k+127:128k]
-pat_ready           out   4      core_clk    registered; bit L: a beat for lane L is taken if offered
+pat_ready           out   4      core_clk    registered, cleared at once by a loop reset; bit L: a beat
+                                             for lane L is taken if offered
 fail_valid          out   1      core_clk    registered; ``fail_data`` holds a record
 fail_ready          in    1      core_clk    the receiver takes the record
 fail_data           out   128    core_clk    [91:0] record, [93:92] lane, [127:94] zero
@@ -52,10 +53,13 @@ Pattern stream
 ~~~~~~~~~~~~~~
 
 A beat moves when ``pat_valid`` is high and ``pat_ready[pat_lane]`` is high. ``pat_ready`` is registered, so
-the source may decide on the value it sees. The source may offer a beat for any lane in any cycle, and may
-change ``pat_lane`` or drop ``pat_valid`` without a transfer. The beats of one lane carry that lane's entries
-in order, four a beat, starting with entry 0 after a reset or flush of the lane. ``pat_ready[L]`` is low while
-``core_rst_n`` or ``lane_rst_n`` is in reset in ``core_clk``, and while lane L's flush is set.
+the source may decide on the value it sees. The one exception is a reset: ``pat_ready`` is the register ANDed
+with the synchronized loop reset, so it falls as soon as ``core_rst_n`` or ``lane_rst_n`` is asserted and no
+beat moves at an edge at which the loop is in reset. A beat offered on an earlier high value is then refused.
+The source may offer a beat for any lane in any cycle, and may change ``pat_lane`` or drop ``pat_valid``
+without a transfer. The beats of one lane carry that lane's entries in order, four a beat, starting with entry
+0 after a reset or flush of the lane. ``pat_ready[L]`` is low while ``core_rst_n`` or ``lane_rst_n`` is in
+reset in ``core_clk``, and while lane L's flush is set.
 
 Fail stream
 ~~~~~~~~~~~

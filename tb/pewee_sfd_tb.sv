@@ -212,7 +212,10 @@ module pewee_sfd_tb;
 
   word_t      word_q [LANES][$];
   bit [127:0] entry_q [LANES][$];
-  bit [91:0]  expect_q [LANES][CORE_SLOTS][$];
+  // The slot dimension is a power of two (MAX_SLOTS), not CORE_SLOTS. Verilator 5.046 builds a push onto
+  // a queue of a non-power-of-two dimension through a temporary copy that keeps the earlier pushes of the
+  // same call, so every record of a harvest also lands in the queues of the slots filled after it.
+  bit [91:0]  expect_q [LANES][MAX_SLOTS][$];
 
   // table copy and layouts
   bit [27:0] table_copy [LANES][64];
@@ -570,11 +573,13 @@ module pewee_sfd_tb;
   bit [3:0] ready_seen;
   bit       pat_lane_real;
 
-  always @(negedge core_clk) begin
-    int chosen;
-    int eligible [$];
-    if (pat_valid && ready_seen[pat_lane]) begin
-      if (pat_lane_real) begin
+  // a beat is booked at the edge that moves it, so that a stream restarted by a reset between that
+  // edge and the next falling edge never loses entries to a beat of the stream before it
+  always @(posedge core_clk) begin
+    if (pat_valid === 1'b1 && pat_ready[pat_lane] === 1'b1) begin
+      if (!core_rst_n || !lane_rst_n) begin
+        fail_msg($sformatf("a beat to lane %0d moved while a loop reset was asserted", pat_lane));
+      end else if (pat_lane_real) begin
         for (int index = 0; index < 4; index++) void'(entry_q[pat_lane].pop_front());
         beats_taken[pat_lane]++;
         entries_streamed[pat_lane] += 4;
@@ -582,6 +587,11 @@ module pewee_sfd_tb;
         fail_msg($sformatf("a beat offered to lane %0d while its pat_ready was low moved", pat_lane));
       end
     end
+  end
+
+  always @(negedge core_clk) begin
+    int chosen;
+    int eligible [$];
     ready_seen = pat_ready;
     eligible.delete();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -711,7 +721,7 @@ module pewee_sfd_tb;
       core_release_age++;
     end
     if (checks_on) begin
-      if ((core_reset_age >= 3 || (core_reset_age == 0 && core_release_age <= 2)) && pat_ready !== 4'h0) begin
+      if ((core_reset_age >= 1 || (core_reset_age == 0 && core_release_age <= 2)) && pat_ready !== 4'h0) begin
         fail_msg($sformatf("pat_ready %b while a loop reset is in effect", pat_ready));
       end
       for (int lane = 0; lane < LANES; lane++) begin
@@ -1762,6 +1772,53 @@ module pewee_sfd_tb;
     finish_lanes(1'b0);
   endtask
 
+  // rate switch with the lanes idle, A to B and back, then 500 packets a lane; ports only, so that it
+  // also runs on the routed netlist
+  task automatic run_switch();
+    int lowest;
+    int packets_at [LANES];
+    bit done;
+    rx_ppm = '{40.0, -40.0, 120.0, -120.0};
+    rx_phase = '{0.0, 0.23, 0.61, 0.87};
+    power_on();
+    setup_layouts(1, 1'b1, 0);
+    packet_extra = 0;
+    words_min = 16;
+    words_max = 64;
+    generate_lead = 300;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 16;
+    start_traffic(4'hF, 300.0);
+    wait_payload(0, 150);
+
+    quiesce(4'hF);
+    note("switch: rate A to rate B");
+    apb_write(G_CTRL, 32'h1);
+    set_rx_rate(1'b1);
+    apb_expect(G_CTRL, 32'h1, "CTRL.RATE_SEL_B set");
+    wait_ns(60.0);
+    resume(4'hF);
+    wait_payload(0, 150);
+
+    quiesce(4'hF);
+    note("switch: rate B back to rate A");
+    apb_write(G_CTRL, 32'h0);
+    set_rx_rate(1'b0);
+    apb_expect(G_CTRL, 32'h0, "CTRL.RATE_SEL_B clear");
+    wait_ns(60.0);
+    packets_at = packets_sent;
+    window_open();
+    do begin
+      @(negedge core_clk);
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) if (packets_sent[lane] - packets_at[lane] < 500) done = 1'b0;
+    end while (!done);
+    window_close("switch back at rate A", 400, lowest);
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("switch: lane %0d sent %0d packets after the return to rate A", lane, packets_sent[lane] - packets_at[lane]));
+    end
+    finish_lanes(1'b0);
+  endtask
+
   // R7 at the top: framing errors and flush of one lane while the others run
   // a lane flushed while it receives may have taken the header of its last words or not
   task automatic flush_lane(input int lane, input bit running);
@@ -2044,6 +2101,7 @@ module pewee_sfd_tb;
       "reset_apb": run_reset_apb();
       "flush": run_flush();
       "apb": run_apb();
+      "switch": run_switch();
       default: fail_msg($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("run %s: %0d checks, %0d records compared, %0d APB accesses", test_name, checks, records_total, apb_accesses));

@@ -58,6 +58,7 @@ module pewee_sfd (
   reg  [1:0]    core_rst_log_n;
   reg           core_rst_out_n;
   wire          handshake_rst_n;
+  wire [3:0]    pat_ready_reg;
 
   wire [3:0]    exp_valid;
   wire [511:0]  exp_data;
@@ -280,7 +281,7 @@ module pewee_sfd (
     .pat_valid    (pat_valid),
     .pat_lane     (pat_lane),
     .pat_data     (pat_data),
-    .pat_ready    (pat_ready),
+    .pat_ready    (pat_ready_reg),
     .read_ptr     (read_ptr),
     .write_grant  (write_grant),
     .write_issue  (bank_we),
@@ -289,6 +290,11 @@ module pewee_sfd (
     .queue_live   (queue_live),
     .queue_data   (queue_data)
   );
+
+  // the unit's reset copy lags the synchronizers by a cycle and its ready
+  // register by one more, so an asserted loop reset forces pat_ready low at once
+  // and no beat moves while the loop is in reset
+  assign pat_ready = pat_ready_reg & {4{loop_rst_n}};
 
   // lane feeds, flush copies held as a reset of the feed
   sfd_sync2 #(
