@@ -185,21 +185,26 @@ def run(design, settings, layout, unplaced, masters, limits_layer, only):
         return sum(masters[c["master"]]["w"] * masters[c["master"]]["h"] for c in components.values()
                    if not c["master"].startswith("TAPCELL") and not masters[c["master"]]["class"].startswith("BLOCK"))
 
-    # utilization: cells after scan over the core without macros
+    # utilization: cells, taps and macros over the core, as the routed partition will have them; before
+    # placement the cells after scan are scaled by the growth that the flow allows for
     if wanted("utilization"):
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         macro_area = sum(masters[c["master"]]["w"] * masters[c["master"]]["h"] for c in blocks.values())
-        free = core_area - macro_area
-        placed = std_area(cells) / free
+        cell_area = sum(masters[c["master"]]["w"] * masters[c["master"]]["h"] for c in cells.values())
+        placed = (cell_area + macro_area) / core_area
         if "target_utilization" in settings:
             target = float(settings["target_utilization"])
+            growth = float(settings["layout_growth"])
             if unplaced:
-                before = std_area(unplaced["components"]) / free
+                before = (std_area(unplaced["components"]) * growth + macro_area) / core_area
                 checker.check("utilization", abs(before - target) <= 0.01,
-                              "%.1f%% after scan, target %.0f%%" % (100 * before, 100 * target))
-            checker.check("utilization_placed", target - 0.01 <= placed <= target + 0.12,
-                          "%.1f%% placed, within %.0f%% to %.0f%%" % (100 * placed, 100 * target - 1, 100 * target + 12))
+                              "%.1f%% expected when routed, target %.0f%%" % (100 * before, 100 * target))
+            checker.check("utilization_placed", target - 0.08 <= placed <= target + 0.01,
+                          "%.1f%% placed with taps and macros, within %.0f%% to %.0f%%"
+                          % (100 * placed, 100 * target - 8, 100 * target + 1))
         else:
+            free = core_area - macro_area
+            placed = std_area(cells) / free
             checker.check("utilization_placed", placed <= 0.75, "%.1f%% of the strip placed, at most 75%%" % (100 * placed))
 
     # keep-outs: halos around macros and blocks, every cell in the core
@@ -326,7 +331,9 @@ def run(design, settings, layout, unplaced, masters, limits_layer, only):
             boxes = [footprint(comps[n], masters[comps[n]["master"]]) for n in settings["partitions"].split()]
             gaps = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
             north = [die[3] - b[3] for b in boxes]
-            checker.check("partitions", all(0 < g <= 10.0 for g in gaps) and all(n <= 5.0 for n in north)
+            # the partitions sit under the margin and the band of SerDes port buffers, and no deeper
+            north_limit = float(settings["top_margin"]) + float(settings.get("port_band", 0.0)) + 2.16
+            checker.check("partitions", all(0 < g <= 10.0 for g in gaps) and all(n <= north_limit for n in north)
                           and all(comps[n]["orient"] == "N" for n in settings["partitions"].split()),
                           "channels %s um, %s um below the north edge" % (
                               " ".join("%.1f" % g for g in gaps), " ".join("%.1f" % n for n in north)))

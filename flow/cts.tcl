@@ -7,7 +7,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 if {[info exists signal_wire_layer]} {
   set_wire_rc -signal -layer $signal_wire_layer
 }
-unset_dont_use {SDFH* SDFL*}
+unset_dont_use {SDFH*_ASAP7_75t_L SDFL*_ASAP7_75t_L}
 
 # Macro clock pins are taken off their clock nets before the trees are built and hung on the register
 # trees after, because the tree builder gives macros a tree of their own that is not balanced to the

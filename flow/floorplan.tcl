@@ -81,7 +81,9 @@ puts $report [format "cells %d, area after scan %.1f um2 (%d flops swapped), mac
 if {$design eq "sfd_lane"} {
   # Core height h solves aspect * (h + 2 margin + strip + 2 top margin)
   #   = 4 (A / h + 2 margin) + 3 channel + 2 top margin, with A the core area.
-  set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+  # The core is sized for the routed partition: the cells after scan grow by the tree, the port
+  # buffers, repair and the taps, and with the macros they fill the target share of the core.
+  set core_area [expr {($cell_area * $layout_growth + $macro_area) / $target_utilization}]
   set a $top_aspect
   set b [expr {$a * (2 * $core_margin + $top_strip + 2 * $top_margin) - 8 * $core_margin
                - 3 * $top_channel - 2 * $top_margin}]
@@ -102,12 +104,16 @@ if {$design eq "sfd_lane"} {
   set y_grid 2.16
   set lane_pitch [expr {ceil(($lane_w + $top_channel) / $x_grid) * $x_grid}]
   set row_w [expr {3 * $lane_pitch + $lane_w}]
-  set die_h [expr {ceil(($row_w + 2 * $top_margin) / $top_aspect / $y_grid) * $y_grid}]
+  # the row keeps at least one pitch of the grid inside the core margin at each end
+  set die_h [expr {ceil(($row_w + 2 * ($top_margin + $x_grid)) / $top_aspect / $y_grid) * $y_grid}]
   set die_w [expr {$top_aspect * $die_h}]
   set lane_x0 [snap [expr {($die_w - $row_w) / 2}] $x_grid]
+  if {$lane_x0 < $top_margin || $lane_x0 + $row_w > $die_w - $top_margin} {
+    error "floorplan: the row of partitions does not fit inside the core"
+  }
   set core [list $top_margin $top_margin [expr {$die_w - $top_margin}] [expr {$die_h - $top_margin}]]
   puts $report [format "die %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um, strip %.1f um" \
-    $die_w $die_h [expr {$die_w / $die_h}] $lane_w $lane_h [expr {$die_h - 2 * $top_margin - $lane_h}]]
+    $die_w $die_h [expr {$die_w / $die_h}] $lane_w $lane_h [expr {$die_h - 2 * $top_margin - $lane_h - $port_band}]]
 }
 initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -163,7 +169,7 @@ if {$design eq "sfd_lane"} {
   dict set spans east_end [list [expr {$x - $macro_group_gap + $macro_halo_x}] $core_urx]
 } else {
   # partitions along the north edge, lane 0 at the west
-  set lane_y [snap [expr {$core_ury - $lane_h}] $y_grid]
+  set lane_y [snap [expr {$core_ury - $lane_h - $port_band}] $y_grid]
   foreach name $partitions index {0 1 2 3} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -289,6 +295,49 @@ if {[info exists block_halo]} {
 }
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The channels beside the partitions carry only top-level wires. Cells placed in them took every
+# vertical track of the channel between lanes 1 and 2, so their rows and taps are removed from the
+# strip up to the band of SerDes port buffers.
+if {$design eq "pewee_sfd"} {
+  set edges [list $core_llx]
+  foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [um [$box xMin]] [um [$box xMax]]
+  }
+  lappend edges $core_urx
+  set channel_bottom [expr {$lane_y - $block_halo}]
+  set channel_top [expr {$lane_y + $lane_h}]
+  set channels {}
+  foreach {west east} $edges {
+    if {$east - $west > 0.0} {
+      lappend channels [list $west $east]
+      puts $report [format "channel cleared %.3f to %.3f, %.3f to %.3f" $west $east $channel_bottom $channel_top]
+    }
+  }
+  proc in_channel {box} {
+    upvar channels channels channel_bottom bottom channel_top top
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach channel $channels {
+      lassign $channel west east
+      if {$x > $west && $x < $east && $y > $bottom && $y < $top} {
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [in_channel [$inst getBBox]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach row [$block getRows] {
+    if {[in_channel [$row getBBox]]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 
 # pins by group
 set edge_name {north top south bottom west left east right}

@@ -10,6 +10,9 @@ set top_aspect 5.0
 # channels come out at 9.5 um once the partitions snap to the tracks
 set top_channel 8.0
 set top_margin 2.16
+# rows between the partitions and the north core edge for the SerDes ports' input buffers, which
+# otherwise went to the strip and back
+set port_band 2.16
 set partitions {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # the ten 256x128 macros flush with the south core edge, in facing pairs, west to east;
@@ -93,3 +96,46 @@ set signal_wire_layer M6
 set place_density 0.60
 set setup_margin 0
 set hold_margin 10
+
+# clock tree
+# Trunks run from the west pins along the strip, one row apart under the partitions, to the middle of
+# the partition clock pins, and branch there in an H to the four pins. pclk has no partition pin, so
+# its trunk ends at its test mux in the middle.
+set clock_trunks {core_clk rate_a rate_b scan_clk pclk}
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_repeater_distance 150.0
+set clock_trunk_depth 4.0
+set clock_mux_rows 6
+# M7 runs north and south in this kit, so the east-west runs of the trunks lie on M6
+set clock_trunk_layers M6-M7
+set clock_tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL
+set clock_macro_buffer BUFx6f_ASAP7_75t_SL
+# skew and slew aims of the tree builder at the slow corner, against 60 ps of clock pin slew at the
+# typical corner in sign-off
+set clock_max_skew 30.0
+set clock_max_slew 60.0
+set clock_cluster_size 12
+set clock_cluster_diameter 15
+# partition latency from clock pin to sink at the slow corner, for views that carry none
+set clock_partition_latency {core_clk 140.0 scan_clk 230.0}
+set tree_setup_margin 0
+set tree_hold_margin 10
+# Repair also times shift on its own constraints, as in the partition, so that hold of the stream
+# inputs against the scan_clk tree is seen before sign-off.
+set repair_modes {shift}
+# every switching port gets a buffer before the tree, which later repair keeps
+set port_buffers 1
+
+# global route
+# The crossbar and the pattern and fail buses run east-west along the strip, so the horizontal layers
+# M2, M4 and M6 keep their whole capacity, as in the partition. M3 and M5 keep 0.15 for the vias that
+# pass them, and M7 is the top layer.
+set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0.15 M6 0 M7 0}
+set route_setup_margin 0
+set route_hold_margin 12
+
+# fill
+# each flavour has its own fillers, which continue its implant beside the cells
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -7,7 +7,7 @@ if {[info exists signal_wire_layer]} {
 
 # The scan flops stand in the netlist from here on, so repair may size them (the bank output registers
 # drive four lanes from an SDFHx1). No repair creates a flop, so none is chosen for new logic.
-unset_dont_use {SDFH* SDFL*}
+unset_dont_use {SDFH*_ASAP7_75t_L SDFL*_ASAP7_75t_L}
 
 # global placement, timed, with ideal clocks
 global_placement -timing_driven -density $place_density

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 if {[info exists clock_route_layers]} {
   set_routing_layers -clock $clock_route_layers
 }
-unset_dont_use {SDFH* SDFL*}
+unset_dont_use {SDFH*_ASAP7_75t_L SDFL*_ASAP7_75t_L}
 if {[info exists ::env(PNR_THREADS)]} {
   set_thread_count $::env(PNR_THREADS)
 }
@@ -38,14 +38,14 @@ if {$overflow > 0} {
 set report [open $::env(REPORT) w]
 puts $report "global route: no overflow"
 
-# repair on the global routes only where timing misses
+# Repair on the global routes only where timing misses its margin. The hold margin covers what the
+# detailed route adds to the estimate of the global routes: 12 ps on scan paths of the partition.
 estimate_parasitics -global_routing
 set missed 0
 foreach corner [scene_names] {
-  foreach delay {max min} {
-    if {[worst_slack -corner $corner -$delay] < 0} {
-      set missed 1
-    }
+  if {[worst_slack -corner $corner -max] < $route_setup_margin
+      || [worst_slack -corner $corner -min] < $route_hold_margin} {
+    set missed 1
   }
 }
 if {$missed} {

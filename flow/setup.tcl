@@ -59,9 +59,12 @@ if {[info exists ::env(SDC)]} {
 }
 source $platform/setRC.tcl
 
-# cells that repair must not choose: the thinnest drives, unmapped scan and gating cells, and the
-# four-drive flop that has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# cells that repair must not choose: the thinnest drives, unmapped scan and gating cells, the
+# four-drive flop that has no scan twin, and flops and latches other than LVT, which hold repair would
+# otherwise take as slower flops
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+              SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R
+              DLL*_ASAP7_75t_SL}
 
 # settings of the place-and-route tool's own
 if {[info exists ::env(PNR_HOOK)]} {

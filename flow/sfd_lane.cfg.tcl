@@ -5,9 +5,13 @@ set macro_masters {fakeregfile_64x64 fakeregfile_32x46 fakeram7_64x28}
 set block_masters {}
 
 # floorplan
-# The outline follows the synthesized area: cells after scan fill 62% of the core without the macros.
-# Its aspect is chosen so that four partitions in a row, the channels and the top's strip make a 5:1 top.
+# The outline follows the synthesized area: at the end of the flow, cells, taps and macros fill 62% of
+# the core. Its aspect is chosen so that four partitions in a row, the channels and the top's strip
+# make a 5:1 top.
 set target_utilization 0.62
+# cell and tap area of the routed partition over the area after scan (run R09: 3,883.5 um2 after scan,
+# 4,325.3 um2 of cells and 82.1 um2 of taps routed)
+set layout_growth 1.14
 # the core edge sits on the M4 track grid (0.048 um) as well as on rows, so that macro pins flush
 # with it land on tracks
 set core_margin 2.16
@@ -85,16 +89,18 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_route_layers M4-M5
-# skew and slew bounds of the tree builder at the slow corner, against the specification's 60 ps of
-# skew within a clock and sign-off's 60 ps of clock pin slew at the typical corner
+# Skew and slew bounds of the tree builder at the slow corner, against the specification's 60 ps of
+# skew within a clock and sign-off's 60 ps of clock pin slew at the typical corner. Leaves built to
+# 50 ps here reached 63 ps at the typical corner once routed in the wider outline of R11.
 set clock_max_skew 40
-set clock_max_slew 50
+set clock_max_slew 40
 set tree_setup_margin 0
 set tree_hold_margin 10
 # Repair also times shift on its own constraints, where the expected-data inputs count from the
 # scan_clk mean of the lane registers and reach core_clk registers about 30 ps later (sign-off shift
-# hold at FF missed by 3.7 ps with the flow constraints alone).
-set repair_modes {shift}
+# hold at FF missed by 3.7 ps with the flow constraints alone), and func_a, whose chain ends carry a
+# budget of their own that the flow constraints leave to shift (scan_out[7] missed by 18 ps in R11).
+set repair_modes {shift func_a}
 # every switching port gets a buffer before the tree, which later repair keeps
 set port_buffers 1
 
@@ -106,7 +112,7 @@ set port_buffers 1
 # the record FIFO macro's corner, where 0.15 left one edge short.
 set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0}
 set route_setup_margin 0
-set route_hold_margin 5
+set route_hold_margin 12
 
 # fill
 # each flavour has its own fillers, which continue its implant beside the cells

@@ -141,3 +141,10 @@ modes = ["func_a", "func_b"]
 name = ["scan_out"]
 output_ns = [0.0, 0.339]
 modes = ["func_a", "func_b"]
+
+# inputs that the logic does not read
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration address is a byte address of 32-bit registers; its two low bits are always 0 and no register decodes them"

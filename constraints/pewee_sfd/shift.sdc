@@ -17,6 +17,10 @@ set_clock_uncertainty -setup 30.0 [get_clocks {rate_a rx_wclk*}]
 set_clock_uncertainty -setup 48.0 [get_clocks {rate_b}]
 set_clock_uncertainty -setup 300.0 [get_clocks pclk]
 set_clock_uncertainty -hold 8.0 [get_clocks {core_clk rate_a rate_b rx_wclk* pclk}]
+# The partitions' test muxes pass either scan_clk or their functional clocks, and scan_mode holds
+# them on scan_clk here. The partitions' timing views cannot see that case analysis, so their pins
+# related to a functional clock are kept apart from scan_clk, as behind any clock mux.
+set_clock_groups -logically_exclusive -group scan_clk -group {core_clk rate_a rate_b rx_wclk0 rx_wclk1 rx_wclk2 rx_wclk3 pclk}
 
 # scan_clk through every test mux
 set_case_analysis 1 [get_ports scan_mode]
