@@ -23,7 +23,8 @@ top        ``pewee_sfd``   1          30,000 own                10
 
 The number of core slots in a lane is the parameter ``CORE_SLOTS`` (K) of ``sfd_lane``. It is set as the
 module's default and never overridden at the top. The accepted range is 4 to 10 and the planned value is 8.
-The value chosen after the first synthesis and the cell counts that decided it are recorded in the run table.
+The first synthesis gave 15,006 cells at K = 4, 21,248 at 8 and 25,958 at 10, all far below the 64,000
+planned, so K is 10, the value that comes nearest (runs R01 and R06).
 
 Function
 --------

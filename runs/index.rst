@@ -21,5 +21,5 @@ R07  890debb    sfd_lane  placement, K = 8 +47.6 ps     0            met       -
 R07  890debb    pewee_sfd placement        -47.7 ps     -84.6 ps     met       -        -     8,938               r07_ci_placement_k8.rst
 R08  c0027a9    sfd_lane  placement, K = 8 +73.2 ps     0            met       -        -     4,107               r08_reset_share.rst
 R08  c0027a9    pewee_sfd placement        +41.5 ps     0            met       -        -     8,792               r08_reset_share.rst
-R09  cea6eca    pewee_sfd bench, mutants   -            -            -         -        -     -                   r09_reset_beats.rst
+R10  5d7b9b4    pewee_sfd bench, mutants   -            -            -         -        -     -                   r10_reset_beats.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

@@ -1,4 +1,4 @@
-R09: beats around a loop reset, and the scoreboard at ten slots
+R10: beats around a loop reset, and the scoreboard at ten slots
 ================================================================
 
 The top bench failed ``reset_core`` and ``reset_lane``: after a reset, a lane compared a whole pattern

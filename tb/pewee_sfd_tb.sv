@@ -5,7 +5,7 @@ module pewee_sfd_tb;
   import sfd_model_pkg::*;
 
   // must equal the partition's CORE_SLOTS default
-  localparam int CORE_SLOTS = 8;
+  localparam int CORE_SLOTS = 10;
   // layouts start 16 rows apart, so that layouts of up to 16 slots never overlap in the table
   localparam int LAYOUT_STRIDE = 16;
   localparam int LANES = 4;

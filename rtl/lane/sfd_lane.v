@@ -1,5 +1,5 @@
 module sfd_lane #(
-  parameter CORE_SLOTS = 8
+  parameter CORE_SLOTS = 10
 ) (
   input  wire         rx_wclk,
   input  wire [63:0]  rx_data,
