@@ -1,24 +1,37 @@
-# continuous integration, included by the Makefile: function checks, mutants, the flow of both levels
-# through placement, the early sign-off on each placed DEF and the project's own flow checks
+# continuous integration, included by the Makefile: function checks, mutants and coverage, the flow of
+# both levels through detailed routing to GDS with its route check, equivalence of each final netlist
+# with the RTL, the early sign-off on each placed DEF, and the project's own checks on their bad cases
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/signoff
+CI_JOBS ?= 3
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-early
+.PHONY: ci ci-all ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
 
-ci: ci-function ci-mutants ci-flow ci-early test-check
+# The function checks and the flow run side by side in one make, which keeps each stage in order.
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-all PNR_THREADS=6 SIGNOFF_CORES=3
+
+ci-all: ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
 
 ci-function:
 	$(SIGNOFF) run signoff/sfd_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_function
 	$(SIGNOFF) run signoff/pewee_sfd.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_function
 
-ci-mutants:
-	$(SIGNOFF) run signoff/sfd_lane.toml --only mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_mutants
-	$(SIGNOFF) run signoff/pewee_sfd.toml --only mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_mutants
+# coverage joined the mutants at the RTL freeze
+ci-mutants: ci-function
+	$(SIGNOFF) run signoff/sfd_lane.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_mutants
+	$(SIGNOFF) run signoff/pewee_sfd.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_mutants
 
-ci-flow: sfd_lane-check sfd_lane-views pewee_sfd-check
+ci-flow: sfd_lane-final sfd_lane-check sfd_lane-views pewee_sfd-final pewee_sfd-check
 
-ci-early: ci-flow
+ci-route-check: sfd_lane-route-check pewee_sfd-route-check
+
+ci-equiv: equiv-sfd_lane equiv-pewee_sfd
+
+ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
 	$(SIGNOFF) run signoff/sfd_lane.toml --early $(BUILD)/sfd_lane/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/pewee_sfd.toml --early $(BUILD)/pewee_sfd/placed.def -j $(SIGNOFF_CORES)
+
+# each of the project's own checks must fail on its bad cases
+ci-tests: test-check test-route-check test-checks test-equiv
