@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
 5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
-estimates. Overflow and DRC counts need global and detailed routing, which no run has reached yet.
+estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires.
 
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
 Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
@@ -21,5 +21,6 @@ R07  890debb    sfd_lane  placement, K = 8 +47.6 ps     0            met       -
 R07  890debb    pewee_sfd placement        -47.7 ps     -84.6 ps     met       -        -     8,938               r07_ci_placement_k8.rst
 R08  c0027a9    sfd_lane  placement, K = 8 +73.2 ps     0            met       -        -     4,107               r08_reset_share.rst
 R08  c0027a9    pewee_sfd placement        +41.5 ps     0            met       -        -     8,792               r08_reset_share.rst
+R09  213a45a    sfd_lane  GDS, K = 8       +36.9 ps     0            +8.0 ps   0        0     4,325               r09_partition_route.rst
 R10  5d7b9b4    pewee_sfd bench, mutants   -            -            -         -        -     -                   r10_reset_beats.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
