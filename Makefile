@@ -11,6 +11,7 @@ all: pewee_sfd-check
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
 

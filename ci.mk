@@ -33,5 +33,10 @@ ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
 	$(SIGNOFF) run signoff/sfd_lane.toml --early $(BUILD)/sfd_lane/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/pewee_sfd.toml --early $(BUILD)/pewee_sfd/placed.def -j $(SIGNOFF_CORES)
 
-# each of the project's own checks must fail on its bad cases
-ci-tests: test-check test-route-check test-checks test-equiv
+# Each of the project's own checks must fail on its bad cases. The simulation cases take the final
+# netlists, which a make started after the flow sees.
+ci-tests: test-check test-route-check test-checks test-equiv ci-sims
+
+.PHONY: ci-sims
+ci-sims: $(BUILD)/sfd_lane/final.v $(BUILD)/pewee_sfd/final.v
+	$(MAKE) test-sims
