@@ -88,9 +88,11 @@ set scan_exclude {*.stage1$* *.stage2$*}
 set scan_enable_fanout 32
 
 # placement
-# Wires are priced as M6, where the timing plan puts the long crossbar, request and pattern nets
-# (about 12 ohm and 0.17 fF a micron); the kit's default prices every wire as the lower layers.
-set signal_wire_layer M6
+# Wires are priced as M4 (about 20 ohm and 0.19 fF a micron). The timing plan puts the long crossbar,
+# request and pattern nets on M6, but the global router gives many of them lower layers: priced as M6,
+# core_clk met by 12.6 ps after the clock tree and missed by 94 ps on the global routes (R11). The
+# kit's default prices every wire as the lowest layers.
+set signal_wire_layer M4
 # The strip is far from full: a density well above the utilization keeps the top's logic near the
 # macros, pins and partition edges that it joins instead of spreading it thinly.
 set place_density 0.60

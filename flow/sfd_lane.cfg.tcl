@@ -94,6 +94,9 @@ set clock_route_layers M4-M5
 # 50 ps here reached 63 ps at the typical corner once routed in the wider outline of R11.
 set clock_max_skew 40
 set clock_max_slew 40
+# buffers ahead of the core_clk test mux, which bring the partition's core_clk sinks to the top's
+set core_clock_delay_cell BUFx4f_ASAP7_75t_SL
+set core_clock_delay_stages 4
 set tree_setup_margin 0
 set tree_hold_margin 10
 # Repair also times shift on its own constraints, where the expected-data inputs count from the
