@@ -120,10 +120,11 @@ $$($(1)_dir)/final.hash: $$($(1)_dir)/routed.odb flow/final.tcl flow/stage_repor
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.hash
 	@echo "final $(1)"
 	@$$($(1)_env) CORNERS="ss ff" DB_IN=$$($(1)_dir)/routed.odb DB_OUT=$$@ DEF_OUT=$$($(1)_dir)/final.def \
-	  NETLIST_OUT=$$($(1)_dir)/final.v REPORT=$$($(1)_dir)/final.rpt DRC_REPORT=$$($(1)_dir)/final_drc.rpt \
+	  NETLIST_OUT=$$($(1)_dir)/final.v SPEF_OUT=$$($(1)_dir)/final.spef REPORT=$$($(1)_dir)/final.rpt \
+	  DRC_REPORT=$$($(1)_dir)/final_drc.rpt \
 	  $$(call run_pnr,flow/final.tcl,$$($(1)_dir)/final.log)
 	@cat $$($(1)_dir)/final.rpt
-$$($(1)_dir)/final.def $$($(1)_dir)/final.v: $$($(1)_dir)/final.odb ;
+$$($(1)_dir)/final.def $$($(1)_dir)/final.v $$($(1)_dir)/final.spef: $$($(1)_dir)/final.odb ;
 
 # GDS: the cell layouts and the partitions' own GDS merged into the final DEF
 $$($(1)_dir)/gds.hash: $$($(1)_dir)/final.def flow/gds.py flow/$(1).cfg.tcl \
@@ -154,6 +155,44 @@ $(VIEWS)/sfd_lane_ss.lib $(VIEWS)/sfd_lane_tt.lib $(VIEWS)/sfd_lane_ff.lib: $(VI
 	@DESIGN=sfd_lane PLATFORM_DIR=$(PLATFORM_DIR) CORNERS=$* SDC=$(VIEWS)/sdc/flow.sdc \
 	  DB_IN=$(BUILD)/sfd_lane/final.odb VIEW_DIR=$(VIEWS) $(call run_pnr,flow/views.tcl,$(VIEWS)/views_$*.log)
 $(VIEWS)/sfd_lane.lef: $(VIEWS)/sfd_lane_ss.lib ;
+
+# the top's own views for chip integration, made the same way from its routed database
+TOP_VIEWS := $(BUILD)/pewee_sfd/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/pewee_sfd.lef $(TOP_VIEWS)/pewee_sfd_ss.lib $(TOP_VIEWS)/pewee_sfd_tt.lib \
+  $(TOP_VIEWS)/pewee_sfd_ff.lib
+.PHONY: pewee_sfd-views
+pewee_sfd-views: $(TOP_VIEW_FILES)
+$(TOP_VIEWS)/sdc.hash: $(wildcard constraints/pewee_sfd/*.sdc) FORCE
+	$(stamp)
+$(TOP_VIEWS)/sdc/flow.sdc: $(TOP_VIEWS)/sdc.hash
+	@mkdir -p $(@D)
+	@for file in constraints/pewee_sfd/*.sdc; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+$(TOP_VIEWS)/views.hash: $(BUILD)/pewee_sfd/final.odb $(TOP_VIEWS)/sdc/flow.sdc $(VIEW_FILES) flow/views.tcl \
+    flow/setup.tcl flow/pewee_sfd.cfg.tcl tools/pnr_hooks.tcl FORCE
+	$(stamp)
+$(TOP_VIEWS)/pewee_sfd_ss.lib $(TOP_VIEWS)/pewee_sfd_tt.lib $(TOP_VIEWS)/pewee_sfd_ff.lib: $(TOP_VIEWS)/pewee_sfd_%.lib: \
+    $(TOP_VIEWS)/views.hash
+	@echo "views pewee_sfd $*"
+	@DESIGN=pewee_sfd PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(VIEWS) CORNERS=$* SDC=$(TOP_VIEWS)/sdc/flow.sdc \
+	  DB_IN=$(BUILD)/pewee_sfd/final.odb VIEW_DIR=$(TOP_VIEWS) $(call run_pnr,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
+$(TOP_VIEWS)/pewee_sfd.lef: $(TOP_VIEWS)/pewee_sfd_ss.lib ;
+
+# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints
+# of every mode with the files that they source
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/sfd_lane/final.gds $(BUILD)/pewee_sfd/final.gds $(VIEW_FILES) $(TOP_VIEW_FILES) \
+    $(BUILD)/sfd_lane/final.spef $(BUILD)/pewee_sfd/final.spef
+	@rm -rf $(HANDOFF)
+	@for level in sfd_lane pewee_sfd; do \
+	  mkdir -p $(HANDOFF)/$$level/constraints && \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
+	done
+	@find $(HANDOFF) -type f | sort
 
 # the floorplan and supply checks must fail on each bad case, at the check that the case names; a case
 # with a grid file goes to the supply checks of the place stage, the others to the floorplan check

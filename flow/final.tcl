@@ -41,6 +41,9 @@ write_verilog -remove_cells $physical_only $::env(NETLIST_OUT)
 
 # timing on the routed wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {[info exists ::env(SPEF_OUT)]} {
+  write_spef $::env(SPEF_OUT)
+}
 set report [open $::env(REPORT) w]
 puts $report "routing violations: $violations"
 report_slack $report
