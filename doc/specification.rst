@@ -353,12 +353,23 @@ holds the unused side's AND gate input at 0 by case analysis. The flow's constra
 
 Clock cells (test muxes, glitch-free mux gates, tree buffers) are SLVT and flip-flops are LVT.
 
+The top's own ``core_clk`` registers hang further behind the trunk than the partition's sinks, so
+``core_clk`` enters the partition's test mux through four SLVT buffers. They sit ahead of the mux, so
+``scan_clk`` keeps its own balance with the lane tree.
+
 Top clock trunks
 ~~~~~~~~~~~~~~~~
 
-The top builds trunks for ``core_clk``, ``rate_a``, ``rate_b`` and ``scan_clk`` from the west edge on M7
-to the middle of the strip, where each branches symmetrically to the four partitions. ``rx_wclkN`` enters on
-the north edge directly above partition N.
+The top builds trunks for ``core_clk``, ``rate_a``, ``rate_b``, ``scan_clk`` and ``pclk`` from their
+west-edge pins. Each runs along one row just below the partitions to the middle of the partition clock
+pins and branches there as an H to the four pins, so that every partition pin sees the same buffers and
+wire lengths. The repeaters are SLVT BUFx12f, about every 125 um up to the middle and every 94 um after
+it. Trunk nets carry a rule of double width and spacing on M6 and M7; M7 runs north and south in the kit,
+so the east-west runs lie on M6. The top's test muxes sit at the middle of their trunks, and the top's own
+trees grow from their outputs. The SRAM clock pins hang on the register tree, each through a buffer
+beside the nearest leaf. Delay cells after a test mux raise a top tree to the partition's sink latency
+where it comes out earlier. ``rx_wclkN`` enters on the north edge directly above partition N and runs
+straight to its partition pin.
 
 Insertion delay and skew budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,8 +380,8 @@ Budget                                                     Limit (SS)   Share
 insertion delay, block pin to any register or macro clock  640 ps       top trunk to partition pin at
 pin, through the mux for lane clocks                                    most 270 ps; partition pin to
                                                                         sink at most 370 ps
-skew within a partition, each clock                         60 ps
-skew across partitions and the top, same clock              120 ps       top sinks balanced to the
+skew within a partition, each clock                        60 ps
+skew across partitions and the top, same clock             120 ps       top sinks balanced to the
                                                                         partition sink latency
 ========================================================== ============ =============================
 
@@ -549,8 +560,28 @@ partition N.
 
 A partition has its SerDes pins on its north edge and every other pin on its south edge, clocks in the
 middle of the south edge. Its five macros sit along the south edge, near the core-clock pins, with their pin
-edges facing the logic. Partition utilization is 62%. The partition outline is derived from the measured
-partition area at the first synthesis and recorded with the run that measured it.
+edges facing the logic. Partition utilization is 62%: cells, taps and macros of the routed partition over
+its core. The floorplan sizes the core from the area after scan synthesis times the growth that the
+tree, the port buffers, repair and taps add (1.14, measured on the routed partition of run R09).
+
+The channels beside the partitions carry only top-level wires and have no rows. A band of rows 2.16 um
+tall between the partitions and the north core edge holds the input buffers of the SerDes ports.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at CORE_SLOTS = 10. Run R11 measured the partition and derived the outline:
+
+=========================================== ====================================================
+Figure                                      Value
+=========================================== ====================================================
+partition cells, synthesized                25,630 (4,460.8 um2 after scan)
+partition cells, routed                     31,654 (4,986.2 um2), taps 49.2 um2, macros 760.2 um2
+partition core                              187.758 x 50.220 um (9,429.2 um2), 61.5% utilized
+partition outline                           192.078 x 54.540 um (10,475.9 um2)
+channels between partitions                 8.64 um
+top outline (5:1)                           810.0 x 162.0 um, die area 131,220 um2
+=========================================== ====================================================
 
 Power grid
 ----------
