@@ -88,11 +88,14 @@ set scan_exclude {*.stage1$* *.stage2$*}
 set scan_enable_fanout 32
 
 # placement
-# Wires are priced as M4 (about 20 ohm and 0.19 fF a micron). The timing plan puts the long crossbar,
-# request and pattern nets on M6, but the global router gives many of them lower layers: priced as M6,
-# core_clk met by 12.6 ps after the clock tree and missed by 94 ps on the global routes (R11). The
-# kit's default prices every wire as the lowest layers.
-set signal_wire_layer M4
+# Wires are priced as M6, where the timing plan puts the long crossbar, request and pattern nets
+# (about 12 ohm and 0.17 fF a micron); the kit's default prices every wire as the lowest layers.
+# Priced as M4, repair before routing strung and sized cells on the bank write paths until core_clk
+# missed by 136 ps after the clock tree, with 26.7% SLVT (R11).
+set signal_wire_layer M6
+# Long nets get a repeater at least every 150 um, as the timing plan assumes, whatever layer the router
+# gives them: on the global routes of R11 repair only resized cells and core_clk stayed 81 ps short.
+set max_wire_length 150
 # The strip is far from full: a density well above the utilization keeps the top's logic near the
 # macros, pins and partition edges that it joins instead of spreading it thinly.
 set place_density 0.60
@@ -134,6 +137,9 @@ set port_buffers 1
 # M2, M4 and M6 keep their whole capacity, as in the partition. M3 and M5 keep 0.15 for the vias that
 # pass them, and M7 is the top layer.
 set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0.15 M6 0 M7 0}
+# Slew and wire repair on the global routes ahead of timing repair took 20 minutes and left hold
+# misses of 194 ps on scan paths (R11), so the route stage repairs timing alone.
+set route_repair_design 0
 set route_setup_margin 0
 set route_hold_margin 12
 

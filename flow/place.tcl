@@ -17,7 +17,11 @@ source [file join $flow_dir scan_stitch.tcl]
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -50,6 +50,9 @@ foreach corner [scene_names] {
 }
 if {$missed} {
   global_route -start_incremental
+  if {[info exists route_repair_design] && $route_repair_design} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin $route_hold_margin
   detailed_placement
