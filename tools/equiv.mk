@@ -59,7 +59,12 @@ $(EQUIV_LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth/synth.v $(or $(NETLIST),$(B
 	@$(call equiv_run,$*,$(or $(NETLIST),$(BUILD)/$*/final.v),$*/proof,); \
 	  [ $$status -eq 0 ]
 
-# the netlist of a placed database, with the scan flops swapped and the chains stitched
+# the netlist of a placed or globally routed database, with the scan flops swapped and the chains
+# stitched; the latter is the top's last netlist while its detailed route fails
+$(BUILD)/equiv/%/groute.v: $(BUILD)/%/groute.odb tools/equiv_netlist.tcl
+	@mkdir -p $(@D)
+	@DB_IN=$< NETLIST_OUT=$@ $(PNR_EXE) -threads $(EQUIV_THREADS) -no_splash -exit tools/equiv_netlist.tcl \
+	  > $(@D)/groute.log 2>&1 || { tail -5 $(@D)/groute.log; exit 1; }
 $(BUILD)/equiv/%/placed.v: $(BUILD)/%/placed.odb tools/equiv_netlist.tcl
 	@mkdir -p $(@D)
 	@DB_IN=$< NETLIST_OUT=$@ $(PNR_EXE) -threads $(EQUIV_THREADS) -no_splash -exit tools/equiv_netlist.tcl \
