@@ -31,7 +31,7 @@ $(1)_sdc := $(wildcard constraints/$(1)/*.sdc)
 $(1)_blocks := $(if $(filter pewee_sfd,$(1)),$(VIEW_FILES))
 $(1)_common := flow/setup.tcl flow/$(1).cfg.tcl tools/pnr_hooks.tcl
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture $(1)-cts $(1)-groute $(1)-route $(1)-final
 $(1)-floorplan: $$($(1)_dir)/floorplan.odb
 $(1)-scan: $$($(1)_dir)/scan.odb
 $(1)-pdn: $$($(1)_dir)/pdn.odb
@@ -39,6 +39,7 @@ $(1)-place: $$($(1)_dir)/placed.odb
 $(1)-check: $$($(1)_dir)/check.txt
 $(1)-picture: $$($(1)_dir)/placed.png
 $(1)-cts: $$($(1)_dir)/cts.odb
+$(1)-groute: $$($(1)_dir)/groute.odb
 $(1)-route: $$($(1)_dir)/routed.odb
 $(1)-final: $$($(1)_dir)/final.gds
 
@@ -102,16 +103,27 @@ $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.hash
 	  $$(call run_pnr,flow/cts.tcl,$$($(1)_dir)/cts.log)
 	@cat $$($(1)_dir)/cts.rpt
 
-# global and detailed route; router violations are counted here and fail the final stage
-$$($(1)_dir)/route.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+# global route and repair on its wires
+$$($(1)_dir)/groute.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)
-$$($(1)_dir)/routed.odb: $$($(1)_dir)/route.hash
-	@echo "route $(1)"
+$$($(1)_dir)/groute.odb: $$($(1)_dir)/groute.hash
+	@echo "global route $(1)"
 	@$$($(1)_env) CORNERS="ss ff" PNR_THREADS=$(PNR_THREADS) DB_IN=$$($(1)_dir)/cts.odb DB_OUT=$$@ \
-	  REPORT=$$($(1)_dir)/route.rpt CONGESTION_REPORT=$$($(1)_dir)/congestion.rpt \
-	  DRC_REPORT=$$($(1)_dir)/route_drc.rpt $$(call run_pnr,flow/route.tcl,$$($(1)_dir)/route.log)
+	  DEF_OUT=$$($(1)_dir)/groute.def REPORT=$$($(1)_dir)/route.rpt CONGESTION_REPORT=$$($(1)_dir)/congestion.rpt \
+	  $$(call run_pnr,flow/route.tcl,$$($(1)_dir)/route.log)
 	@cat $$($(1)_dir)/route.rpt
+$$($(1)_dir)/groute.def: $$($(1)_dir)/groute.odb ;
+
+# detailed route; router violations are counted here and judged by the route check
+$$($(1)_dir)/droute.hash: $$($(1)_dir)/groute.odb flow/droute.tcl $$($(1)_common) FORCE
+	$$(stamp)
+$$($(1)_dir)/routed.odb: $$($(1)_dir)/droute.hash
+	@echo "detailed route $(1)"
+	@$$($(1)_env) PNR_THREADS=$(PNR_THREADS) DB_IN=$$($(1)_dir)/groute.odb DB_OUT=$$@ \
+	  REPORT=$$($(1)_dir)/droute.rpt DRC_REPORT=$$($(1)_dir)/route_drc.rpt \
+	  $$(call run_pnr,flow/droute.tcl,$$($(1)_dir)/droute.log)
+	@cat $$($(1)_dir)/droute.rpt
 
 # fill, final checks, netlist and timing on extracted wires
 $$($(1)_dir)/final.hash: $$($(1)_dir)/routed.odb flow/final.tcl flow/stage_report.tcl flow/modes.tcl flow/supply_check.tcl \

@@ -13,16 +13,6 @@ if {[info exists ::env(PNR_THREADS)]} {
   set_thread_count $::env(PNR_THREADS)
 }
 
-proc count_violations {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set file [open $path]
-  set count [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  return $count
-}
-
 # global route; the router writes the congestion report only where gcells overflow, and any
 # overflow stops the stage
 foreach {layer adjustment} $global_route_adjustments {
@@ -69,15 +59,8 @@ flush $report
 if {[check_antennas] > 0} {
   repair_antennas
 }
-
-# Detailed route, then the router's checker on the result. Violations are counted here and judged by
-# the final stage. The route itself writes no report, because its snapshots of passing iterations
-# can land in the file after the route has ended clean.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-file delete $::env(DRC_REPORT)
-detailed_route -check_only -output_drc $::env(DRC_REPORT)
-puts $report "detailed route: [count_violations $::env(DRC_REPORT)] violations"
 report_cells $report
 close $report
 
 write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/pewee_sfd/synth/synth.v"
-def = "build/pewee_sfd/placed.def"
+def = "build/pewee_sfd/groute.def"
 
 # modes, main mode first
 
