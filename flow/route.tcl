@@ -13,6 +13,16 @@ if {[info exists ::env(PNR_THREADS)]} {
   set_thread_count $::env(PNR_THREADS)
 }
 
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # global route; the router writes the congestion report only where gcells overflow, and any
 # overflow stops the stage
 foreach {layer adjustment} $global_route_adjustments {
