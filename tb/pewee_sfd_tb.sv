@@ -212,10 +212,17 @@ module pewee_sfd_tb;
 
   word_t      word_q [LANES][$];
   bit [127:0] entry_q [LANES][$];
+  // A record marked may_drop is one that some round-robin order of the merge can drop at a full slot
+  // queue, as the model judges it. It may be missing, and then it counts as a drop.
+  typedef struct packed {
+    bit        may_drop;
+    bit [91:0] record;
+  } expect_t;
+
   // The slot dimension is a power of two (MAX_SLOTS), not CORE_SLOTS. Verilator 5.046 builds a push onto
   // a queue of a non-power-of-two dimension through a temporary copy that keeps the earlier pushes of the
   // same call, so every record of a harvest also lands in the queues of the slots filled after it.
-  bit [91:0]  expect_q [LANES][MAX_SLOTS][$];
+  expect_t    expect_q [LANES][MAX_SLOTS][$];
 
   // table copy and layouts
   bit [27:0] table_copy [LANES][64];
@@ -265,6 +272,7 @@ module pewee_sfd_tb;
   int  records_seen [LANES];
   int  records_skipped [LANES];
   int  records_total;
+  realtime record_seen_at;
 
   // fail stream controls
   int  fail_ready_mode;
@@ -286,9 +294,12 @@ module pewee_sfd_tb;
     while (model[lane].records.size() > 0) begin
       bit [91:0] record;
       int slot;
+      expect_t expected;
       record = model[lane].records.pop_front();
       slot = model[lane].record_slots.pop_front();
-      expect_q[lane][slot].push_back(record);
+      expected.record = record;
+      expected.may_drop = model[lane].record_may_drop.pop_front();
+      expect_q[lane][slot].push_back(expected);
       records_expected[lane]++;
       if (slot_of_core(int'(record[91:88])) != slot) begin
         $display("BENCH FAIL bench layout breaks the core to slot rule: lane %0d slot %0d core %0d",
@@ -302,6 +313,31 @@ module pewee_sfd_tb;
     total = 0;
     for (int slot = 0; slot < CORE_SLOTS; slot++) total += expect_q[lane][slot].size();
     return total;
+  endfunction
+
+  // records of a lane that no merge order can drop
+  function automatic int expect_owed(input int lane);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+      for (int index = 0; index < expect_q[lane][slot].size(); index++) begin
+        if (!expect_q[lane][slot][index].may_drop) total++;
+      end
+    end
+    return total;
+  endfunction
+
+  // the droppable records still pending on a lane are taken as dropped
+  function automatic void give_up_droppable(input int lane);
+    for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+      expect_t kept [$];
+      kept.delete();
+      for (int index = 0; index < expect_q[lane][slot].size(); index++) begin
+        if (expect_q[lane][slot][index].may_drop) records_skipped[lane]++;
+        else kept.push_back(expect_q[lane][slot][index]);
+      end
+      expect_q[lane][slot] = kept;
+    end
   endfunction
 
   function automatic int expect_pending_all();
@@ -637,6 +673,7 @@ module pewee_sfd_tb;
     slot = slot_of_core(core);
     records_seen[lane]++;
     records_total++;
+    record_seen_at = $realtime;
     checks++;
     if (data[127:94] != 0) begin
       fail_msg($sformatf("fail_data[127:94] not zero: %h", data));
@@ -650,13 +687,13 @@ module pewee_sfd_tb;
       fail_msg($sformatf("lane %0d unexpected record: %s", lane, record_text(record)));
       return;
     end
-    if (expect_q[lane][slot][0] == record) begin
+    if (expect_q[lane][slot][0].record == record) begin
       void'(expect_q[lane][slot].pop_front());
       return;
     end
     if (lossy[lane]) begin
       for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
-        if (expect_q[lane][slot][index] == record) begin
+        if (expect_q[lane][slot][index].record == record) begin
           for (int skip = 0; skip <= index; skip++) void'(expect_q[lane][slot].pop_front());
           records_skipped[lane] += index;
           return;
@@ -667,15 +704,22 @@ module pewee_sfd_tb;
       return;
     end
     for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
-      if (expect_q[lane][slot][index] == record) begin
-        fail_msg($sformatf("lane %0d slot %0d record %s came, %0d earlier records missing, first %s", lane, slot,
-                           record_text(record), index, record_text(expect_q[lane][slot][0])));
+      if (expect_q[lane][slot][index].record == record) begin
+        int kept;
+        kept = 0;
+        for (int skip = 0; skip < index; skip++) if (!expect_q[lane][slot][skip].may_drop) kept++;
+        if (kept > 0) begin
+          fail_msg($sformatf("lane %0d slot %0d record %s came, %0d earlier records missing, %0d of which no merge order drops, first %s",
+                             lane, slot, record_text(record), index, kept, record_text(expect_q[lane][slot][0].record)));
+        end else begin
+          records_skipped[lane] += index;
+        end
         for (int skip = 0; skip <= index; skip++) void'(expect_q[lane][slot].pop_front());
         return;
       end
     end
     fail_msg($sformatf("lane %0d slot %0d record %s not expected, next expected %s", lane, slot, record_text(record),
-                       record_text(expect_q[lane][slot][0])));
+                       record_text(expect_q[lane][slot][0].record)));
   endfunction
 
   always @(negedge core_clk) begin
@@ -898,7 +942,17 @@ module pewee_sfd_tb;
   task automatic wait_records(input real limit_ns);
     realtime start;
     start = $realtime;
-    while (expect_pending_all() > 0 && $realtime - start < limit_ns) @(negedge core_clk);
+    while (expect_pending_all() > 0 && $realtime - start < limit_ns) begin
+      bit owed;
+      realtime quiet_since;
+      owed = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (expect_owed(lane) > 0 || lossy[lane]) owed = 1'b1;
+      quiet_since = (record_seen_at > start) ? record_seen_at : start;
+      // only droppable records are left and none came for a while, so they were dropped
+      if (!owed && $realtime - quiet_since > 300.0) break;
+      @(negedge core_clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) if (!lossy[lane]) give_up_droppable(lane);
     if (expect_pending_all() > 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (expect_pending(lane) > 0 && !lossy[lane]) begin
@@ -1071,6 +1125,7 @@ module pewee_sfd_tb;
     core_release_age = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       model[lane] = new(CORE_SLOTS);
+      model[lane].track_drops = 1'b1;
       rx_valid[lane] = 1'b0;
       rx_data[lane] = IDLE_WORD;
       rx_period[lane] = 1.0;
