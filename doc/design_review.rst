@@ -145,3 +145,31 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - Open. Software must write ``CTRL`` of every lane again after an APB reset; the specification's Flush
        section is to say so.
      - Not tested yet.
+   * - D2
+     - medium
+     - ``rec_ready`` lags the collector's reset copies by up to two core edges, as ``pat_ready`` did before
+       run R10, so a record can move in the cycles after a loop reset is asserted and then be lost.
+     - Open. The specification allows records to be lost across a reset; the port rule that no transfer is
+       accepted while the logic behind it is in reset is not yet met at ``rec_ready``.
+     - Not tested yet.
+   * - D3
+     - low
+     - The top testbench draws every random choice of several processes from one generator on the same
+       clock edge, so two simulators see different traffic, and the seed plusarg does not change it.
+     - Open. One generator state for each process.
+     - The run idle_lane found a bench fault only in the four-state simulator (run R11).
+   * - D4
+     - low
+     - The top testbench's apb and fail_burst runs expect no drop, and its drop tracking assumes that the
+       record FIFO never fills, although both can happen under legal traffic.
+     - Open. The checks are to take the model's drop flags and a full record FIFO into account.
+     - Not tested yet.
+   * - D5
+     - low
+     - Two of the top's mutants cannot be caught at its ports with the project's RAM model: bank 0's
+       write enable stuck at 1 (the model returns the old word and a row is read again only after it was
+       rewritten) and lane 0's unread flag of bank 7. Four partition mutants survive, among them the first
+       stage of a reset synchronizer never reset, which only releases the lane one cycle earlier.
+     - Open. A run that holds scan_mode with only scan_clk running catches six of the top's survivors by
+       hand; it fails on the synthesized netlist with no mutant and is not yet in the bench.
+     - ``top:mutants`` at 80% (signoff/pending).
