@@ -63,6 +63,6 @@ repeaters every 150 um, timing repair only   +7.5 ps        -207 ps, -55   detai
 Global route has no overflow since the channels lost their rows. The core_clk misses on the global
 routes are on the bank write data (write queue to wd_in), the crossbar's first stage, the partitions'
 rec_ready and the configuration data to lane 3, all nets of 300 to 450 um that the placement estimate
-priced too cheaply. The detailed route stopped with DRT-0073 on rx0_data[22] and six more SerDes
+priced too cheaply. The detailed route stopped without an access point for rx0_data[22] and six more SerDes
 inputs whose pins lie on M7 at the north edge; the top therefore has no routed database and no GDS in
 this run. Not run at the top: detailed route, fill, GDS, the sign-off groups that need routed wires.

@@ -7,7 +7,9 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![placed top level, run R08: partitions along the north edge, banks and fail logs flush with the south edge, fences of the crossbar and bank registers in grey](doc/images/pewee_sfd_placed.png)
+![top level after global route, run R11: partitions along the north edge, banks and fail logs flush with the south edge, clock trunks under the partitions](doc/images/pewee_sfd_groute.png)
+
+The routed partition of run R11 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -16,65 +18,80 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. It has been built at full size through placement at both levels
-(trial netlist); clock trees, routing, GDS and the full sign-off of every mode are the next stage. The
-figures below come from the flow of commit c0027a9 rebuilt from synthesis (run R08), at placement with
-ideal clocks, SS corner, scan flops, 5% OCV and the locked uncertainty, unless the row says otherwise.
-The whole CI (`.ci/run`, about 30 minutes) passed on a clean clone of commit fc4298c with an empty HOME,
-and gave the same placement figures as R08.
-Figures that rest on the memories' typical-only views are estimates.
+The design is **not signed off**. Both levels are built from a clean checkout through detailed routing
+to GDS. The RTL is frozen at commit 0fb1dcd (CORE_SLOTS = 10). The partition passes every check of the
+sign-off command except static IR drop; the top's figures and misses are in the table below and in
+signoff/pending, which holds every open item with its figure. The figures come from run R11: the
+partition's whole sign-off ran on its database from the flow of commit 91c8f3c, and the top's stages
+through global route on commit bf3ae4d, with the partition routed again by the separate detailed route
+stage of that commit (no router violation, every scene met). Rows name another run where they differ.
+Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`) was run on a clean
+clone of commit 060763c with an empty HOME; its result is in the run record R11.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core_clk setup, partition | 677.9 ps | +204.0 ps slack | R08, c0027a9 | met at placement |
-| rate A setup, partition | 1000 ps | +73.2 ps slack | R08, c0027a9 | met at placement |
-| rx_wclk setup, partition | 1000 ps | +300.1 ps slack | R08, c0027a9 | met at placement |
-| core_clk setup, top | 677.9 ps, miss at most 34 ps at this stage | +48.3 ps (R08); -47.7 ps in R07 with the same RTL | R08, c0027a9 | met at placement, but varies by about 100 ps with the partition's abstract (runs/r08) |
-| reset pin bound, top | 677.9 ps through the partition pin | +41.5 ps | R08, c0027a9 | met; -36.9 ps in R07 before the partition's share came down to 377.9 ps |
-| pclk setup, top | 10 ns | +3179 ps slack | R08, c0027a9 | met at placement |
-| hold, both levels, SS and FF | 8 ps uncertainty | no violation | R08, c0027a9 | met at placement (ideal clocks) |
-| partition utilization | 62% | 62.0% after scan, 65.5% placed | R08, c0027a9 | met |
-| channels between partitions | at most 10 um | 9.4 um | R08, c0027a9 | met |
-| outline | 5:1 | 756.0 x 151.2 um, 5.00:1 | R08, c0027a9 | met |
-| cells a partition | 64,000 planned | 22,962 synthesized at K = 8, 25,688 placed | R08, c0027a9 | below plan (runs/r01) |
-| cells at the top (own) | 30,000 planned | 32,159 synthesized, 56,538 placed with repair | R08, c0027a9 | |
-| CORE_SLOTS | 4 to 10, nearest 64,000 cells | rule gives 10 (25,958 cells); landed at 8 | runs/r01, r05 | open in signoff/pending |
-| lane_rate_pct (workload) | 100 | 100 | top bench, 890debb | met |
-| partition bench | all runs pass | 10 of 10 | signoff bench, 890debb | passes |
-| top bench | all runs pass | 8 of 10 (reset_core, reset_lane fail) | signoff bench, 890debb | open in signoff/pending |
-| partition mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff mutants, 890debb | passes; 3 survivors (runs/r04) |
-| top mutants | 26 of 30, 14 of 20 | not run: two bench runs fail | 890debb | open in signoff/pending |
-| early sign-off (constraints, taps) | pass | PARTIAL, nothing failed, both levels | R07, R08 | passes |
-| four-state simulation | no control output unknown after reset | top bench: fail_valid unknown in the four-state simulator | runs/r05 | open |
-| insertion delay, skew | 640 ps, 60 ps, 120 ps | not measured | | open: no clock tree yet |
-| SLVT share | at most 25% | 2.6% of the partition, 0.9% of the top at synthesis | R01 | open until routing |
-| static IR drop | 0.6% partition, 1.4% top | not analysed | | open |
-| routing, DRC, LVS, GDS | clean | not run | | open |
-| full sign-off, every mode | SIGNOFF PASS | not run | | open |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +37.0 ps (core_clk 677.9 ps, rate A 1000 ps) | R11 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +6.3 ps | R11 sign-off | met |
+| partition insertion, pin to sink | at most 370 ps | 228 ps (sign-off latency); 263.7 ps scan_clk, 247 ps rate A through the mux (final report) | R11 | met |
+| partition skew, each clock | at most 60 ps | 28 ps (sign-off); at most 35 ps a clock (final report) | R11 | met |
+| partition clock slew at TT | at most 60 ps (sign-off) | 51.6 ps | R11 sign-off | met |
+| partition utilization | 62% | 61.5% (cells, taps and macros over the core; 60.9% without taps, own check) | R11 sign-off | met |
+| partition routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R11 sign-off | met |
+| partition static IR drop | 0.6% | 2.51% VDD, 1.57% VSS, at a record FIFO macro | R11 sign-off | **missed**, signoff/pending |
+| partition power | (estimate) | 49.8 mW, 35.1 mW in the macros | R11 sign-off | estimate |
+| partition SLVT | at most 25% | 3.5% | R11 final report | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, ir fails | R11 | open |
+| top clock trunk, port to partition pin | at most 270 ps | 238 to 249 ps (rate_a) and 240 to 246 ps (rate_b) at SS on the global routes | R11 | met before detailed route |
+| top setup, core_clk | slack >= 0 | +7.5 ps after the clock tree; -60.9 ps (TNS -568 ps) on the global routes after repair, bank write data and crossbar | R11 | **missed** |
+| top hold | slack >= 0 | +11.2 ps at FF on the global routes | R11 | met before detailed route |
+| top global route | no overflow | no overflow | R11 | met |
+| top detailed route, GDS | clean GDS | stops: no access point for seven SerDes pins on M7 | R11 | **open** |
+| SLVT share | at most 25% a level and in all | partition 3.5%, top 25.8% after repair on the global routes, 10.6% in all | R11, own check | **missed** at the top |
+| channels between partitions | at most 10 um | 8.37 um | R11, own check | met |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R11 floorplan | met; stated in the specification |
+| cells a partition | 64,000 planned | 25,630 synthesized at K = 10, 31,654 routed | R11 | below plan at the largest K (run R01) |
+| CORE_SLOTS | 4 to 10, nearest 64,000 cells | 10 | 0fb1dcd | met |
+| lane_rate_pct (workload) | 100 | 100 | top bench, R11 | met |
+| benches | all runs pass | partition 10 of 10, top 11 of 11 (switch run included) | sign-off bench, R11 | met |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R11 sign-off | met |
+| top mutants | 85% and 70% | 80% and 90% | R10 | **missed**, signoff/pending |
+| top coverage | 90% lines and branches | passes | R11 | met |
+| equivalence with the RTL | proved | partition final netlist and top placed netlist equivalent | R11 | met; crossings left to sign-off |
+| four-state simulation | no control output unknown after reset | both levels pass | R11 | met |
+| scan shift through every chain | intact at the far end | every chain of both levels on placed netlists and the routed partition (R09) | R09 | met, not yet on a routed top |
+| switch simulation on the routed top netlist | 500 packets a lane, no false fail | not run: the top is not routed | | **open** |
+| flat timing, insertion and skew across the levels | 640 ps, 120 ps | not run on routed data: the top is not routed | | **open** |
+| full sign-off of the top | SIGNOFF PASS | run on the globally routed DEF | R11 | open, see signoff/pending |
 
-Open items stand in signoff/pending. Known weaknesses that no check shows yet are listed in
-doc/design_review.rst (D rows) and in the run records under runs/.
 
 ## Using the repository
 
 The installed `signoff` command is the project's sign-off and is needed, together with the
-synthesis, place-and-route, simulation and equivalence tools of tools/README.rst, Verilator and
-OpenROAD. The test command, which CI runs through `.ci/run`, is
+synthesis, place-and-route, simulation and equivalence tools of tools/README.rst, Verilator,
+OpenROAD and KLayout. The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design and bench checks of both levels, the mutants, the flow of both levels through
-placement, the early sign-off on each placed DEF and the floorplan and scan check. Other targets:
+It runs, three jobs at a time: the lock, design and bench checks of both levels, their mutants and
+coverage; the flow of the partition through detailed routing to GDS with its route check, and of the
+top as far as it goes (global route, while its detailed route stops); the floorplan and scan check of
+both levels; equivalence of each level's last netlist with the RTL; the early sign-off on each placed
+DEF; and each of the project's own checks on its bad cases. It took about 90 minutes here.
 
 | target | what it does |
 |---|---|
 | `make synth-sfd_lane`, `make synth-pewee_sfd` | synthesis of one level |
-| `make sfd_lane-place`, `make pewee_sfd-place` | floorplan, scan swap, power grid and placement |
-| `make sfd_lane-views` | the partition's LEF and Liberty views from its placed database |
-| `make sfd_lane-check`, `make pewee_sfd-check` | floorplan and scan targets of the placed level |
-| `make sfd_lane-picture`, `make pewee_sfd-picture` | a PNG of the placed level |
+| `make <level>-place`, `-cts`, `-groute`, `-route`, `-final` | the flow of one level up to that stage, one database a stage (`build/<level>/`) |
+| `make sfd_lane-views`, `make pewee_sfd-views` | a level's LEF and Liberty at SS, TT and FF from its routed database |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/` |
+| `make <level>-check`, `make <level>-route-check` | floorplan and scan targets; router violations and slack against signoff/pending |
+| `make equiv-sfd_lane`, `make equiv-pewee_sfd` | equivalence of the final netlist with the RTL |
+| `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels |
+| `make sims` | four-state simulation of both levels, scan shift through every chain, the top bench's switch run on the routed netlists |
+| `make signoff` | every level from its sources to GDS, the whole sign-off of each level and all of the project's own checks, outside CI |
 
-`build/` may be a link to a folder elsewhere; every result is rebuilt from committed files.
+`build/` may be a link to a folder elsewhere; every result is rebuilt from committed files. The
+constraints source the sign-off command's SDC helper (`/opt/signoff/sdc.tcl`).
 
 ## Layout of the repository
 
@@ -84,9 +101,10 @@ placement, the early sign-off on each placed DEF and the floorplan and scan chec
 | model/ | reference model used by both benches, and the simulation models of the four macros |
 | tb/ | self-checking benches of both levels |
 | constraints/ | SDC of each level by mode (func_a, func_b, shift) and for the flow |
-| flow/ | floorplan, power grid, scan, placement and view scripts, and the floorplan check |
+| flow/ | floorplan, power grid, scan, placement, clock tree, route, final, GDS and view scripts, the floorplan and route checks |
 | tools/ | synthesis script, tool make includes and tool versions |
 | signoff/ | sign-off configurations, locked limits and signoff/pending |
 | designs/ | design descriptions read by the sign-off |
 | runs/ | the run table and a record of each run that decided something |
+| checks/ | the project's own timing, clock, floorplan and simulation checks |
 | tests/cases/ | inputs that the project's own checks are seen to fail on |
