@@ -23,4 +23,6 @@ R08  c0027a9    sfd_lane  placement, K = 8 +73.2 ps     0            met       -
 R08  c0027a9    pewee_sfd placement        +41.5 ps     0            met       -        -     8,792               r08_reset_share.rst
 R09  213a45a    sfd_lane  GDS, K = 8       +36.9 ps     0            +8.0 ps   0        0     4,325               r09_partition_route.rst
 R10  5d7b9b4    pewee_sfd bench, mutants   -            -            -         -        -     -                   r10_reset_beats.rst
+R11  91c8f3c    sfd_lane  sign-off, K = 10 +37.0 ps     0            +6.3 ps   0        0     4,986               r11_k10_and_top_route.rst
+R11  bf3ae4d    pewee_sfd global route     -60.9 ps     -568.2 ps    +11.2 ps  0        -     10,439              r11_k10_and_top_route.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
