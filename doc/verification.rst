@@ -1,0 +1,277 @@
+Verification checks of the project
+==================================
+
+The benches of both levels and the sign-off command judge the function, the timing of each level and
+the layout. The project's own checks below measure what the sign-off command leaves out: the whole
+hierarchy timed flat, clock insertion and skew across the levels, pulse width at the clock muxes, the
+SLVT share, the partition's utilization and the channels, unknown control outputs after reset, scan
+shift through every chain and the top bench on the routed netlists. Each is seen to fail on its bad
+cases in ``tests/cases/`` (``make test-checks``, ``make test-sims``), and each open result stands in
+signoff/pending under a key of its own.
+
+The sign-off command times each level by itself, with the partition as a Liberty view at the top. The
+checks below measure the targets of the requirements that it leaves out, on the whole hierarchy or on
+the final layouts. Each prints one line per figure, ``PASS`` or ``FAIL``, the figure, its limit and the
+data it rests on, and exits 1 on a miss. A check that can't run (a missing file, a report it can't parse,
+a crash) prints a ``FAIL`` line and exits 1 as well. ``make checks`` runs them all into build/checks/
+(``summary.txt`` collects every line), and ``make test-checks`` runs each on its bad cases in tests/cases/.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - make variable
+     - default
+     - used by
+   * - ``TOP_NETLIST``, ``LANE_NETLIST``
+     - build/signoff/full_LEVEL/layout/final.v (the folders that ``make signoff`` gives the sign-off runs)
+     - flat checks
+   * - ``TOP_PARASITICS``, ``LANE_PARASITICS``
+     - build/signoff/full_LEVEL/parasitics (SS.spef, FF.spef)
+     - flat checks
+   * - ``TOP_DEF``, ``LANE_DEF``
+     - build/pewee_sfd/final.def, build/sfd_lane/final.def
+     - slvt, outline
+   * - ``LANE_LEF``
+     - build/sfd_lane/views/sfd_lane.lef
+     - outline
+   * - ``CHECK_ESTIMATE``
+     - empty; 1 reads no parasitics and marks every figure as an estimate
+     - flat checks
+   * - ``CHECK_MODES``, ``CHECK_THREADS``
+     - func_a func_b shift; 2
+     - flat checks
+
+
+``make checks-placed`` writes netlists of the placed DEFs (checks/netlist_from_def.tcl, into
+build/checks/placed/) and runs every check on them with ``CHECK_ESTIMATE=1``, into build/checks/placed_run/.
+It never rebuilds a layout.
+
+How the hierarchy is read
+-------------------------
+
+The four timing checks share checks/flat_design.tcl. One sta session loads one corner's Liberty (the
+macros by their typical view), reads the top's final netlist and then the partition's, links pewee_sfd,
+and fails unless u_lane0 to u_lane3 each hold the partition's cells (a black box would otherwise pass).
+It reads the top's SPEF and the partition's once for each copy (``read_spef -path u_laneN``) and fails
+if any driver is left without parasitics. It then reads the top's mode constraints
+(constraints/pewee_sfd/MODE.sdc) and checks/flat_constraints.tcl, which restates inside each copy what
+the partition's own modes hold: the case analysis on the unused side of the glitch-free mux, the
+crossing bounds between core_clk, rx_wclk0 to rx_wclk3, rate_a and rate_b, the pclk inputs and raw
+resets (whose top-level bounds name partition pins, which OpenSTA ignores in a flat netlist), and the
+10% derate of the partition's typical-only memories. Clocks are propagated, except in flat timing on
+estimates, where no tree exists yet.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - limit
+     - corners
+   * - flat_timing.tcl
+     - worst setup and hold slack of the flat hierarchy, 5% OCV
+     - 0 ps
+     - SS, FF
+   * - clock_insertion.tcl
+     - worst late latency of each clock from its block pin to any register or macro clock pin, through the lane clock mux; and the partition share, from the top's driver of the net at the partition pin
+     - 640 ps, 370 ps
+     - SS
+   * - clock_skew.tcl
+     - spread of the latency midway between early and late, per clock, within each partition and over the whole hierarchy
+     - 60 ps, 120 ps
+     - SS, FF
+   * - pulse_width.tcl
+     - at each clock mux output (u_clocks.u_tmux_core and u_tmux_pclk at the top, u_tmux_core, u_tmux_rx, u_tmux_rate_a, u_tmux_rate_b and u_rate_mux.u_merge in each partition): the clock that the mode must carry, the high and low width from the early and late arrivals of both edges, and the worst minimum pulse width slack of the register clock pins that the mux's clock reaches
+     - 0 ps
+     - SS, FF
+   * - slvt.py
+     - SLVT cells (masters ending _SL) over standard cells, fill, tap and decap cells excluded, per level and for the top with four partitions
+     - 25%
+     - 
+   * - outline.py
+     - partition utilization, standard cells and macros over the core that the rows span; the channels between the four partition instances at the top, from their placement and the partition's LEF size
+     - 62% +- 2 points, 10 um
+     - 
+
+
+Partition utilization counts standard cells and macros over the core, as the floorplan does; the
+sign-off's figure also counts the taps.
+
+Pulse width is read with the path exceptions left out, because OpenSTA reports no pulse width check
+on a clock that an exception starts from, and exceptions change no pulse width.
+
+Unknown control outputs after reset
+-----------------------------------
+
+``make xcheck-sfd_lane`` and ``make xcheck-pewee_sfd`` simulate the RTL of each level in four states
+(tb/xcheck_sfd_lane.sv, tb/xcheck_pewee_sfd.sv). Every clock runs at its specified period with unrelated
+phases, and scan_clk runs while scan_mode is 0. The lanes run from rate A for the first half of the check
+and from rate B for the second (rate_sel_b in the partition, CTRL.RATE_SEL_B at the top), with the
+recovered clocks following. Every reset is held low for 40 ns (four pclk cycles) and released together.
+Data inputs are held at idle values: no SerDes words, no pattern beats, fail_ready high, and no APB access
+beyond the rate select and the reads named below. While the top's APB domain is in reset the partition harness holds cfg_req low and
+irq_ack high, as the top does.
+
+Checking starts 100 ns after the release. Every control output is sampled at each rising edge of every
+clock for 3000 ns and then during a few register reads (ID, CTRL and PATTERNS of each lane at the top, one
+lane register read through the configuration handshake in the partition). An unknown or floating
+bit on a control output fails the run. Unknown data outputs are listed but do not fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+     - data outputs listed
+   * - sfd_lane
+     - rec_valid, exp_credit, cfg_ack, irq_req, scan_out
+     - rec_data, cfg_rdata
+   * - pewee_sfd
+     - pat_ready, fail_valid, pready, pslverr, irq, scan_out
+     - fail_data, prdata
+
+
+Scan shift through every chain
+------------------------------
+
+``make scan-shift-sfd_lane`` and ``make scan-shift-pewee_sfd`` shift a pattern through every chain of the
+netlist with scan_mode and scan_en at 1, scan_clk at 10 ns and the functional clocks still running. The
+netlist is build/LEVEL/final.v once it exists, otherwise one written from the placed DEF into build/sims/.
+At the top, the four instances of the partition run on the partition's netlist, so chains 0 to 31 pass
+through the partitions. Flops start unknown. The cell models are the kit's, renamed for each threshold
+voltage, with 10 ps on every flop output so that a clock tree without delay cannot race the data (the
+partition's shift also passed without it). The macros use the project's models.
+
+Each chain gets its own pseudo-random sequence, so crossed chains show. Shifting starts after eight idle
+scan clock cycles, because the glitch-free mux passes no lane clock until its select synchronizers have
+seen two scan clock edges (without them the first bit of every lane chain was lost). Bit k must leave a
+chain of N flops in cycle k + N, inverted when N is odd because the kit's scan flop has only an inverted
+output. The chain lengths come from the scan chain reports, and their sum must equal the number of scan
+flops in the netlists, so no scan flop is left out of the chains. A failing chain is reported with the
+delay and polarity that explain its output, if any.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths (flops)
+     - scan flops
+     - shifted cycles
+     - result
+   * - sfd_lane
+     - 8
+     - 744, 745, 744, 745, 744, 745 (lane), 1119 (rx), 261 (core)
+     - 5,847
+     - 1,183 + 1,119
+     - pass
+   * - pewee_sfd
+     - 40
+     - 0 to 31 as in the partition, 1423 or 1424 (core, 32 to 38), 126 (apb, 39)
+     - 33,479
+     - 1,488 + 1,424
+     - pass
+
+
+The top testbench on the netlists
+---------------------------------
+
+``make switch-netlist`` runs the top testbench (run ``switch``, set by SWITCH_RUN) on the routed netlists of
+the top and of the partition, with the same cell and macro models, in place of the RTL. It refuses a netlist
+that is not build/LEVEL/final.v unless SWITCH_NETLISTS=any, and it fails when the testbench names a
+signal inside the design. The testbench reaches the design through its ports alone, and needs no define
+or parameter beyond its own CORE_SLOTS, which must equal the partition's default.
+
+Bad cases
+---------
+
+``make test-sims`` runs each check on the inputs in tests/cases/ and requires it to fail with the stated
+lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - seen
+   * - xcheck_undriven_request
+     - partition, cfg_req unknown after reset
+     - cfg_ack unknown
+   * - xcheck_undriven_pattern_valid
+     - top, pat_valid unknown after reset
+     - pat_ready unknown
+   * - scan_shift_tied_input
+     - scan input of the 100th scan flop tied to 0
+     - chain 2 fails, no delay explains it
+   * - scan_shift_short_chain
+     - one scan flop takes the scan input of the flop two places before it
+     - chain 2 arrives after 742 cycles against 744 flops
+   * - scan_shift_missing_netlist
+     - netlist path that does not exist
+     - fails before simulating
+   * - scan_shift_timeout
+     - time limit of 5 s
+     - fails as timed out
+   * - scan_shift_top_tied_input
+     - scan input of the 100th scan flop of the top netlist tied to 0
+     - one of 40 chains fails
+   * - switch_stuck_interrupt
+     - top netlist with irq tied to 0, run apb
+     - testbench fails on irq
+
+
+Figures
+-------
+
+Run R09 gave the partition's final netlist (K = 8) and the top's placed netlist; the top has no routed
+netlist yet (run R11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlists
+     - result
+     - wall time
+   * - xcheck-sfd_lane
+     - RTL
+     - pass, 12,305 samples
+     - 1 s
+   * - xcheck-pewee_sfd
+     - RTL
+     - pass, 22,188 samples, fail_valid known throughout
+     - 1 s
+   * - scan-shift-sfd_lane
+     - final partition, R09
+     - pass, 8 chains
+     - 39 to 41 s
+   * - scan-shift-pewee_sfd
+     - placed top and final partition, R09
+     - pass, 40 chains
+     - 71 s
+   * - top testbench, runs apb and workload
+     - placed top and final partition, R09
+     - pass, lane_rate_pct 100
+     - 41 to 68 s
+   * - test-sims
+     - eight cases
+     - all rejected
+     - about 3 min
+
+Not covered
+-----------
+
+- The unknown-output check holds the inputs idle apart from a few register reads, so an unknown that
+  needs traffic (records, pattern beats, a rate change) is left to the testbench's own checks.
+- The rate change in that check happens with the lanes idle and no traffic follows it.
+- The netlist simulations have no timing; setup, hold and pulse width are the timer's. The 10 ps on flop
+  outputs hides no fault that the timer checks, but a hold fault would not show here either.
+- Scan shift checks shifting alone, not capture; capture is not a mode of this block.
+- The top has no routed netlist yet, so the switch simulation on routed netlists has not been run; the
+  ``switch`` run passes on the RTL.
