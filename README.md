@@ -13,7 +13,8 @@ The routed partition of run R11 is in [doc/images/sfd_lane_routed.png](doc/image
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst). The tools that each step uses, with their versions,
+[doc/design_review.rst](doc/design_review.rst); the project's own checks are described in
+[doc/verification.rst](doc/verification.rst). The tools that each step uses, with their versions,
 are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
