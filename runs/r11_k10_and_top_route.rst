@@ -66,3 +66,21 @@ rec_ready and the configuration data to lane 3, all nets of 300 to 450 um that t
 priced too cheaply. The detailed route stopped without an access point for rx0_data[22] and six more SerDes
 inputs whose pins lie on M7 at the north edge; the top therefore has no routed database and no GDS in
 this run. Not run at the top: detailed route, fill, GDS, the sign-off groups that need routed wires.
+
+The whole sign-off of the top ran on its globally routed DEF, with no GDS, and gave::
+
+    SIGNOFF FAIL pewee_sfd (not signed off): 10 passed; failed: gatesim, structure, crossings,
+    placement, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+    constrained, exceptions, levels, record; open: mutants
+    FAIL  placement    3 of 4 items passed
+            fail legal: check_placement: region placement (2275): clock_delay_045748, ...
+    FAIL  routing      2 of 5 items passed
+            fail shorts: 32 shorts: VSS to prdata[4] on M6 at 0.016 112.024 um, ...
+    FAIL  gatesim      20 of 22 items passed
+            fail final/test=idle_lane: fails from seed1, seed3: BENCH FAIL 8804.6 ns: lane 1 unexpected record
+
+Bench, coverage, design, equivalence of the netlist with the synthesized one, RTL, grid, macros and
+size passed. The 34 zero bits of the fail stream failed structure and are now allowed with their
+reason (structure passes on its own run). Two faults of the floorplan show here for the first time:
+the west-edge pins on M6 touch the M6 supply straps that run to the die edge, and the clock delay
+cells and repair buffers break the fences. Each miss is listed in signoff/pending.

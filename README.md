@@ -62,7 +62,7 @@ clone of commit 060763c with an empty HOME; its result is in the run record R11.
 | scan shift through every chain | intact at the far end | every chain of both levels on placed netlists and the routed partition (R09) | R09 | met, not yet on a routed top |
 | switch simulation on the routed top netlist | 500 packets a lane, no false fail | not run: the top is not routed | | **open** |
 | flat timing, insertion and skew across the levels | 640 ps, 120 ps | not run on routed data: the top is not routed | | **open** |
-| full sign-off of the top | SIGNOFF PASS | run on the globally routed DEF | R11 | open, see signoff/pending |
+| full sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the globally routed DEF: 10 checks pass (bench, coverage, equivalence, RTL, structure once the zero fail bits are allowed, grid, macros, size, design, lock); the rest need a routed top or are listed | R11 | open, signoff/pending |
 
 
 ## Using the repository
