@@ -18,9 +18,17 @@ set_clock_uncertainty -setup 48.0 [get_clocks {rate_b}]
 set_clock_uncertainty -setup 300.0 [get_clocks pclk]
 set_clock_uncertainty -hold 8.0 [get_clocks {core_clk rate_a rate_b rx_wclk* pclk}]
 # The partitions' test muxes pass either scan_clk or their functional clocks, and scan_mode holds
-# them on scan_clk here. The partitions' timing views cannot see that case analysis, so their pins
-# related to a functional clock are kept apart from scan_clk, as behind any clock mux.
-set_clock_groups -logically_exclusive -group scan_clk -group {core_clk rate_a rate_b rx_wclk0 rx_wclk1 rx_wclk2 rx_wclk3 pclk}
+# them on scan_clk here. The partitions' timing views cannot see that case analysis, so a path between
+# a scan_clk register and a partition pin is taken as a crossing into or out of the pin's functional
+# clock. Each is bounded by half the scan period, the budget of the chain ends.
+set partition_clocks [get_clocks {core_clk rate_a rate_b rx_wclk0 rx_wclk1 rx_wclk2 rx_wclk3}]
+set_max_delay 5000.0 -ignore_clock_latency -from [get_clocks scan_clk] -to $partition_clocks
+# as above, out of the partitions
+set_max_delay 5000.0 -ignore_clock_latency -from $partition_clocks -to [get_clocks scan_clk]
+# no hold check across these crossings: inside the partitions the same paths run on scan_clk alone
+set_false_path -hold -from [get_clocks scan_clk] -to $partition_clocks
+# as above, out of the partitions
+set_false_path -hold -from $partition_clocks -to [get_clocks scan_clk]
 
 # scan_clk through every test mux
 set_case_analysis 1 [get_ports scan_mode]
