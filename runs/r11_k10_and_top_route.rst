@@ -84,3 +84,13 @@ size passed. The 34 zero bits of the fail stream failed structure and are now al
 reason (structure passes on its own run). Two faults of the floorplan show here for the first time:
 the west-edge pins on M6 touch the M6 supply straps that run to the die edge, and the clock delay
 cells and repair buffers break the fences. Each miss is listed in signoff/pending.
+
+CI
+--
+
+``.ci/run`` ran on clean clones with an empty HOME. On commit 2589dc9 every step passed in 31 minutes
+but the top's early sign-off, which failed constrained: the group that kept scan_clk apart from the
+functional clocks in the top's shift constraints left the crossings into the partition pins unbounded.
+They are now bounded by half the scan period (constrained 26 of 26). A clone of commit fe3e749 then
+stopped at once on a pending row whose reason had two words. The last clone is commit 092c158:
+every step passed (exit 0) in about 29 minutes, the top's early sign-off included (constrained 26 of 26).

@@ -26,8 +26,8 @@ signoff/pending, which holds every open item with its figure. The figures come f
 partition's whole sign-off ran on its database from the flow of commit 91c8f3c, and the top's stages
 through global route on commit bf3ae4d, with the partition routed again by the separate detailed route
 stage of that commit (no router violation, every scene met). Rows name another run where they differ.
-Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`) was run on a clean
-clone of commit 060763c with an empty HOME; its result is in the run record R11.
+Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`) passed on a clean
+clone of commit 092c158 with an empty HOME in about 29 minutes (run record R11).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -77,7 +77,7 @@ It runs, three jobs at a time: the lock, design and bench checks of both levels,
 coverage; the flow of the partition through detailed routing to GDS with its route check, and of the
 top as far as it goes (global route, while its detailed route stops); the floorplan and scan check of
 both levels; equivalence of each level's last netlist with the RTL; the early sign-off on each placed
-DEF; and each of the project's own checks on its bad cases. It took about 90 minutes here.
+DEF; and each of the project's own checks on its bad cases. It took about 29 minutes here.
 
 | target | what it does |
 |---|---|
