@@ -149,9 +149,10 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - medium
      - ``rec_ready`` lags the collector's reset copies by up to two core edges, as ``pat_ready`` did before
        run R10, so a record can move in the cycles after a loop reset is asserted and then be lost.
-     - Open. The specification allows records to be lost across a reset; the port rule that no transfer is
-       accepted while the logic behind it is in reset is not yet met at ``rec_ready``.
-     - Not tested yet.
+     - Fixed after the RTL freeze. ``rec_ready`` is registered from the synchronized resets one cycle ahead
+       of the collector's copy, so it is low in every cycle in which the collector or the lane's record FIFO
+       is in reset. Records may still be lost across a reset, as the specification allows.
+     - The top testbench passes every run with the change (22 of 22). No assertion checks the rule yet.
    * - D3
      - low
      - The top testbench draws every random choice of several processes from one generator on the same

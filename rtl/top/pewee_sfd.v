@@ -54,7 +54,6 @@ module pewee_sfd (
   reg           loop_rst_arb_n;
   reg           loop_rst_xbar_n;
   reg           core_rst_collect_n;
-  reg           lane_rst_collect_n;
   reg  [1:0]    core_rst_log_n;
   reg           core_rst_out_n;
   wire          handshake_rst_n;
@@ -140,7 +139,6 @@ module pewee_sfd (
     loop_rst_arb_n     <= loop_rst_n;
     loop_rst_xbar_n    <= loop_rst_n;
     core_rst_collect_n <= core_rst_core_n;
-    lane_rst_collect_n <= lane_rst_core_n;
     core_rst_log_n     <= {2{core_rst_core_n}};
     core_rst_out_n     <= core_rst_core_n;
   end
@@ -479,11 +477,13 @@ module pewee_sfd (
     .exp_data  (exp_data)
   );
 
-  // fail records
+  // fail records; rec_ready is registered from the resets one cycle ahead of the
+  // collector's copy, so it is low in every cycle in which the collector or the
+  // lane's record FIFO is in reset
   sfd_fail_collect u_collect (
     .clk        (core_clk_root),
     .rst_n      (core_rst_collect_n),
-    .lane_rst_n (lane_rst_collect_n),
+    .ready_rst_n(loop_rst_n),
     .rec_valid  (rec_valid),
     .rec_data   (rec_data),
     .rec_ready  (rec_ready),

@@ -1,7 +1,7 @@
 module sfd_fail_collect (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         lane_rst_n,
+  input  wire         ready_rst_n,
   input  wire [3:0]   rec_valid,
   input  wire [367:0] rec_data,
   output reg  [3:0]   rec_ready,
@@ -63,7 +63,7 @@ module sfd_fail_collect (
           rec_ready[lane] <= 1'b0;
         end else begin
           buffer_writes   <= writes_next;
-          rec_ready[lane] <= lane_rst_n & (buffer_held != 2'd3);
+          rec_ready[lane] <= ready_rst_n & (buffer_held != 2'd3);
           if (moved) begin
             write_slot <= {write_slot[1:0], write_slot[2]};
           end
