@@ -174,3 +174,15 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - Open. A run that holds scan_mode with only scan_clk running catches six of the top's survivors by
        hand; it fails on the synthesized netlist with no mutant and is not yet in the bench.
      - ``top:mutants`` at 80% (signoff/pending).
+   * - D6
+     - medium
+     - The APB state machine read the lane reset from its reset synchronizer, which asserts at any point of a
+       ``pclk`` cycle. With ``lane_rst_n`` asserted near an edge during a lane access, the state, ``pready``
+       and ``pslverr`` registers could take different values (WAIT to DONE with ``pready`` low), and the bus
+       would hang until ``presetn``.
+     - Fixed after the RTL freeze. The state machine reads a two-flop copy of ``lane_rst_n`` in ``pclk``,
+       which is asserted and released on ``pclk`` edges. An access to a lane in reset still ends with
+       ``pslverr``, two ``pclk`` cycles after the reset is asserted at the latest.
+     - Top testbench run reset_lane (an access cut by ``lane_rst_n``, accesses during the reset and in the
+       first cycles after it): 22 of 22 runs pass. No run asserts the reset at a chosen point of the
+       cycle.

@@ -74,8 +74,9 @@ APB
 
 The APB slave follows the usual two-phase protocol. Global registers answer with ``pready`` in the first
 access cycle. Lane registers answer when the lane has acknowledged, a few lane and APB cycles later; an access
-to a lane whose lane domain is in reset, or whose access is cut by ``lane_rst_n``, ends at once with
-``pslverr``. Accesses to an unmapped address end at once with ``pslverr``; a write there changes nothing and a
+to a lane whose lane domain is in reset ends at once with ``pslverr``, and one that is cut by ``lane_rst_n``
+ends with ``pslverr`` within two ``pclk`` cycles of the assertion, because the APB logic reads the lane reset
+through a two-flop synchronizer. Accesses to an unmapped address end at once with ``pslverr``; a write there changes nothing and a
 read returns 0.
 
 ============== ====================================================

@@ -47,6 +47,7 @@ module pewee_sfd (
   wire          lane_rst_core_n;
   wire          apb_rst_n;
   wire          lane_rst_apb_n;
+  wire          lane_live_apb;
   wire          core_rst_apb_n;
   wire          loop_rst_n;
   reg           loop_rst_pat_n;
@@ -125,6 +126,7 @@ module pewee_sfd (
     .lane_rst_core_n(lane_rst_core_n),
     .apb_rst_n      (apb_rst_n),
     .lane_rst_apb_n (lane_rst_apb_n),
+    .lane_live_apb  (lane_live_apb),
     .core_rst_apb_n (core_rst_apb_n)
   );
 
@@ -539,6 +541,7 @@ module pewee_sfd (
     .clk           (pclk_root),
     .rst_n         (apb_rst_n),
     .lane_rst_n    (lane_rst_apb_n),
+    .lane_live     (lane_live_apb),
     .core_rst_n    (core_rst_apb_n),
     .psel          (psel),
     .penable       (penable),

@@ -2,6 +2,7 @@ module sfd_apb_regs (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         lane_rst_n,
+  input  wire         lane_live,
   input  wire         core_rst_n,
   input  wire         psel,
   input  wire         penable,
@@ -77,18 +78,18 @@ module sfd_apb_regs (
   // the response is decided in the setup phase and registered, so that
   // prdata, pready and pslverr leave from flops; a lane in reset or an
   // unmapped address ends with an error in the first access cycle
-  assign refuse  = (state == IDLE) & setup & ~global_hit & (~lane_hit | ~lane_rst_n);
-  assign start   = (state == LAUNCH) & lane_rst_n & ~ack[lane];
+  assign refuse  = (state == IDLE) & setup & ~global_hit & (~lane_hit | ~lane_live);
+  assign start   = (state == LAUNCH) & lane_live & ~ack[lane];
   assign global_write = rst_n & (state == IDLE) & complete & pwrite & global_hit;
-  assign aborted = ((state == LAUNCH) | (state == ARM) | (state == WAIT)) & ~lane_rst_n;
-  assign acked   = (state == WAIT) & lane_rst_n & ack[lane];
+  assign aborted = ((state == LAUNCH) | (state == ARM) | (state == WAIT)) & ~lane_live;
+  assign acked   = (state == WAIT) & lane_live & ack[lane];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
       case (state)
-        IDLE:    state <= (setup & lane_hit & lane_rst_n) ? LAUNCH : IDLE;
+        IDLE:    state <= (setup & lane_hit & lane_live) ? LAUNCH : IDLE;
         LAUNCH:  state <= aborted ? DONE : (start ? ARM : LAUNCH);
         ARM:     state <= aborted ? DONE : WAIT;
         WAIT:    state <= (aborted | acked) ? DONE : WAIT;

@@ -12,6 +12,7 @@ module sfd_top_clocks (
   output wire lane_rst_core_n,
   output wire apb_rst_n,
   output wire lane_rst_apb_n,
+  output wire lane_live_apb,
   output wire core_rst_apb_n
 );
 
@@ -54,6 +55,17 @@ module sfd_top_clocks (
     .clk   (pclk_root),
     .arst_n(lane_rst_n),
     .rst_n (lane_rst_apb_n)
+  );
+
+  // The APB state machine reads the lane reset as data. This copy is asserted
+  // and released on pclk edges, so that all its registers see one value.
+  sfd_sync2 #(
+    .RESET_VALUE(1'b0)
+  ) u_lane_live_sync (
+    .clk  (pclk_root),
+    .rst_n(1'b1),
+    .d    (lane_rst_n),
+    .q    (lane_live_apb)
   );
 
   sfd_rst_sync u_core_rst_apb_sync (
