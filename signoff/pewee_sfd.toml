@@ -129,6 +129,70 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
 
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n", "presetn"]
+to = ["u_clocks.*"]
+reason = "two-flop reset synchronizers of the top, asserted at once and released on the second edge: core_rst_n and lane_rst_n into core_clk, and all three resets into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.flush"]
+reason = "the top's copies of the lanes' CTRL.FLUSH bits into the lane feeds' two-flop synchronizers. Each is a level that changes only when its lane acknowledges a write to CTRL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.cfg_ack"]
+reason = "configuration acknowledge of the four-phase handshake, a lane clock flop, into a two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.irq_req"]
+reason = "interrupt requests, lane clock flops held high until the returned acknowledge is seen, into two-flop synchronizers in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.cfg_rdata"]
+reason = "lane read data, loaded at the lane edge that raises cfg_ack and held while cfg_ack is high. prdata takes it only once the cfg_ack synchronizer shows the acknowledge, at the edge that drops cfg_req"
+
+# pins whose synchronizers sit inside the partition, where the partition's own crossing entries cover them
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "raw resets into the partitions. Each partition releases them through two-flop reset synchronizers, core_rst_n in core_clk and the lane clock, lane_rst_n in core_clk, the lane clock and rx_wclk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.cfg_req"]
+reason = "configuration request of the four-phase handshake, a pclk flop raised one cycle after address and data are loaded and dropped when the acknowledge is seen. The partition synchronizes it with two flops in the lane clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.cfg_write", "u_apb.cfg_addr", "u_apb.cfg_wdata"]
+reason = "access direction, address and write data, shared by the four lanes. They are loaded one pclk cycle before the addressed lane's cfg_req rises and change again only when the next access starts, after the acknowledge was seen. A lane reads them only in the one lane cycle in which its synchronized request is high and cfg_ack still low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_irq.g_source[*].u_req_sync.stage2"]
+to = ["u_lane*.irq_ack"]
+reason = "interrupt acknowledges, the last stage of each pclk request synchronizer returned as a level (high while the top's handshake is in reset). The partition synchronizes each with two flops in the lane clock and clears the request on its rise"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.rate_sel_b"]
+reason = "rate select, a pclk register that software changes only while the lanes are idle. In each partition it is gated by scan_mode and reaches the glitch-free mux's two-flop select synchronizers on rate_a and rate_b"
+
+# synchronous core_clk pins
+
+[[crossing]]
+scheme = "other"
+from = ["u_xbar.exp_valid", "u_xbar.exp_data", "u_collect.rec_ready", "u_lane*.exp_credit", "u_lane*.rec_valid", "u_lane*.rec_data"]
+reason = "core_clk at both ends: crossbar and collector flops at the top, and the partition's expected-data input register, credit count and record output register. The partition's timing view, written with scan_mode free, also relates these pins to scan_clk, but in func_a and func_b scan_mode = 0 holds its test muxes on core_clk, so scan_clk clocks none of those registers. The paths are timed as core_clk paths against the partition's port budgets"
+
 # outputs that the logic holds constant
 
 [[allow]]
