@@ -31,7 +31,7 @@ $(1)_sdc := $(wildcard constraints/$(1)/*.sdc)
 $(1)_blocks := $(if $(filter pewee_sfd,$(1)),$(VIEW_FILES))
 $(1)_common := flow/setup.tcl flow/$(1).cfg.tcl tools/pnr_hooks.tcl
 
-.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture $(1)-cts $(1)-groute $(1)-route $(1)-final
+.PHONY: $(1)-floorplan $(1)-scan $(1)-pdn $(1)-place $(1)-check $(1)-picture $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final
 $(1)-floorplan: $$($(1)_dir)/floorplan.odb
 $(1)-scan: $$($(1)_dir)/scan.odb
 $(1)-pdn: $$($(1)_dir)/pdn.odb
@@ -41,6 +41,7 @@ $(1)-picture: $$($(1)_dir)/placed.png
 $(1)-cts: $$($(1)_dir)/cts.odb
 $(1)-groute: $$($(1)_dir)/groute.odb
 $(1)-route: $$($(1)_dir)/routed.odb
+$(1)-eco: $$($(1)_dir)/eco.odb
 $(1)-final: $$($(1)_dir)/final.gds
 
 # outline, macros, partitions, taps and pins
@@ -104,7 +105,7 @@ $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.hash
 	@cat $$($(1)_dir)/cts.rpt
 
 # global route and repair on its wires
-$$($(1)_dir)/groute.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+$$($(1)_dir)/groute.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/vt_recover.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)
 $$($(1)_dir)/groute.odb: $$($(1)_dir)/groute.hash
@@ -125,13 +126,23 @@ $$($(1)_dir)/routed.odb: $$($(1)_dir)/droute.hash
 	  $$(call run_pnr,flow/droute.tcl,$$($(1)_dir)/droute.log)
 	@cat $$($(1)_dir)/droute.rpt
 
+# repair on the routed wires where timing misses
+$$($(1)_dir)/eco.hash: $$($(1)_dir)/routed.odb flow/eco.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+    $$($(1)_sdc) FORCE
+	$$(stamp)
+$$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.hash
+	@echo "eco $(1)"
+	@$$($(1)_env) CORNERS="ss ff" PNR_THREADS=$(PNR_THREADS) DB_IN=$$($(1)_dir)/routed.odb DB_OUT=$$@ \
+	  REPORT=$$($(1)_dir)/eco.rpt $$(call run_pnr,flow/eco.tcl,$$($(1)_dir)/eco.log)
+	@cat $$($(1)_dir)/eco.rpt
+
 # fill, final checks, netlist and timing on extracted wires
-$$($(1)_dir)/final.hash: $$($(1)_dir)/routed.odb flow/final.tcl flow/stage_report.tcl flow/modes.tcl flow/supply_check.tcl \
+$$($(1)_dir)/final.hash: $$($(1)_dir)/eco.odb flow/final.tcl flow/stage_report.tcl flow/modes.tcl flow/supply_check.tcl \
     $$($(1)_common) $$($(1)_sdc) FORCE
 	$$(stamp)
 $$($(1)_dir)/final.odb: $$($(1)_dir)/final.hash
 	@echo "final $(1)"
-	@$$($(1)_env) CORNERS="ss ff" DB_IN=$$($(1)_dir)/routed.odb DB_OUT=$$@ DEF_OUT=$$($(1)_dir)/final.def \
+	@$$($(1)_env) CORNERS="ss ff" DB_IN=$$($(1)_dir)/eco.odb DB_OUT=$$@ DEF_OUT=$$($(1)_dir)/final.def \
 	  NETLIST_OUT=$$($(1)_dir)/final.v SPEF_OUT=$$($(1)_dir)/final.spef REPORT=$$($(1)_dir)/final.rpt \
 	  DRC_REPORT=$$($(1)_dir)/final_drc.rpt \
 	  $$(call run_pnr,flow/final.tcl,$$($(1)_dir)/final.log)

@@ -365,5 +365,6 @@ foreach cell [concat $delay_cells [lmap inst $macro_cells {get_cells [$inst getN
   set_dont_touch $cell
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
+join_fences
 detailed_placement
-check_placement
+check_placement -verbose

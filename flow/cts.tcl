@@ -94,6 +94,7 @@ proc hang_macro_clock_pins {detached} {
 # a buffer at each port that switches, which repair keeps
 if {[info exists port_buffers] && $port_buffers} {
   buffer_ports -inputs -outputs
+  join_fences
   detailed_placement
 }
 
@@ -112,9 +113,9 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 }
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $tree_hold_margin
+join_fences
 detailed_placement
-check_placement
-
+check_placement -verbose
 global_connect
 check_supply_pins
 check_supply_nets

@@ -11,8 +11,7 @@ filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_supply_nets
-check_placement
-
+check_placement -verbose
 # the router's checker once more, with the fill in place; the count goes into the report, and the
 # route check of the flow judges it against the pending list, so that a routed database with a known
 # miss still reaches its GDS and an ECO

@@ -37,6 +37,12 @@ proc fence_takes {fence name} {
     }
     return [expr {$bit / 256 == $lane && ($bit % 256) / 128 == $half}]
   }
+  if {[regexp {^queue_(\d)$} $fence -> bank]} {
+    if {![regexp {g_queue\\?\[(\d+)} $name -> queue]} {
+      return 0
+    }
+    return [expr {$queue == $bank || $queue == $bank + 1}]
+  }
   if {![regexp {^lane(\d)$} $fence -> lane]} {
     return 1
   }
@@ -47,6 +53,31 @@ proc fence_takes {fence name} {
     return [expr {$bit == $lane}]
   }
   return [expr {$bit / 128 == $lane}]
+}
+
+# box a less box b, as up to four boxes
+proc box_subtract {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$by1 > $ay1} {
+    lappend pieces [list $ax1 $ay1 $ax2 $by1]
+  }
+  if {$by2 < $ay2} {
+    lappend pieces [list $ax1 $by2 $ax2 $ay2]
+  }
+  set y1 [expr {max($ay1, $by1)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$bx1 > $ax1} {
+    lappend pieces [list $ax1 $y1 $bx1 $y2]
+  }
+  if {$bx2 < $ax2} {
+    lappend pieces [list $bx2 $y1 $ax2 $y2]
+  }
+  return $pieces
 }
 
 proc place_fixed {inst x y orient} {
@@ -206,28 +237,39 @@ if {$design eq "sfd_lane"} {
   set strip_top [expr {$lane_y - $block_halo}]
   set fences [dict create]
   foreach channel $channels {
-    # the wrappers' output registers and the banks' write queues sit in the pair's channel and over it
+    # the wrappers' output registers sit in the pair's channel
     lassign $channel west_name east_name x0 x1 x2 x3 y2
     set patterns {}
     foreach macro_name [list $west_name $east_name] {
-      set wrapper [lindex [split $macro_name .] 0]
-      lappend patterns "$wrapper.*"
-      if {[regexp {^u_bank(\d)$} $wrapper -> bank]} {
-        foreach pattern $fence_queue_registers {
-          lappend patterns [format $pattern $bank]
-        }
+      lappend patterns "[lindex [split $macro_name .] 0].*"
+    }
+    dict set fences pair[llength [dict keys $fences]] [list [list [list $x1 $core_lly $x2 $y2]] {*}$patterns]
+  }
+
+  # A bank's write queue stands halfway between the pattern input register in the middle and the
+  # bank, or beside the macro pair found there, on the bank's side. Left free, it stayed in the middle,
+  # and the queue's read path crossed up to 350 um to the macro in one cycle (R12).
+  foreach channel $channels {
+    lassign $channel west_name east_name x0 x1 x2 x3 y2
+    if {![regexp {^u_bank(\d)\.} $west_name -> bank]} {
+      continue
+    }
+    set pair_mid [expr {($x0 + $x3) / 2}]
+    set x [expr {($core_mid + $pair_mid) / 2}]
+    foreach other $channels {
+      lassign $other - - ox0 - - ox3
+      if {$x > $ox0 - $macro_halo_x && $x < $ox3 + $macro_halo_x} {
+        set x [expr {$pair_mid < $core_mid ? $ox0 - $macro_halo_x - $fence_queue_width / 2
+                                           : $ox3 + $macro_halo_x + $fence_queue_width / 2}]
       }
     }
-    set boxes [list [list $x1 $core_lly $x2 $y2] [list $x0 $y2 $x3 $strip_top]]
-    dict set fences pair[llength [dict keys $fences]] [list $boxes {*}$patterns]
+    set box [list [expr {$x - $fence_queue_width / 2}] $core_lly [expr {$x + $fence_queue_width / 2}] $y2]
+    dict set fences queue_$bank [list [list $box] {*}$fence_queue_registers]
   }
-  set middle [list [expr {$core_mid - $fence_middle_width / 2}] $core_lly \
-                   [expr {$core_mid + $fence_middle_width / 2}] $strip_top]
-  dict set fences arbiter [list [list $middle] {*}$fence_middle_registers]
+  set lane_fence_bottom [expr {$strip_top - $fence_lane_depth}]
   foreach index {0 1 2 3} {
     lassign [dict get $spans lane$index] x1 x2
-    dict set fences lane$index [list [list [list $x1 [expr {$strip_top - $fence_lane_depth}] $x2 $strip_top]] \
-      {*}$fence_lane_registers]
+    dict set fences lane$index [list [list [list $x1 $lane_fence_bottom $x2 $strip_top]] {*}$fence_lane_registers]
   }
 
   # Stage 1 of lane L and half H stands halfway between the four banks of H and the stage 2 of L. Left
@@ -248,9 +290,34 @@ if {$design eq "sfd_lane"} {
       set bank_x [expr {[tcl::mathop::+ {*}$banks] / double([llength $banks])}]
       set x [expr {(($x1 + $x2) / 2 + $bank_x) / 2}]
       set box [list [expr {max($core_llx, $x - $fence_stage1_width / 2)}] $macro_top \
-                    [expr {min($core_urx, $x + $fence_stage1_width / 2)}] $strip_top]
+                    [expr {min($core_urx, $x + $fence_stage1_width / 2)}] $lane_fence_bottom]
       dict set fences stage1_${index}_$half [list [list $box] {*}$fence_stage1_registers]
     }
+  }
+  set middle [list [expr {$core_mid - $fence_middle_width / 2}] $core_lly \
+                   [expr {$core_mid + $fence_middle_width / 2}] $lane_fence_bottom]
+  dict set fences arbiter [list [list $middle] {*}$fence_middle_registers]
+
+  # A row belongs to one fence only, so each fence gives up what the fences made before it cover: the
+  # pair channels, then the strips under the partitions, then stage 1, then the middle. Fences keep to
+  # whole sites and rows.
+  set taken {}
+  dict for {fence spec} $fences {
+    set boxes [lindex $spec 0]
+    foreach other $taken {
+      set boxes [concat {*}[lmap box $boxes {box_subtract $box $other}]]
+    }
+    set boxes [lmap box $boxes {
+      lassign $box x1 y1 x2 y2
+      set x1 [snap_up $x1 $site_width]
+      set y1 [snap_up $y1 $row_height]
+      set x2 [snap $x2 $site_width]
+      set y2 [snap $y2 $row_height]
+      if {$x2 - $x1 < $fence_min_size || $y2 - $y1 < $fence_min_size} continue
+      list $x1 $y1 $x2 $y2
+    }]
+    dict set fences $fence [lreplace $spec 0 0 $boxes]
+    set taken [concat $taken $boxes]
   }
 
   set members [dict create]

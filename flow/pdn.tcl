@@ -17,6 +17,23 @@ if {$design eq "sfd_lane"} {
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 
+  # Wide M5 straps on a short pitch over each macro, part of the core grid so that they also meet the
+  # rails beyond it. The macros draw most of the partition's power, and with only the regular straps
+  # over them each via into their M4 bars carried about 1 mA (2.5% of drop in sign-off, run R11).
+  set core_llx [[$block getCoreArea] xMin]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $macro_masters [$master getName]] < 0} {
+      continue
+    }
+    set width [um [$master getWidth]]
+    set count [expr {int(($width - 2 * $macro_strap_offset - 2 * $macro_strap_width - $macro_strap_spacing)
+                         / $macro_strap_pitch) + 1}]
+    set offset [expr {[um [expr {[[$inst getBBox] xMin] - $core_llx}]] + $macro_strap_offset}]
+    add_pdn_stripe -grid core -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
+      -pitch $macro_strap_pitch -offset $offset -number_of_straps $count
+  }
+
   # macros: their M4 supply bars meet the M5 straps that cross them
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
@@ -28,10 +45,12 @@ if {$design eq "sfd_lane"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset 1.5
+  # The straps stop at the core edge: run to the die edge, they shorted the west pins on M6 and shut
+  # the north pins on M7 off from the router (run R11).
   add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $m6_strap_pitch -offset 2.0 -extend_to_boundary
+    -pitch $m6_strap_pitch -offset 2.0
   add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-    -pitch $m7_strap_pitch -offset 4.0 -extend_to_boundary
+    -pitch $m7_strap_pitch -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -30,15 +30,23 @@ set macro_pair_channel 14.0
 # channel, arbiter and lane feeds in the middle, crossbar stage 2 below its partition. Crossbar stage 1
 # is fenced for each lane and half, halfway between the half's banks and the lane's stage 2 (in the
 # middle of each half alone, stage 2 of lane 1 missed by 156 ps).
-# The banks' write queues stay free. Fenced in the pair channels as well, they cost 12,500 more cells
-# and left core_clk with 32 ps instead of 76 at the slow corner.
-set fence_queue_registers {}
+# The data entries of the banks' write queues and their read pointer are fenced halfway to their
+# bank. Fenced in the pair channels, they cost 12,500 more cells and left core_clk with 32 ps instead
+# of 76 at the slow corner (R11); left free, they stayed in the middle (R12).
+set fence_queue_registers {u_pat_in.g_queue*.data*}
+set fence_queue_width 40.0
 set fence_middle_width 80.0
-set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macro*}
-set fence_lane_depth 16.0
+# The APB's lane access registers join them: from the west edge the shared configuration bus ran up to
+# 750 um to lane 3 in its 500 ps (R12).
+set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macro* u_apb.cfg_*}
+# Stage 2 takes the upper rows of the band above the macros, stage 1 the lower ones: 129 registers
+# need about 50 um2 of a lane's 1,240.
+set fence_lane_depth 6.48
 set fence_lane_registers {u_xbar.exp_data* u_xbar.exp_valid*}
 set fence_stage1_width 40.0
 set fence_stage1_registers {u_xbar.stage1*}
+# slivers left where fences meet are dropped
+set fence_min_size 1.0
 set macro_halo_x 1.08
 set macro_halo_y 1.08
 # the partitions keep their own rows; the top's rows stop this far from them
@@ -141,7 +149,17 @@ set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0.15 M6 0 M7 0}
 # misses of 194 ps on scan paths (R11), so the route stage repairs timing alone.
 set route_repair_design 0
 set route_setup_margin 0
+# Repair chose SLVT for a quarter of the top's cells (25.8% in R11, against at most 25%). After it,
+# cells on the paths with most slack go back to LVT until the target share is met; taken down to 10.7%
+# at 30 ps of slack, core_clk lost 80 ps (R12).
+set slvt_recover_margin 40.0
+set slvt_target 0.24
 set route_hold_margin 12
+
+# eco: repair on the routed wires, where the global routes' estimate missed
+set eco_rounds 3
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # fill
 # each flavour has its own fillers, which continue its implant beside the cells

@@ -22,13 +22,14 @@ if {[info exists max_wire_length]} {
 } else {
   repair_design
 }
+join_fences
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
-check_placement
-
+check_placement -verbose
 # cells added since the grid (scan buffers, repair) join the supplies, then every pin and rail is checked
 global_connect
 source [file join $flow_dir supply_check.tcl]

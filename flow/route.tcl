@@ -54,8 +54,15 @@ if {$missed} {
     repair_design
   }
   repair_timing -setup -setup_margin $route_setup_margin
+  if {[info exists slvt_recover_margin]} {
+    source [file join $flow_dir vt_recover.tcl]
+    recover_slvt $slvt_recover_margin $slvt_target
+    repair_timing -setup -setup_margin $route_setup_margin
+  }
   repair_timing -hold -hold_margin $route_hold_margin
+  join_fences
   detailed_placement
+  check_placement -verbose
   global_route -end_incremental
   estimate_parasitics -global_routing
   puts $report "repaired after global route"
@@ -64,6 +71,11 @@ puts $report "timing on global routes"
 report_slack $report
 report_clocks $report
 flush $report
+
+# the worst paths in full, for the log
+foreach corner [scene_names] {
+  report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} -digits 1
+}
 
 # ASAP7 carries no antenna rules, so this finds nothing there; other kits repair with diodes
 if {[check_antennas] > 0} {

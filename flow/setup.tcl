@@ -104,3 +104,41 @@ proc snap {value grid} {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
+
+# Legalization keeps every cell out of the fences it is no member of. Cells added after the floorplan
+# (repair and clock buffers) join the fence that holds their place, so that they stay beside the
+# registers that they serve.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+    foreach box $boxes {
+      lassign $box group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "fences: $joined cells joined the fence that holds them"
+}

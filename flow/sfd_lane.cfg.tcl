@@ -58,7 +58,14 @@ set max_routing_layer M5
 set supply_pin_layer M5
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# On a pitch of 5.4 um the thin rails left 0.65% of drop at the hold buffers beside the macros' pins
+set m5_strap_pitch 4.32
+# wide straps over the macros, five of each supply across the narrowest (6.08 um); three on a pitch
+# of 2.16 left 0.65% of drop on VSS
+set macro_strap_width 0.312
+set macro_strap_spacing 0.096
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.3
 
 # scan: chains by clock domain, numbered in this order from scan_in[0]
 set scan_enable_port scan_en
@@ -111,9 +118,10 @@ set port_buffers 1
 # The strip is 4.3 times as wide as it is tall and its east-west demand is 1.4 times the north-south,
 # so the horizontal layers M2 and M4 keep their whole capacity: with 0.5 and 0.3 on them 7,000 gcell
 # edges overflowed, most around the record FIFO pair. M3, a third used, keeps 0.15 for the vias that
-# pass it. M5 is the top layer, so no via lands on it from above, and its free tracks are needed over
-# the record FIFO macro's corner, where 0.15 left one edge short.
-set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0}
+# pass it, 0.1 since the M5 straps stand 4.32 um apart (at 0.15 two gcells above a record FIFO macro
+# overflowed). M5 is the top layer, so no via lands on it from above, and its free tracks are needed
+# over the record FIFO macro's corner, where 0.15 left one edge short.
+set global_route_adjustments {M2 0 M3 0.1 M4 0 M5 0}
 set route_setup_margin 0
 set route_hold_margin 12
 
