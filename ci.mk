@@ -1,8 +1,7 @@
 # continuous integration, included by the Makefile: function checks, mutants and coverage, the flow of
-# the partition through detailed routing to GDS with its route check and of the top as far as it goes
-# (global route: its detailed route stops on pins without access, listed in signoff/pending),
-# equivalence of each level's last netlist with the RTL, the early sign-off on each placed DEF, and the
-# project's own checks on their bad cases
+# both levels through detailed routing to GDS with their route checks, equivalence of each level's final
+# netlist with the RTL, the early sign-off on each placed DEF, and the project's own checks on their bad
+# cases
 
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
@@ -25,12 +24,11 @@ ci-mutants: ci-function
 	$(SIGNOFF) run signoff/sfd_lane.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_mutants
 	$(SIGNOFF) run signoff/pewee_sfd.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_mutants
 
-ci-flow: sfd_lane-final sfd_lane-check sfd_lane-views pewee_sfd-groute pewee_sfd-check
+ci-flow: sfd_lane-final sfd_lane-check sfd_lane-views pewee_sfd-final pewee_sfd-check
 
-ci-route-check: sfd_lane-route-check
+ci-route-check: sfd_lane-route-check pewee_sfd-route-check
 
-ci-equiv: equiv-sfd_lane $(BUILD)/equiv/pewee_sfd/groute.v
-	$(MAKE) equiv-pewee_sfd NETLIST=$(BUILD)/equiv/pewee_sfd/groute.v
+ci-equiv: equiv-sfd_lane equiv-pewee_sfd
 
 ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
 	$(SIGNOFF) run signoff/sfd_lane.toml --early $(BUILD)/sfd_lane/placed.def -j $(SIGNOFF_CORES)
@@ -41,5 +39,5 @@ ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
 ci-tests: test-check test-route-check test-checks test-equiv ci-sims
 
 .PHONY: ci-sims
-ci-sims: $(BUILD)/sfd_lane/final.v $(BUILD)/pewee_sfd/placed.def
+ci-sims: $(BUILD)/sfd_lane/final.v $(BUILD)/pewee_sfd/final.v
 	$(MAKE) test-sims
