@@ -567,6 +567,14 @@ tree, the port buffers, repair and taps add (1.14, measured on the routed partit
 The channels beside the partitions carry only top-level wires and have no rows. A band of rows 2.16 um
 tall between the partitions and the north core edge holds the input buffers of the SerDes ports.
 
+The top's registers on the read and write paths are fenced where the timing plan puts them. Each bank's
+output registers stand in its pair's channel. The arbiter, the lane feeds, the crossbar's request registers
+and the APB's lane access registers stand in the middle of the strip. Crossbar stage 2 takes the upper rows
+under its partition, and stage 1 of each lane and half stands in the rows below, halfway between the half's
+banks and that stage 2. The data entries of each bank's write queue stand halfway between the pattern input
+register and the bank, beside the nearest macro pair on the bank's side. Fences do not overlap, and cells
+added after the floorplan (clock and repair buffers) join the fence in which they stand.
+
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -587,7 +595,10 @@ Power grid
 ----------
 
 Partitions route signals on M1 to M5 and carry their supply pins on M5 straps. The top routes signals on M1
-to M7; its M6 and M7 straps cross the partitions and connect to their M5 pins. The static IR-drop limit of
+to M7; its M6 and M7 straps cross the partitions and connect to their M5 pins, and stop at the core edge,
+clear of the block's pins. Inside a partition the M5 straps (0.12 um) stand 4.32 um apart, and wide straps
+(0.312 um, 1.08 um apart) cross each macro's M4 supply bars, because the five macros draw most of the
+partition's power. The static IR-drop limit of
 2% on each rail is shared: 0.6% inside a partition and 1.4% at the top, because the drops of the levels
 add. The analysis counts 3 mW for each 256x128 macro and 1 mW for each lane macro.
 

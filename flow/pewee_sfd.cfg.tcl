@@ -37,8 +37,11 @@ set fence_queue_registers {u_pat_in.g_queue*.data*}
 set fence_queue_width 40.0
 set fence_middle_width 80.0
 # The APB's lane access registers join them: from the west edge the shared configuration bus ran up to
-# 750 um to lane 3 in its 500 ps (R12).
-set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macro* u_apb.cfg_*}
+# 750 um to lane 3 in its 500 ps (R12). So do the pattern input register and pat_ready, beside the
+# pattern pins: left free, the input register went up to 280 um towards one of its two write queues and
+# missed the 270 ps input budget by 82 ps (R12).
+set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macro* u_apb.cfg_*
+                            u_pat_in.in_* u_pat_in.pat_ready*}
 # Stage 2 takes the upper rows of the band above the macros, stage 1 the lower ones: 129 registers
 # need about 50 um2 of a lane's 1,240.
 set fence_lane_depth 6.48
