@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/pewee_sfd/synth/synth.v"
-def = "build/pewee_sfd/groute.def"
+def = "build/pewee_sfd/final.def"
+gds = "build/pewee_sfd/final.gds"
 
 # modes, main mode first
 
