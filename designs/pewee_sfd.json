@@ -118,7 +118,8 @@
       "+test=reset_apb",
       "+test=flush",
       "+test=apb",
-      "+test=switch"
+      "+test=switch",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

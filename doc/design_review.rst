@@ -158,7 +158,9 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - The top testbench draws every random choice of several processes from one generator on the same
        clock edge, so two simulators see different traffic, and the seed plusarg does not change it.
      - Open. One generator state for each process.
-     - The run idle_lane found a bench fault only in the four-state simulator (run R11).
+     - The run idle_lane found a bench fault only in the four-state simulator (run R11). Its failures on
+       the netlists from random starts 1 and 3 (R11) were another bench fault, a layout rewritten while a
+       lane could still name it, which the reshuffled traffic of a random start exposed (R12).
    * - D4
      - low
      - The top testbench's apb and fail_burst runs expect no drop, and its drop tracking assumes that the
@@ -171,9 +173,10 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        write enable stuck at 1 (the model returns the old word and a row is read again only after it was
        rewritten) and lane 0's unread flag of bank 7. Four partition mutants survive, among them the first
        stage of a reset synchronizer never reset, which only releases the lane one cycle earlier.
-     - Open. A run that holds scan_mode with only scan_clk running catches six of the top's survivors by
-       hand; it fails on the synthesized netlist with no mutant and is not yet in the bench.
-     - ``top:mutants`` at 80% (signoff/pending).
+     - The top bench's scan run (``scan_mode`` held, ``scan_clk`` alone, entered from rate B) catches six
+       former survivors. Four survive: a lane 2 schedule shadow core bit, lane 0's unread flag of bank 7,
+       bank 0's write enable stuck at 1 and one lane 3 elastic-buffer write condition.
+     - Top mutants 90% (27 of 30), control 95% (19 of 20), run R12.
    * - D6
      - medium
      - The APB state machine read the lane reset from its reset synchronizer, which asserts at any point of a
@@ -186,3 +189,12 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - Top testbench run reset_lane (an access cut by ``lane_rst_n``, accesses during the reset and in the
        first cycles after it): 22 of 22 runs pass. No run asserts the reset at a chosen point of the
        cycle.
+   * - D7
+     - low
+     - The crossbar's assertion that an entry reaches the partition four cycles after its grant is disabled
+       only by the synchronized core reset, which can start released. From a random start it fails at
+       0 ns, before the reset has acted (Verilator with all ones or seed 2, and the simulator's random
+       two-state start).
+     - Open. The assertion is to wait until a reset has been seen. Sign-off's netlist runs carry no
+       assertions and its RTL runs start from zero, so neither sees it.
+     - Found by a random-start run of the top bench on the RTL (R12).

@@ -52,19 +52,32 @@ module pewee_sfd_tb;
   logic [39:0] scan_in;
   wire  [39:0] scan_out;
 
+  // scan run: every functional clock pin is held high and scan_clk alone clocks the design, while the
+  // bench's own clocks follow scan_clk
+  bit   clocks_stopped;
+  wire  core_clk_pin = clocks_stopped ? 1'b1 : core_clk;
+  wire  rate_a_pin = clocks_stopped ? 1'b1 : rate_a;
+  wire  rate_b_pin = clocks_stopped ? 1'b1 : rate_b;
+  wire  pclk_pin = clocks_stopped ? 1'b1 : pclk;
+  wire  rx_wclk_pin [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_pin
+    assign rx_wclk_pin[lane] = clocks_stopped ? 1'b1 : rx_wclk[lane];
+  end
+
   pewee_sfd dut (
     .rx0_data   (rx_data[0]),
     .rx0_valid  (rx_valid[0]),
-    .rx_wclk0   (rx_wclk[0]),
+    .rx_wclk0   (rx_wclk_pin[0]),
     .rx1_data   (rx_data[1]),
     .rx1_valid  (rx_valid[1]),
-    .rx_wclk1   (rx_wclk[1]),
+    .rx_wclk1   (rx_wclk_pin[1]),
     .rx2_data   (rx_data[2]),
     .rx2_valid  (rx_valid[2]),
-    .rx_wclk2   (rx_wclk[2]),
+    .rx_wclk2   (rx_wclk_pin[2]),
     .rx3_data   (rx_data[3]),
     .rx3_valid  (rx_valid[3]),
-    .rx_wclk3   (rx_wclk[3]),
+    .rx_wclk3   (rx_wclk_pin[3]),
     .pat_valid  (pat_valid),
     .pat_lane   (pat_lane),
     .pat_data   (pat_data),
@@ -81,10 +94,10 @@ module pewee_sfd_tb;
     .pready     (pready),
     .pslverr    (pslverr),
     .irq        (irq),
-    .core_clk   (core_clk),
-    .rate_a     (rate_a),
-    .rate_b     (rate_b),
-    .pclk       (pclk),
+    .core_clk   (core_clk_pin),
+    .rate_a     (rate_a_pin),
+    .rate_b     (rate_b_pin),
+    .pclk       (pclk_pin),
     .scan_clk   (scan_clk),
     .core_rst_n (core_rst_n),
     .lane_rst_n (lane_rst_n),
@@ -153,31 +166,52 @@ module pewee_sfd_tb;
     core_half = 0.33895;
     if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
     core_clk = 1'b0;
-    forever #(core_half) core_clk = ~core_clk;
+    forever begin
+      #(core_half);
+      if (!clocks_stopped) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     rate_a = 1'b0;
-    forever #(0.5) rate_a = ~rate_a;
+    forever begin
+      #(0.5);
+      if (!clocks_stopped) rate_a = ~rate_a;
+    end
   end
 
   initial begin
     rate_b = 1'b0;
     #(0.13);
-    forever #(0.8) rate_b = ~rate_b;
+    forever begin
+      #(0.8);
+      if (!clocks_stopped) rate_b = ~rate_b;
+    end
   end
 
   initial begin
     pclk = 1'b0;
     #(1.7);
-    forever #(5.0) pclk = ~pclk;
+    forever begin
+      #(5.0);
+      if (!clocks_stopped) pclk = ~pclk;
+    end
   end
 
-  // scan clock runs but selects nothing while scan_mode is 0
+  // scan clock runs but selects nothing while scan_mode is 0; with the other clocks stopped the bench's
+  // clocks move with it
   initial begin
     scan_clk = 1'b0;
     #(3.1);
-    forever #(5.0) scan_clk = ~scan_clk;
+    forever begin
+      #(5.0);
+      scan_clk = ~scan_clk;
+      if (clocks_stopped) begin
+        core_clk = scan_clk;
+        pclk = scan_clk;
+        for (int lane = 0; lane < LANES; lane++) rx_wclk[lane] = scan_clk;
+      end
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
@@ -187,7 +221,7 @@ module pewee_sfd_tb;
       #(rx_phase[lane]);
       forever begin
         #(rx_period[lane] * (1.0 + rx_ppm[lane] * 1.0e-6) / 2.0);
-        rx_wclk[lane] = ~rx_wclk[lane];
+        if (!clocks_stopped) rx_wclk[lane] = ~rx_wclk[lane];
       end
     end
   end
@@ -248,6 +282,8 @@ module pewee_sfd_tb;
   int  shape_index [LANES];
   bit  filler_mask_random;
   int  inject [LANES];
+  // payload words that carry the idle code
+  int  idle_payload_rate;
 
   // word driver controls; a header waits until the stream has taken its pattern's entries
   bit  pause [LANES];
@@ -257,6 +293,8 @@ module pewee_sfd_tb;
   bit  idle_invalid [LANES];
   int  words_sent [LANES];
   int  payload_sent [LANES];
+  // the lane pauses at the next header once this many payload words were sent
+  int  payload_stop [LANES];
   int  packets_sent [LANES];
 
   // pattern stream controls
@@ -510,6 +548,10 @@ module pewee_sfd_tb;
           end
         end
       endcase
+      if (idle_payload_rate > 0 && chance(idle_payload_rate)) begin
+        expected = IDLE_WORD;
+        data = IDLE_WORD;
+      end
       entry_q[lane].push_back({mask, expected});
       entries_generated[lane]++;
       model[lane].push_entry({mask, expected});
@@ -592,6 +634,7 @@ module pewee_sfd_tb;
           model[lane].push_word(word.data);
           words_sent[lane]++;
           if (word.payload) payload_sent[lane]++;
+          if (word.payload && payload_sent[lane] == payload_stop[lane]) pause[lane] = 1'b1;
           if (word.header) packets_sent[lane] += int'(word.data[21:8]);
         end
         if (word.force_cause != 0) model[lane].force_error(int'(word.force_cause));
@@ -880,6 +923,12 @@ module pewee_sfd_tb;
   endtask
 
   task automatic load_layout(input int lane, input int base);
+    // a running lane may name any listed layout, and rewriting a named one has no specified outcome
+    foreach (layout_list[lane][index]) begin
+      if (generate_on[lane] && layout_list[lane][index] == (base & 63)) begin
+        fail_msg($sformatf("bench rewrites layout %0d of lane %0d while the lane may name it", base & 63, lane));
+      end
+    end
     lane_write(lane, REG_TABLE_ADDR, 32'(base & 63));
     for (int slot = 0; slot < CORE_SLOTS; slot++) begin
       lane_write(lane, REG_TABLE_DATA, {4'd0, table_copy[lane][(base + slot) & 63]});
@@ -957,6 +1006,11 @@ module pewee_sfd_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         if (expect_pending(lane) > 0 && !lossy[lane]) begin
           fail_msg($sformatf("lane %0d: %0d expected records never came", lane, expect_pending(lane)));
+          if (verbose) begin
+            for (int slot = 0; slot < CORE_SLOTS; slot++) begin
+              foreach (expect_q[lane][slot][index]) note($sformatf("lane %0d slot %0d missing %s", lane, slot, record_text(expect_q[lane][slot][index])));
+            end
+          end
         end
       end
     end
@@ -1088,10 +1142,12 @@ module pewee_sfd_tb;
   // defaults
 
   initial begin
+    int seed;
     errors = 0;
     checks = 0;
     checks_on = 1'b0;
     rand_state = 64'h2545_F491_4F6C_DD1D;
+    if ($value$plusargs("seed=%d", seed)) rand_state = rand_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     apb_free_at = -1.0;
     apb_abort = 1'b0;
     psel = 1'b0;
@@ -1142,7 +1198,10 @@ module pewee_sfd_tb;
       first_layout[lane] = 0;
       pattern_number[lane] = 0;
       inject[lane] = 0;
+      payload_stop[lane] = -1;
     end
+    idle_payload_rate = 0;
+    clocks_stopped = 1'b0;
   end
 
   // shared steps of the runs
@@ -1313,19 +1372,22 @@ module pewee_sfd_tb;
   task automatic run_idle_lane();
     int lowest;
     int low_cycles;
+    int third_row;
     int beats [LANES];
     rx_ppm = '{-40.0, 80.0, 0.0, 160.0};
     power_on();
     setup_layouts(2, 1'b0, 100);
-    // a third layout of lane 1, written while the lane runs
-    make_layout(1, (layout_list[1][0] + 16) & 63, 64 + urand(577), 0);
+    // A third layout of lane 1 is written while the lane runs, into rows that no pattern names yet,
+    // because rewriting a layout named by the running or next pattern has no specified outcome.
+    third_row = (layout_list[1][0] + 2 * LAYOUT_STRIDE) & 63;
+    make_layout(1, third_row, 64 + urand(577), 0);
     generate_lead = 800;
     for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
     start_traffic(4'hF, 450.0);
     window_open();
     wait_ns(600.0);
-    load_layout(1, (layout_list[1][0] + 16) & 63);
-    layout_list[1].push_back((layout_list[1][0] + 16) & 63);
+    load_layout(1, third_row);
+    layout_list[1].push_back(third_row);
     note("idle_lane: lane 3 idles for 2 us");
     quiesce(4'h8);
     beats = beats_taken;
@@ -1874,6 +1936,98 @@ module pewee_sfd_tb;
     finish_lanes(1'b0);
   endtask
 
+  // a lane that has stopped reading with the stream offered holds its 512 bank entries and 64 in its
+  // expected FIFO, beyond the entries that it has compared
+  task automatic check_fill(input bit [3:0] lanes, input string what);
+    int quiet;
+    int cycles;
+    quiet = 0;
+    cycles = 0;
+    while (quiet < 200 && cycles < 8000) begin
+      @(negedge core_clk);
+      cycles++;
+      if ((pat_ready & lanes) === 4'h0) quiet++;
+      else quiet = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        checks++;
+        note($sformatf("%s: lane %0d took %0d entries, compared %0d", what, lane, entries_streamed[lane],
+                       model[lane].words_compared));
+        if (entries_streamed[lane] != model[lane].words_compared + 576) begin
+          fail_msg($sformatf("%s: lane %0d took %0d entries with %0d compared, expected 512 in the banks and 64 in the FIFO beyond them",
+                             what, lane, entries_streamed[lane], model[lane].words_compared));
+        end
+      end
+    end
+  endtask
+
+  // functional run on scan_clk alone: scan_mode 1, scan_en 0, every other clock stopped high. The lanes
+  // come from rate B, so each lane clock mux must leave side B on scan_clk. CTRL.RATE_SEL_B toggles
+  // during the patterns, as the register does while shifting; scan_mode holds the lane clock on side A.
+  task automatic run_scan();
+    int stop_words [LANES];
+    bit toggling;
+    power_on();
+    apb_write(G_CTRL, 32'h1);
+    set_rx_rate(1'b1);
+    wait_ns(100.0);
+
+    note("scan: functional clocks stopped high, scan_mode 1");
+    checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    lane_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(20.0);
+    clocks_stopped = 1'b1;
+    scan_mode = 1'b1;
+    #(20.0);
+    power_on();
+    apb_expect(G_ID, ID_VALUE, "ID on scan_clk");
+    apb_expect(G_CTRL, 32'h0, "CTRL after the lane reset");
+    setup_layouts(1, 1'b0, 0);
+    for (int lane = 0; lane < LANES; lane++) lane_expect(lane, REG_TABLE_ADDR, 32'((first_layout[lane] + CORE_SLOTS) & 63), "TABLE_ADDR after the layout");
+
+    // fixed pattern length, so that each lane stops at a known count
+    words_min = 32;
+    words_max = 32;
+    packet_extra = 0;
+    idle_extra = 12;
+    generate_lead = 1300;
+    idle_payload_rate = 64;
+    stop_words = '{160, 224, 96, 128};
+    for (int lane = 0; lane < LANES; lane++) begin
+      fail_rate[lane] = 0;
+      payload_stop[lane] = stop_words[lane];
+    end
+    toggling = 1'b1;
+    fork
+      begin
+        int toggles;
+        toggles = 0;
+        while (toggling) begin
+          apb_write(G_CTRL, 32'(toggles & 1));
+          toggles++;
+        end
+        apb_write(G_CTRL, 32'h0);
+        note($sformatf("scan: CTRL.RATE_SEL_B written %0d times during the patterns", toggles));
+      end
+      begin
+        start_traffic(4'hF, 300.0);
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (payload_sent[lane] < stop_words[lane]) @(negedge core_clk);
+        end
+        toggling = 1'b0;
+      end
+    join
+    apb_expect(G_CTRL, 32'h0, "CTRL.RATE_SEL_B clear");
+    check_fill(4'hF, "scan");
+    fail_ready_mode = 0;
+    wait_records(4000.0);
+    for (int lane = 0; lane < LANES; lane++) check_lane(lane, 1'b0);
+    note($sformatf("scan: %0d records checked", records_total));
+  endtask
+
   // R7 at the top: framing errors and flush of one lane while the others run
   // a lane flushed while it receives may have taken the header of its last words or not
   task automatic flush_lane(input int lane, input bit running);
@@ -2131,11 +2285,9 @@ module pewee_sfd_tb;
 
   initial begin
     real limit;
-    int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
-    if ($value$plusargs("seed=%d", seed)) rand_state = rand_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    limit = 30000.0;
+    limit = (test_name == "scan") ? 80000.0 : 30000.0;
     fork
       begin
         #(limit);
@@ -2157,6 +2309,7 @@ module pewee_sfd_tb;
       "flush": run_flush();
       "apb": run_apb();
       "switch": run_switch();
+      "scan": run_scan();
       default: fail_msg($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("run %s: %0d checks, %0d records compared, %0d APB accesses", test_name, checks, records_total, apb_accesses));
