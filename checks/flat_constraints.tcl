@@ -22,6 +22,13 @@ switch $mode {
   shift {
     # scan_mode forces the lane clock mux to side A, so side B stays off
     set_case_analysis 0 [get_pins u_lane*/u_clocks.u_rate_mux.u_gate_b/B]
+    # The configuration and interrupt pins are held or synchronized in the lane clock, so the partition's
+    # own constraints check no hold from or to them in any mode; in shift all their paths run on
+    # scan_clk, where only these pins of each copy can name them.
+    set_false_path -hold -through [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr[*]
+      u_lane*/cfg_wdata[*] u_lane*/rate_sel_b u_lane*/irq_ack[*]}]
+    # as above, for the partition's outputs
+    set_false_path -hold -through [get_pins {u_lane*/cfg_ack u_lane*/cfg_rdata[*] u_lane*/irq_req[*]}]
     return
   }
   default {

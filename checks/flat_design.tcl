@@ -85,9 +85,30 @@ if {!$estimate} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     check_fail "$mode $corner: no parasitic annotation count in $annotation"
   }
-  if {$unannotated + $partial > 0} {
-    check_fail "$mode $corner: $unannotated drivers without parasitics and $partial partly without, listed in $annotation"
+  # An output that drives nothing (the spare carry output of an adder, unread macro bits) has no wire
+  # to extract.
+  set dangling 0
+  if {[regexp {unannotated drivers\.?\n(.*?)Found \d+ partially} $text -> listed]} {
+    foreach name [split [string trim $listed] \n] {
+      set pin [get_pins -quiet [string trim $name]]
+      if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads {}
+        if {[llength $net] == 1} {
+          set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                            [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {[llength $loads] == 0} {
+          incr dangling
+        }
+      }
+    }
   }
+  set unannotated [expr {$unannotated - $dangling}]
+  if {$unannotated + $partial > 0} {
+    check_fail "$mode $corner: $unannotated drivers with loads but without parasitics and $partial partly without, listed in $annotation"
+  }
+  puts "parasitics $mode $corner: every driver with loads annotated; $dangling outputs drive nothing"
 }
 
 # mode constraints of the top, then what the partition's own modes add inside each copy
