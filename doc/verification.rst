@@ -56,11 +56,13 @@ The four timing checks share checks/flat_design.tcl. One sta session loads one c
 macros by their typical view), reads the top's final netlist and then the partition's, links pewee_sfd,
 and fails unless u_lane0 to u_lane3 each hold the partition's cells (a black box would otherwise pass).
 It reads the top's SPEF and the partition's once for each copy (``read_spef -path u_laneN``) and fails
-if any driver is left without parasitics. It then reads the top's mode constraints
+if any driver with loads is left without parasitics (outputs that drive nothing, such as an adder's spare
+carry, have no wire; no bad case covers this part yet). It then reads the top's mode constraints
 (constraints/pewee_sfd/MODE.sdc) and checks/flat_constraints.tcl, which restates inside each copy what
 the partition's own modes hold: the case analysis on the unused side of the glitch-free mux, the
 crossing bounds between core_clk, rx_wclk0 to rx_wclk3, rate_a and rate_b, the pclk inputs and raw
-resets (whose top-level bounds name partition pins, which OpenSTA ignores in a flat netlist), and the
+resets (whose top-level bounds name partition pins, which OpenSTA ignores in a flat netlist), in shift
+the hold exceptions of the configuration and interrupt pins, restated through those pins, and the
 10% derate of the partition's typical-only memories. Clocks are propagated, except in flat timing on
 estimates, where no tree exists yet.
 
