@@ -7,9 +7,9 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after global route, run R11: partitions along the north edge, banks and fail logs flush with the south edge, clock trunks under the partitions](doc/images/pewee_sfd_groute.png)
+![top level after detailed route, run R12: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
-The routed partition of run R11 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
+The routed partition of run R12 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -19,51 +19,47 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are built from a clean checkout through detailed routing
-to GDS. The RTL is frozen at commit 0fb1dcd (CORE_SLOTS = 10). The partition passes every check of the
-sign-off command except static IR drop; the top's figures and misses are in the table below and in
-signoff/pending, which holds every open item with its figure. The figures come from run R11: the
-partition's whole sign-off ran on its database from the flow of commit 91c8f3c, and the top's stages
-through global route on commit bf3ae4d, with the partition routed again by the separate detailed route
-stage of that commit (no router violation, every scene met). Rows name another run where they differ.
-Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`) passed on a clean
-clone of commit 092c158 with an empty HOME in about 29 minutes (run record R11).
+The design is **not signed off**. The partition gives SIGNOFF PASS. The top routes clean and meets every
+scene on its extracted wires in the flow, but its whole sign-off fails on timing in the functional modes
+(paths into partition pins that the partition's view also relates to scan_clk, which the top's functional
+constraints leave unbounded, and the chain ends of the scan outputs), on 14 slew limits and on static IR
+drop (details below and in signoff/pending). Both levels
+are built from a clean checkout through detailed routing to GDS. The RTL was frozen at commit 0fb1dcd
+(CORE_SLOTS = 10); two later changes (design review D2 and D6) are at commits 57a384c and 2bf6df8. The
+figures come from run R12: the partition's whole sign-off on the flow of commit 616632e, the top's flow
+of commit afe9081 and its whole sign-off on that database. Figures that rest on the memories'
+typical-only views are estimates. CI (`.ci/run`) passed on a clean clone of commit 888f63c with an
+empty HOME in about 51 minutes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition setup, every mode (SS, extracted) | slack >= 0 | +37.0 ps (core_clk 677.9 ps, rate A 1000 ps) | R11 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +6.3 ps | R11 sign-off | met |
-| partition insertion, pin to sink | at most 370 ps | 228 ps (sign-off latency); 263.7 ps scan_clk, 247 ps rate A through the mux (final report) | R11 | met |
-| partition skew, each clock | at most 60 ps | 28 ps (sign-off); at most 35 ps a clock (final report) | R11 | met |
-| partition clock slew at TT | at most 60 ps (sign-off) | 51.6 ps | R11 sign-off | met |
-| partition utilization | 62% | 61.5% (cells, taps and macros over the core; 60.9% without taps, own check) | R11 sign-off | met |
-| partition routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R11 sign-off | met |
-| partition static IR drop | 0.6% | 2.51% VDD, 1.57% VSS, at a record FIFO macro | R11 sign-off | **missed**, signoff/pending |
-| partition power | (estimate) | 49.8 mW, 35.1 mW in the macros | R11 sign-off | estimate |
-| partition SLVT | at most 25% | 3.5% | R11 final report | met |
-| partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, ir fails | R11 | open |
-| top clock trunk, port to partition pin | at most 270 ps | 238 to 249 ps (rate_a) and 240 to 246 ps (rate_b) at SS on the global routes | R11 | met before detailed route |
-| top setup, core_clk | slack >= 0 | +7.5 ps after the clock tree; -60.9 ps (TNS -568 ps) on the global routes after repair, bank write data and crossbar | R11 | **missed** |
-| top hold | slack >= 0 | +11.2 ps at FF on the global routes | R11 | met before detailed route |
-| top global route | no overflow | no overflow | R11 | met |
-| top detailed route, GDS | clean GDS | stops: no access point for seven SerDes pins on M7 | R11 | **open** |
-| SLVT share | at most 25% a level and in all | partition 3.5%, top 25.8% after repair on the global routes, 10.6% in all | R11, own check | **missed** at the top |
-| channels between partitions | at most 10 um | 8.37 um | R11, own check | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R12 | met |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +47.2 ps | R12 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.6 ps | R12 sign-off | met |
+| partition static IR drop | 0.6% | 0.50% VDD, 0.47% VSS | R12 sign-off | met |
+| partition clock slew at TT | at most 60 ps (sign-off) | 54.9 ps | R12 sign-off | met |
+| partition power | (estimate) | 49.7 mW | R12 sign-off | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R12 sign-off | met |
+| partition utilization | 62% | 60.8% without taps (final DEF) | R12, own check | met |
+| top routing | clean | 0 router violations | R12 final report | met |
+| top setup, every scene (SS, extracted, flow) | slack >= 0 | +16.1 ps (raw reset into lane 3), core_clk +19.4 ps | R12 final report | met in the flow |
+| top hold (FF, extracted, flow) | slack >= 0 | +6.2 ps | R12 final report | met in the flow |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL; bench, coverage, mutants, design, equivalence, RTL, structure, crossings, placement, grid, macros, power, parasitics, corners, DRC and LVS pass; slack misses in func_a and func_b at the partition pins that the views relate to scan_clk and at the chain ends, 14 slew limits, static drop 3.0% against 1.4% | R12 | **open**, signoff/pending |
+| insertion delay, block pin to sink | at most 640 ps; partition share at most 370 ps | 599.1 ps scan_clk, 576.6 ps core_clk, 570.5 ps rate B; partition share at most 293.7 ps | R12, own check | met |
+| clock trunk, port to partition pin | at most 270 ps (plan) | 255.2 to 270.1 ps (rate_a at SS) | R12 final report | 0.1 ps over the plan's share |
+| skew within a partition and across levels | 60 ps and 120 ps | within a partition at most 54.2 ps (scan_clk, lane 1); across the levels at most 71.4 ps | R12, own check | met |
+| flat timing of the whole hierarchy | slack >= 0 | func_a and func_b: chain ends to scan_out up to -1.54 ns against 339 ps, raw core_rst_n into lane 3 -45.2 ps; hold met | R12, own check | **missed** |
+| SLVT share | at most 25% a level and in all | partition 2.9%, top 18.2% (final reports) | R12, own check | met |
+| channels between partitions | at most 10 um | 8.37 um | R12, own check | met |
 | outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R11 floorplan | met; stated in the specification |
-| cells a partition | 64,000 planned | 25,630 synthesized at K = 10, 31,654 routed | R11 | below plan at the largest K (run R01) |
-| CORE_SLOTS | 4 to 10, nearest 64,000 cells | 10 | 0fb1dcd | met |
-| lane_rate_pct (workload) | 100 | 100 | top bench, R11 | met |
-| benches | all runs pass | partition 10 of 10, top 11 of 11 (switch run included) | sign-off bench, R11 | met |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R11 sign-off | met |
-| top mutants | 85% and 70% | 80% and 90% | R10 | **missed**, signoff/pending |
-| top coverage | 90% lines and branches | passes | R11 | met |
-| equivalence with the RTL | proved | partition final netlist and top placed netlist equivalent | R11 | met; crossings left to sign-off |
+| cells | 64,000 a partition planned | partition 25,630 synthesized, 31,024 routed; top 32,024 synthesized, 62,521 routed | R12 | below plan at the largest K (run R01) |
+| lane_rate_pct (workload) | 100 | 100 | top bench, R12 | met |
+| benches | all runs pass | partition 10 of 10, top 12 of 12 (scan run added) | sign-off bench, R12 | met |
+| top mutants, coverage | 85% and 70%; 90% | 90% and 95%; coverage passes | R12 | met |
+| equivalence with the RTL | proved | both final netlists (sign-off equiv and rtl) | R12 | met |
 | four-state simulation | no control output unknown after reset | both levels pass | R11 | met |
-| scan shift through every chain | intact at the far end | every chain of both levels on placed netlists and the routed partition (R09) | R09 | met, not yet on a routed top |
-| switch simulation on the routed top netlist | 500 packets a lane, no false fail | not run: the top is not routed | | **open** |
-| flat timing, insertion and skew across the levels | 640 ps, 120 ps | not run on routed data: the top is not routed | | **open** |
-| full sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL on the globally routed DEF: 10 checks pass (bench, coverage, equivalence, RTL, structure once the zero fail bits are allowed, grid, macros, size, design, lock); the rest need a routed top or are listed | R11 | open, signoff/pending |
-
+| scan shift through every chain | intact at the far end | all 40 chains of the routed top with the routed partitions, 59,520 bits compared | R12 | met |
+| switch simulation on the routed top netlist | 500 packets a lane, no false fail | passes on the routed netlists of both levels (rate A to B and back, then 500 packets a lane) | R12 | met |
 
 ## Using the repository
 
@@ -74,15 +70,15 @@ OpenROAD and KLayout. The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs, three jobs at a time: the lock, design and bench checks of both levels, their mutants and
-coverage; the flow of the partition through detailed routing to GDS with its route check, and of the
-top as far as it goes (global route, while its detailed route stops); the floorplan and scan check of
-both levels; equivalence of each level's last netlist with the RTL; the early sign-off on each placed
-DEF; and each of the project's own checks on its bad cases. It took about 29 minutes here.
+coverage; the flow of both levels through detailed routing and the ECO stage to GDS, with their route
+checks; the floorplan and scan check of both levels; equivalence of each level's final netlist with the
+RTL; the early sign-off on each placed DEF; and each of the project's own checks on its bad cases. With
+the top's detailed route it takes well over the 30 minutes aimed at (51 minutes here).
 
 | target | what it does |
 |---|---|
 | `make synth-sfd_lane`, `make synth-pewee_sfd` | synthesis of one level |
-| `make <level>-place`, `-cts`, `-groute`, `-route`, `-final` | the flow of one level up to that stage, one database a stage (`build/<level>/`) |
+| `make <level>-place`, `-cts`, `-groute`, `-route`, `-eco`, `-final` | the flow of one level up to that stage, one database a stage (`build/<level>/`) |
 | `make sfd_lane-views`, `make pewee_sfd-views` | a level's LEF and Liberty at SS, TT and FF from its routed database |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and constraints of both levels in `build/handoff/` |
 | `make <level>-check`, `make <level>-route-check` | floorplan and scan targets; router violations and slack against signoff/pending |
