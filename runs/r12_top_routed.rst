@@ -110,7 +110,8 @@ Top sign-off
 The whole sign-off of the top ran on the routed database of commit afe9081 (bench of that commit)::
 
     PASS  structure, design, equiv, rtl, bench, coverage, crossings, grid, macros
-    PASS  placement, power, parasitics, corners, drc, lvs   (each FAIL only on its stale pending row)
+    PASS  placement, power, parasitics, corners, clocks, sdc, constrained, exceptions, drc, lvs
+          (each FAIL only on its stale pending row)
     OPEN  gatesim      20 of 22   idle_lane from random starts 1 and 3 (the bench fault above)
     OPEN  mutants      1 of 2     80% with that bench; 90% with the corrected one
     OPEN  slack        45 of 63
