@@ -107,11 +107,12 @@ Top mutants rose from 80% to 90% (27 of 30), control 95%.
 Top sign-off
 ------------
 
-The whole sign-off of the top ran on the routed database of commit afe9081 (bench of that commit)::
+The whole sign-off of the top ran on the routed database of commit afe9081 (bench of that commit), in
+about three hours, most of them in the routing and DRC checks, and recorded its figures::
 
     PASS  structure, design, equiv, rtl, bench, coverage, crossings, grid, macros
-    PASS  placement, power, parasitics, corners, clocks, sdc, constrained, exceptions, drc, lvs
-          (each FAIL only on its stale pending row)
+    PASS  placement, routing, power, parasitics, corners, clocks, sdc, constrained, exceptions, levels,
+          drc, lvs (each FAIL only on its stale pending row); power 315.13 mW (estimate)
     OPEN  gatesim      20 of 22   idle_lane from random starts 1 and 3 (the bench fault above)
     OPEN  mutants      1 of 2     80% with that bench; 90% with the corrected one
     OPEN  slack        45 of 63

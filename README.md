@@ -44,7 +44,7 @@ empty HOME in about 51 minutes.
 | top routing | clean | 0 router violations | R12 final report | met |
 | top setup, every scene (SS, extracted, flow) | slack >= 0 | +16.1 ps (raw reset into lane 3), core_clk +19.4 ps | R12 final report | met in the flow |
 | top hold (FF, extracted, flow) | slack >= 0 | +6.2 ps | R12 final report | met in the flow |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL; bench, coverage, mutants, design, equivalence, RTL, structure, crossings, placement, grid, macros, power, parasitics, corners, clocks, SDC, constrained, exceptions, DRC and LVS pass; slack misses in func_a and func_b at the partition pins that the views relate to scan_clk and at the chain ends, 14 slew limits, static drop 3.0% against 1.4% | R12 | **open**, signoff/pending |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL; bench, coverage, mutants, design, equivalence, RTL, structure, crossings, placement, routing, grid, macros, power (315.1 mW, estimate), parasitics, corners, clocks, SDC, constrained, exceptions, levels, DRC and LVS pass; slack misses in func_a and func_b at the partition pins that the views relate to scan_clk and at the chain ends, 14 slew limits, static drop 3.0% against 1.4% | R12 | **open**, signoff/pending |
 | insertion delay, block pin to sink | at most 640 ps; partition share at most 370 ps | 599.1 ps scan_clk, 576.6 ps core_clk, 570.5 ps rate B; partition share at most 293.7 ps | R12, own check | met |
 | clock trunk, port to partition pin | at most 270 ps (plan) | 255.2 to 270.1 ps (rate_a at SS) | R12 final report | 0.1 ps over the plan's share |
 | skew within a partition and across levels | 60 ps and 120 ps | within a partition at most 54.2 ps (scan_clk, lane 1); across the levels at most 71.4 ps | R12, own check | met |
