@@ -82,3 +82,9 @@ modes = ["func_a", "func_b"]
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 100
+
+# outline at RTL freeze: four partitions at 62% utilization, 5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 131220.0

@@ -48,3 +48,9 @@ name = "scan_clk"
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 modes = ["shift"]
+
+# outline at RTL freeze: 62% utilization of the routed partition
+
+[[goal]]
+figure = "die_area_um2"
+max = 10476.0
