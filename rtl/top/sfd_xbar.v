@@ -27,6 +27,17 @@ module sfd_xbar (
     bank_macro <= read_bank;
   end
 
+`ifndef SYNTHESIS
+  // The registers can start in any state, so the assertion below waits until a reset has been seen.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   genvar lane;
   genvar bank;
   generate
@@ -60,9 +71,11 @@ module sfd_xbar (
         exp_data[128*lane +: 128] <= stage1[256*lane +: 128] | stage1[256*lane + 128 +: 128];
       end
 
+`ifndef SYNTHESIS
       // an entry reaches the partition exactly four cycles after its registered grant, and no other
-      a_exp_after_grant : assert property (@(posedge clk) disable iff (!rst_n)
+      a_exp_after_grant : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         exp_valid[lane] == $past(read_valid[lane], 4));
+`endif
     end
   endgenerate
 
