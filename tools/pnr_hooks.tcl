@@ -16,8 +16,10 @@ if {$design eq "pewee_sfd"} {
 }
 
 # Repair on the routed database for the ECO stage: rounds of repair, routing and extraction, each
-# taken back when it made timing worse.
+# taken back when it made timing worse. Its design repair counts 1,766 pins at or over its own limits
+# on the top where sign-off counts 14 over the Liberty slew limit, and buffered 4,590 nets in one
+# round, so it is left out; the ECO stage mends slews itself.
 proc repair_routed {setup_margin hold_margin rounds rules} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -skip_design
 }
