@@ -130,18 +130,6 @@ scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
 reason = "two-flop reset synchronizers in every domain that each reset reaches"
 
-# chain ends outside shift, timed against their own chain's clock (no data moves there)
-
-[[timing.port]]
-name = ["scan_in"]
-input_ns = [0.0, 0.339]
-modes = ["func_a", "func_b"]
-
-[[timing.port]]
-name = ["scan_out"]
-output_ns = [0.0, 0.339]
-modes = ["func_a", "func_b"]
-
 # inputs that the logic does not read
 
 [[allow]]

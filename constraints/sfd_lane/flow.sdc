@@ -29,11 +29,11 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_ports scan_mode] -to [all_
 # no hold check on a static input
 set_false_path -hold -from [get_ports scan_mode]
 
-# resets reach each domain through its own two-flop synchronizer. The top bounds a raw reset through
-# the pin by one core period whatever domain it reaches, so every domain keeps the core share of 377.9 ps
-set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
+# Resets reach each domain through its own two-flop synchronizer. One core period from the top's port
+# is split into 527.9 ps to the partition pin, which the top checks, and 150 ps inside, checked here.
+set_max_delay 150.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
 # as above, for the lane clock, rx_wclk and the select synchronizers, all at the shorter lane period
-set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_a rate_b rx_wclk}]
+set_max_delay 150.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_a rate_b rx_wclk}]
 # no hold check on a reset input, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 

@@ -25,11 +25,11 @@ set lane_clock_name rate_a
 set lane_period 1000.0
 source [file join $here scan_ports_func.sdc]
 
-# resets reach each domain through its own two-flop synchronizer. The top bounds a raw reset through
-# the pin by one core period whatever domain it reaches, so every domain keeps the core share of 377.9 ps
-set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
+# Resets reach each domain through its own two-flop synchronizer. One core period from the top's port
+# is split into 527.9 ps to the partition pin, which the top checks, and 150 ps inside, checked here.
+set_max_delay 150.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks core_clk]
 # as above, for the lane clock and rx_wclk
-set_max_delay 377.9 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_a rx_wclk}]
+set_max_delay 150.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}] -to [get_clocks {rate_a rx_wclk}]
 # no hold check on a reset input, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 

@@ -1,22 +1,16 @@
 # chain ends outside shift
-# scan_en is 0 here, so the chain ends carry no data; each end is timed against the clock of its own
-# chain at half its period, which leaves no port without a delay and adds no exception
-set lane_ports_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set lane_ports_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+# the top holds scan_in low outside shift, as the tester does at its ports
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# Each chain end has a zero delay against the clock of its own chain, so that no output is left
+# without one.
 set lane_clock [at_mean_arrival $lane_clock_name]
-set_input_delay {*}$lane_clock -min 0.0 $lane_ports_in
-set_input_delay {*}$lane_clock -max [expr {0.5 * $lane_period}] $lane_ports_in
-set_output_delay {*}$lane_clock -min 0.0 $lane_ports_out
-set_output_delay {*}$lane_clock -max [expr {0.5 * $lane_period}] $lane_ports_out
-
+set_output_delay {*}$lane_clock 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set rx_chain [at_mean_arrival rx_wclk]
-set_input_delay {*}$rx_chain -min 0.0 [get_ports {scan_in[6]}]
-set_input_delay {*}$rx_chain -max [expr {0.5 * $lane_period}] [get_ports {scan_in[6]}]
-set_output_delay {*}$rx_chain -min 0.0 [get_ports {scan_out[6]}]
-set_output_delay {*}$rx_chain -max [expr {0.5 * $lane_period}] [get_ports {scan_out[6]}]
-
+set_output_delay {*}$rx_chain 0.0 [get_ports {scan_out[6]}]
 set core_chain [at_mean_arrival core_clk]
-set_input_delay {*}$core_chain -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$core_chain -max 339.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_chain -min 0.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$core_chain -max 339.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$core_chain 0.0 [get_ports {scan_out[7]}]
+
+# Outside shift scan_en is 0 and nothing samples a chain end: the top passes them to its scan_out ports,
+# which the tester reads in shift alone.
+set_false_path -to [get_ports {scan_out[*]}]
