@@ -64,8 +64,9 @@ proc drive_port {port_name net_in buffer_name} {
   return $buffer
 }
 
-# serpentine order in columns of about 10 um, up the first, down the next, so a chain ends where it starts
-proc serpentine {insts} {
+# serpentine order in columns of about 10 um, up one and down the next; given an end point, the last
+# column is the one nearest to it and ends at its side, so that a chain ends beside its scan_out pin
+proc serpentine {insts {end {}}} {
   if {[llength $insts] == 0} {
     return {}
   }
@@ -79,12 +80,31 @@ proc serpentine {insts} {
     set column [expr {min($columns - 1, int(([inst_x $inst] - $x_min) / $width))}]
     lset buckets $column [concat [lindex $buckets $column] [list $inst]]
   }
-  set order {}
+
+  set column_order {}
   for {set column 0} {$column < $columns} {incr column} {
-    set direction [expr {$column % 2 == 0 ? "-increasing" : "-decreasing"}]
+    lappend column_order $column
+  }
+  set last_increasing [expr {$columns % 2 == 0 ? 0 : 1}]
+  if {[llength $end] == 2} {
+    lassign $end end_x end_y
+    if {abs($end_x - $x_min) < abs($end_x - $x_max)} {
+      set column_order [lreverse $column_order]
+    }
+    set ys [lmap inst $insts {inst_y $inst}]
+    set y_middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set last_increasing [expr {$end_y > $y_middle}]
+  }
+
+  set order {}
+  set position 0
+  foreach column $column_order {
+    set increasing [expr {(($columns - 1 - $position) % 2 == 0) == $last_increasing}]
+    set direction [expr {$increasing ? "-increasing" : "-decreasing"}]
     set sorted [lsort -integer $direction -command {apply {{a b} {expr {[inst_y $a] - [inst_y $b]}}}} \
       [lindex $buckets $column]]
     set order [concat $order $sorted]
+    incr position
   }
   return $order
 }
@@ -134,7 +154,8 @@ foreach domain $scan_domains {
   for {set part 0} {$part < $count} {incr part} {
     set first [expr {$total * $part / $count}]
     set last [expr {$total * ($part + 1) / $count - 1}]
-    set order [serpentine [lrange $flops $first $last]]
+    set end [lrange [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] 1 2]
+    set order [serpentine [lrange $flops $first $last] $end]
     # falling-edge flops shift first, so that no bit passes two flops in one cycle
     set fall_first {}
     set rise_after {}

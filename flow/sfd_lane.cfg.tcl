@@ -118,10 +118,11 @@ set port_buffers 1
 # The strip is 4.3 times as wide as it is tall and its east-west demand is 1.4 times the north-south,
 # so the horizontal layers M2 and M4 keep their whole capacity: with 0.5 and 0.3 on them 7,000 gcell
 # edges overflowed, most around the record FIFO pair. M3, a third used, keeps 0.15 for the vias that
-# pass it, 0.1 since the M5 straps stand 4.32 um apart (at 0.15 two gcells above a record FIFO macro
-# overflowed). M5 is the top layer, so no via lands on it from above, and its free tracks are needed
+# pass it, none since the M5 straps stand 4.32 um apart and wide ones cover the macros' columns (at 0.15
+# two gcells above a record FIFO macro overflowed, and at 0.1 four to seven above it once the chains
+# ended at their pins). M5 is the top layer, so no via lands on it from above, and its free tracks are needed
 # over the record FIFO macro's corner, where 0.15 left one edge short.
-set global_route_adjustments {M2 0 M3 0.1 M4 0 M5 0}
+set global_route_adjustments {M2 0 M3 0 M4 0 M5 0}
 set route_setup_margin 0
 set route_hold_margin 12
 
