@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir stage_report.tcl]
 source [file join $flow_dir modes.tcl]
+source [file join $flow_dir slew_repair.tcl]
 set block [ord::get_db_block]
 time_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -21,6 +22,32 @@ puts $report "timing on routed wires"
 report_slack $report
 flush $report
 
+# Loads over their slew limit on the routed wires get a buffer halfway along, which alone moves;
+# the nets that changed are routed again.
+puts $report "pins over slew, capacitance or fanout limits: [limit_violations]"
+if {[sta::max_slew_violation_count] > 0} {
+  global_route -start_incremental
+  set changed [buffer_slew_loads]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_fences
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  extract_parasitics -for_timing -ext_model_file $rules
+  puts $report "buffered [llength $changed] nets for slew; pins over limits now: [limit_violations]"
+  report_slack $report
+}
+
 # Repair on the routed wires where timing misses: rounds of repair, routing and extraction from the
 # router's own hooks. A level without eco_rounds, or one that meets timing, passes through.
 set missed 0
@@ -37,6 +64,7 @@ if {$missed && [info exists eco_rounds] && $eco_rounds > 0} {
   extract_parasitics -for_timing -ext_model_file $rules
   puts $report "repaired on routed wires"
   report_slack $report
+  puts $report "pins over slew, capacitance or fanout limits: [limit_violations]"
 }
 check_placement -verbose
 report_cells $report

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir stage_report.tcl]
 source [file join $flow_dir modes.tcl]
+source [file join $flow_dir slew_repair.tcl]
 set block [ord::get_db_block]
 time_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -48,7 +49,7 @@ foreach corner [scene_names] {
     set missed 1
   }
 }
-if {$missed} {
+if {$missed || [limit_violations] > 0} {
   global_route -start_incremental
   if {[info exists route_repair_design] && $route_repair_design} {
     repair_design
@@ -58,6 +59,14 @@ if {$missed} {
     source [file join $flow_dir vt_recover.tcl]
     recover_slvt $slvt_recover_margin $slvt_target
     repair_timing -setup -setup_margin $route_setup_margin
+  }
+  # Setup repair buffers long strip nets by timing alone, and left nets of 270 to 320 um between its
+  # buffers whose wires the global routes put below M6: 8 loads over the slew limit here, 14 once
+  # routed (R12). Those loads get a buffer halfway along; repair_design on the whole top took over
+  # 17 minutes here.
+  estimate_parasitics -global_routing
+  if {[sta::max_slew_violation_count] > 0} {
+    buffer_slew_loads
   }
   repair_timing -hold -hold_margin $route_hold_margin
   join_fences
@@ -69,6 +78,7 @@ if {$missed} {
 }
 puts $report "timing on global routes"
 report_slack $report
+puts $report "pins over slew, capacitance or fanout limits: [limit_violations]"
 report_clocks $report
 flush $report
 
