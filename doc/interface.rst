@@ -46,7 +46,7 @@ presetn             in    1      async       APB reset, active low
 scan_mode           in    1      static      1 in test: ``scan_clk`` replaces every clock
 scan_en             in    1      scan_clk    1 while shifting
 scan_in             in    40     scan_clk    chain inputs: 8L to 8L+7 partition L, 32 to 39 top
-scan_out            out   40     scan_clk    chain outputs, same numbering
+scan_out            out   40     scan_clk    chain outputs, same numbering; sampled in shift only
 =================== ===== ====== =========== ============================================================
 
 Pattern stream
@@ -188,7 +188,7 @@ lane_rst_n      in    1      async       lane reset
 scan_mode       in    1      static      test mode
 scan_en         in    1      scan_clk    shift enable
 scan_in         in    8      scan_clk    chain inputs: 0 to 5 lane, 6 rx_wclk, 7 core_clk
-scan_out        out   8      scan_clk    chain outputs
+scan_out        out   8      scan_clk    chain outputs; sampled in shift only
 exp_valid       in    1      core_clk    ``exp_data`` carries an expected entry
 exp_data        in    128    core_clk    expected entry: [63:0] data, [127:64] mask
 exp_credit      out   2      core_clk    registered; entries read by the lane since the last cycle

@@ -612,6 +612,11 @@ partition L and 32 to 39 of the top. Scan ports are declared in the RTL of both 
 outputs tied low until the chains are stitched. Clock gates take ``scan_en`` on their test enable. No chain
 ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
+Each chain is stitched by location after global placement, in columns about 10 um wide that it runs up
+and down, and it ends in the column nearest its ``scan_out`` pin, at the end nearest to it. The chain
+outputs carry data in shift only. Outside it ``scan_en`` is 0, ``scan_in`` is held low by the tester,
+and no chain end is sampled, so the functional modes time no path to ``scan_out``.
+
 Memories
 --------
 

@@ -52,53 +52,7 @@ name = ["scan_out", "pat_ready", "fail_valid", "fail_data", "prdata", "pready", 
 output_ns = [0.0, 5.0]
 modes = ["shift"]
 
-# chain ends outside shift, timed against their own chain's clock (no data moves there)
-
-[[timing.port]]
-name = ["scan_out"]
-output_ns = [0.0, 0.339]
-modes = ["func_a", "func_b"]
-
-# clocks defined outside their own modes only so that the partitions' clock pins are clocked;
-# the test muxes keep them from every register there
-
-[[timing.clock]]
-name = "scan_clk"
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
-modes = ["func_a", "func_b"]
-
-[[timing.clock]]
-name = "core_clk"
-period_ns = 0.6779
-uncertainty_ns = [0.008, 0.0204]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "rate_a"
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.030]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "rx_wclk*"
-period_ns = 1.0
-uncertainty_ns = [0.008, 0.030]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "rate_b"
-period_ns = 1.6
-uncertainty_ns = [0.008, 0.048]
-modes = ["shift"]
-
-[[timing.clock]]
-name = "pclk"
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.300]
-modes = ["shift"]
-
-# the hardened lane partition, four copies; views from its placed database
+# the hardened lane partition, four copies; views from its routed database
 
 [[macro]]
 name = "sfd_lane"

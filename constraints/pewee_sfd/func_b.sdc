@@ -10,14 +10,14 @@ set_clock_uncertainty -setup 20.4 [get_clocks core_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks {rate_a}]
 set_clock_uncertainty -setup 48.0 [get_clocks {rate_b rx_wclk*}]
 set_clock_uncertainty -setup 300.0 [get_clocks pclk]
-# scan_clk reaches only test muxes, which scan_mode holds on the functional clocks here; it is
-# defined so that the partitions' scan clock pins are clocked
-create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
-set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # functional clocks through the test muxes
 set_case_analysis 0 [get_ports scan_mode]
+# The tester runs scan_clk in shift alone and holds it low here. The partitions' test muxes sit inside
+# their timing views, which relate the partition pins to scan_clk as well, so the clock is held at its
+# port to keep the view from timing functional paths against it.
+set_case_analysis 0 [get_ports scan_clk]
 # scan flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
 # the tester holds the scan inputs low outside shift, as they lead only into the partitions' chains

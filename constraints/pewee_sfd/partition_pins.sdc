@@ -8,8 +8,18 @@ set_max_delay 1000.0 -ignore_clock_latency -to $lane_inputs
 # no hold check into a partition input that is held or synchronized
 set_false_path -hold -to $lane_inputs
 
-# raw resets, synchronized inside each partition: one core period, the partition's share being the
-# recovery arc of its view
-set_max_delay 677.9 -ignore_clock_latency -to $lane_resets
+# raw resets, synchronized inside each partition: the top's 527.9 ps share of one core period, the
+# partition bounding its own 150 ps
+set_max_delay 527.9 -ignore_clock_latency -to $lane_resets
 # no hold check on a raw reset
 set_false_path -hold -to $lane_resets
+# The view's setup arcs on the reset pins are the path inside less the partition's clock latency,
+# which the bound above ignores, so the pin ends the top's path instead. Through the arcs, lane 3's
+# path met by 125 ps where flat timing missed by 45 ps (R12). A flat netlist has no such arcs.
+if {[llength [get_lib_cells -quiet */sfd_lane]] > 0} {
+  foreach clock_pin {core_clk rate_a rate_b scan_clk} {
+    foreach reset_pin {core_rst_n lane_rst_n} {
+      set_disable_timing -from $clock_pin -to $reset_pin [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+    }
+  }
+}
