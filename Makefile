@@ -72,7 +72,8 @@ $$($(1)_dir)/pdn.odb: $$($(1)_dir)/pdn.hash
 $$($(1)_dir)/pdn.def: $$($(1)_dir)/pdn.odb ;
 
 # placement, scan chains, repair at the slow and fast corners
-$$($(1)_dir)/place.hash: $$($(1)_dir)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/supply_check.tcl \
+$$($(1)_dir)/place.hash: $$($(1)_dir)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/reset_trunk.tcl \
+    flow/supply_check.tcl \
     $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)

@@ -602,6 +602,23 @@ partition's power. The static IR-drop limit of
 2% on each rail is shared: 0.6% inside a partition and 1.4% at the top, because the drops of the levels
 add. The analysis counts 3 mW for each 256x128 macro and 1 mW for each lane macro.
 
+The top's grid carries about 450 mA on each rail: 50 mW for each partition, 3 mW for each 256x128 macro
+and about 85 mW for the top's own cells and clock trees (315 mW in all, run R12). Its straps are sized
+for the two places where that current gathers.
+
+- Over a partition, 70 mA leaves the M6 straps for the partition's M5 pins. A 0.288 um M6 strap has about
+  1.3 ohm per um, and with straps 10.8 um apart fed from M7 straps 21.6 um apart it alone drops about
+  0.8%. Over the partitions the M6 straps therefore stand 5.4 um apart, and the M7 straps (0.544 um),
+  which are the top's supply pins, stand 10.8 um apart on each rail everywhere. Both halve the length
+  and the current of a strap, so that this part falls below 0.1%.
+- In the strip, the clock buffers at the row ends beside the macros draw their current through the
+  18 nm rails to the nearest M5 strap and its via stack. With M5 straps of 0.12 um 5.4 um apart they
+  dropped 3.0% (run R12). The strip's M5 straps are 0.216 um wide and 2.7 um apart, so that no cell is
+  more than 1.35 um of rail from one.
+
+The strip's M5 straps take 16% of M5, and the M6 straps 5% of M6 in the strip, which the global routes
+of the crossbar and bank channels leave without overflow.
+
 Scan
 ----
 

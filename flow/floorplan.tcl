@@ -49,7 +49,7 @@ proc fence_takes {fence name} {
   if {![regexp {\[(\d+)} $name -> bit]} {
     return 0
   }
-  if {[string match *exp_valid* $name]} {
+  if {[string match *exp_valid* $name] || [string match *rec_ready* $name]} {
     return [expr {$bit == $lane}]
   }
   return [expr {$bit / 128 == $lane}]

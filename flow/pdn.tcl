@@ -56,10 +56,15 @@ if {$design eq "sfd_lane"} {
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-  # partitions: the M6 straps land on their M5 supply pins
+  # Partitions: M6 straps of their own, twice as dense as the core's, land on the partitions' M5 supply
+  # pins. Each partition draws about 70 mA through them, and on the core's pitch they alone dropped
+  # about 1% between the M7 straps.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $block_masters \
     -halo [list $block_halo $block_halo $block_halo $block_halo]
+  add_pdn_stripe -grid partitions -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch $block_m6_strap_pitch -offset 2.0
   add_pdn_connect -grid partitions -layers {M5 M6}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
   # macros: M5 straps over each macro join its M4 bars to the M6 straps
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \

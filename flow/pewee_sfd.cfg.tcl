@@ -45,7 +45,9 @@ set fence_middle_registers {u_arb.* u_feed* u_xbar.bank_macro* u_xbar.valid_macr
 # Stage 2 takes the upper rows of the band above the macros, stage 1 the lower ones: 129 registers
 # need about 50 um2 of a lane's 1,240.
 set fence_lane_depth 6.48
-set fence_lane_registers {u_xbar.exp_data* u_xbar.exp_valid*}
+# rec_ready joins them: from the collector in the middle it reached lane 3 through 290 um of wire and
+# missed by 140 ps at global route, where the partition leaves it 200 ps of the core period
+set fence_lane_registers {u_xbar.exp_data* u_xbar.exp_valid* u_collect.rec_ready*}
 set fence_stage1_width 40.0
 set fence_stage1_registers {u_xbar.stage1*}
 # slivers left where fences meet are dropped
@@ -78,15 +80,18 @@ set fail_span 60.0
 # routing and power
 set min_routing_layer M2
 set max_routing_layer M7
-set m5_strap_width 0.12
+# The grid is sized in the specification's power grid section. On M5 straps of 0.12 um 5.4 um apart and
+# M7 straps 21.6 um apart, the clock buffers at the row ends beside the macros dropped 3.0% (R12).
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
+set block_m6_strap_pitch 5.4
 set m7_strap_width 0.544
 set m7_strap_spacing 0.128
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 
 # scan: the top's own chains, scan_in[32] upwards; chains 0 to 31 belong to the partitions
 set scan_enable_port scan_en
@@ -97,6 +102,13 @@ set scan_domains {
 }
 set scan_exclude {*.stage1$* *.stage2$*}
 set scan_enable_fanout 32
+
+# raw resets: repeater lines to the partitions' reset pins, below the clock trunks
+set reset_trunks {core_rst_n lane_rst_n}
+set reset_trunk_buffer BUFx12f_ASAP7_75t_SL
+set reset_repeater_distance 130.0
+set reset_trunk_depth 6.0
+set reset_trunk_layers M6-M7
 
 # placement
 # Wires are priced as M6, where the timing plan puts the long crossbar, request and pattern nets

@@ -14,6 +14,9 @@ global_placement -timing_driven -density $place_density
 
 # scan chains and the scan enable tree
 source [file join $flow_dir scan_stitch.tcl]
+if {[info exists reset_trunks]} {
+  source [file join $flow_dir reset_trunk.tcl]
+}
 
 # repair and legalize
 estimate_parasitics -placement
