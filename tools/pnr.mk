@@ -1,6 +1,7 @@
 # place and route: one fresh session a stage, its settings in the environment
 
-PNR_THREADS ?= 4
+# pinned, so that every run of a stage repeats exactly
+override PNR_THREADS := 8
 PNR_EXE ?= laypnr
 
 # $(call run_pnr,SCRIPT,LOG)
