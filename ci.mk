@@ -11,7 +11,7 @@ CI_JOBS ?= 3
 
 # The function checks and the flow run side by side in one make, which keeps each stage in order.
 ci:
-	$(MAKE) -j $(CI_JOBS) ci-all PNR_THREADS=6 SIGNOFF_CORES=3
+	$(MAKE) -j $(CI_JOBS) ci-all SIGNOFF_CORES=3
 
 ci-all: ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
 
