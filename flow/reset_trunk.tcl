@@ -33,19 +33,19 @@ set reset_cells {}
 set reset_nets {}
 set trunk_index 0
 foreach reset $reset_trunks {
-  set port_net [[$block findBTerm $reset] getNet]
   set pins {}
-  foreach iterm [$port_net getITerms] {
-    if {[lsearch -exact $partitions [[$iterm getInst] getName]] >= 0} {
-      $iterm disconnect
-      lappend pins $iterm
-    }
+  foreach name $partitions {
+    lappend pins [[$block findInst $name] findITerm $reset]
+  }
+  set source_net [[lindex $pins 0] getNet]
+  foreach iterm $pins {
+    $iterm disconnect
   }
   set pins [lsort -command {apply {{a b} {expr {[pin_x $a] < [pin_x $b] ? -1 : 1}}}} $pins]
 
-  # the top's own loads stay on the port's net
+  # the top's own loads stay on the net of the port's buffer
   set y [expr {$strip_top - $reset_trunk_depth - $trunk_index * $row_height}]
-  set net [reset_buffer ${reset}_trunk_0 $port_net $core_llx $y]
+  set net [reset_buffer ${reset}_trunk_0 $source_net $core_llx $y]
   set x $core_llx
   set index 1
   foreach iterm $pins {
@@ -58,7 +58,8 @@ foreach reset $reset_trunks {
     $iterm connect $net
     set x $pin_x
   }
-  puts [format "reset trunk %s: %d repeaters to %d partition pins" $reset $index [llength $pins]]
+  puts [format "reset trunk %s: %d repeaters from %s to %d partition pins" $reset $index [$source_net getName] \
+    [llength $pins]]
   incr trunk_index
 }
 
