@@ -157,10 +157,11 @@ set port_buffers 1
 
 # global route
 # The crossbar and the pattern and fail buses run east-west along the strip, so the horizontal layers
-# M2, M4 and M6 keep their whole capacity, as in the partition. M3 keeps 0.15 for the vias that pass
-# it. M5 keeps 0.05, since its straps 2.7 um apart now block 16% of it themselves; with 0.15 one gcell
-# overflowed where the clock trunks branch in the middle (R13). M7 is the top layer.
-set global_route_adjustments {M2 0 M3 0.15 M4 0 M5 0.05 M6 0 M7 0}
+# M2, M4 and M6 keep their whole capacity, as in the partition. M3 and M5 keep a little for the vias
+# that pass them: 0.10 and 0.05, since the grid's straps 2.7 um apart and their via stacks now take 16%
+# of M5 and 4% more of M3 themselves. With 0.15 on both, one M3 gcell overflowed where the clock trunks
+# branch in the middle (R13). M7 is the top layer.
+set global_route_adjustments {M2 0 M3 0.10 M4 0 M5 0.05 M6 0 M7 0}
 # Slew and wire repair on the global routes ahead of timing repair took 20 minutes and left hold
 # misses of 194 ps on scan paths (R11), so the route stage repairs timing alone.
 set route_repair_design 0
