@@ -106,7 +106,8 @@ $$($(1)_dir)/cts.odb: $$($(1)_dir)/cts.hash
 	@cat $$($(1)_dir)/cts.rpt
 
 # global route and repair on its wires
-$$($(1)_dir)/groute.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/vt_recover.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+$$($(1)_dir)/groute.hash: $$($(1)_dir)/cts.odb flow/route.tcl flow/vt_recover.tcl flow/slew_repair.tcl \
+    flow/detour_repair.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)
 $$($(1)_dir)/groute.odb: $$($(1)_dir)/groute.hash
@@ -128,7 +129,7 @@ $$($(1)_dir)/routed.odb: $$($(1)_dir)/droute.hash
 	@cat $$($(1)_dir)/droute.rpt
 
 # repair on the routed wires where timing misses
-$$($(1)_dir)/eco.hash: $$($(1)_dir)/routed.odb flow/eco.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+$$($(1)_dir)/eco.hash: $$($(1)_dir)/routed.odb flow/eco.tcl flow/slew_repair.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.hash

@@ -598,7 +598,9 @@ Partitions route signals on M1 to M5 and carry their supply pins on M5 straps. T
 to M7; its M6 and M7 straps cross the partitions and connect to their M5 pins, and stop at the core edge,
 clear of the block's pins. Inside a partition the M5 straps (0.12 um) stand 4.32 um apart, and wide straps
 (0.312 um, 1.08 um apart) cross each macro's M4 supply bars, because the five macros draw most of the
-partition's power. The static IR-drop limit of
+partition's power. The rows beside a macro end at its halo, and a pair of M5 straps stands on each such
+row end unless a regular pair is within half a pitch: a clock buffer at a row end drew its current over
+up to 4 um of rail and dropped 0.75% without them (run R13). The static IR-drop limit of
 2% on each rail is shared: 0.6% inside a partition and 1.4% at the top, because the drops of the levels
 add. The analysis counts 3 mW for each 256x128 macro and 1 mW for each lane macro.
 

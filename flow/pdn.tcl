@@ -7,6 +7,36 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The rows that a macro cuts end at its halo, where a clock buffer drew its current over up to 4 um
+# of rail and dropped 0.75% (R13). A pair of straps stands on each such row end, unless a regular
+# pair already stands on the row side within half a pitch of it.
+proc row_end_straps {inst} {
+  global block core_llx m5_strap_width m5_strap_spacing m5_strap_pitch macro_halo_x
+  set pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+  set west_end [expr {[um [expr {[[$inst getBBox] xMin] - $core_llx}]] - $macro_halo_x}]
+  set east_end [expr {[um [expr {[[$inst getBBox] xMax] - $core_llx}]] + $macro_halo_x}]
+  foreach {end_offset row_end side} [list [expr {$west_end - $pair - 0.1}] $west_end -1 \
+                                          [expr {$east_end + 0.1}] $east_end 1] {
+    set nearest Inf
+    set clear 1
+    set first [expr {int(floor(($end_offset - 1.5) / $m5_strap_pitch)) - 1}]
+    for {set index $first} {$index <= $first + 3} {incr index} {
+      set regular [expr {1.5 + $index * $m5_strap_pitch}]
+      set distance [expr {$side * ($regular + $pair / 2 - $row_end)}]
+      if {$distance > 0} {
+        set nearest [expr {min($nearest, $distance)}]
+      }
+      if {$regular < $end_offset + $pair + $m5_strap_spacing && $regular + $pair + $m5_strap_spacing > $end_offset} {
+        set clear 0
+      }
+    }
+    if {$clear && $nearest > $m5_strap_pitch / 2} {
+      add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+        -pitch $m5_strap_pitch -offset $end_offset -number_of_straps 1
+    }
+  }
+}
+
 if {$design eq "sfd_lane"} {
   # rails on M1 and M2, straps on M5 that are the partition's supply pins; the top reaches them from M6
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
@@ -32,6 +62,7 @@ if {$design eq "sfd_lane"} {
     set offset [expr {[um [expr {[[$inst getBBox] xMin] - $core_llx}]] + $macro_strap_offset}]
     add_pdn_stripe -grid core -layer M5 -width $macro_strap_width -spacing $macro_strap_spacing \
       -pitch $macro_strap_pitch -offset $offset -number_of_straps $count
+    row_end_straps $inst
   }
 
   # macros: their M4 supply bars meet the M5 straps that cross them

@@ -166,6 +166,10 @@ set global_route_adjustments {M2 0 M3 0.10 M4 0 M5 0.05 M6 0 M7 0}
 # misses of 194 ps on scan paths (R11), so the route stage repairs timing alone.
 set route_repair_design 0
 set route_setup_margin 0
+# buffer chains on paths under 30 ps of slack that run more than 1.5 times the straight distance are
+# buffered again (R13: -77 ps to +2 ps on the global routes)
+set detour_slack 30.0
+set detour_ratio 1.5
 # Repair chose SLVT for a quarter of the top's cells (25.8% in R11, against at most 25%). After it,
 # cells on the paths with most slack go back to LVT until the target share is met; taken down to 10.7%
 # at 30 ps of slack, core_clk lost 80 ps (R12).

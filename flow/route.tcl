@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir stage_report.tcl]
 source [file join $flow_dir modes.tcl]
 source [file join $flow_dir slew_repair.tcl]
+source [file join $flow_dir detour_repair.tcl]
 set block [ord::get_db_block]
 time_modes
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -53,6 +54,9 @@ if {$missed || [limit_violations] > 0} {
   global_route -start_incremental
   if {[info exists route_repair_design] && $route_repair_design} {
     repair_design
+  }
+  if {[info exists detour_ratio]} {
+    remove_detours $detour_slack $detour_ratio
   }
   repair_timing -setup -setup_margin $route_setup_margin
   if {[info exists slvt_recover_margin]} {
