@@ -18,14 +18,15 @@ module pewee_sfd_tb;
   localparam bit [11:0] G_IRQ_MASK = 12'h00C;
   localparam bit [11:0] G_LANE_STATE = 12'h010;
 
-  // design ports
+  // design ports; the clocks are two-state, so that they start low without an edge at time 0 in a
+  // four-state simulator either, and the processes on their edges draw alike in both simulators
 
-  logic        core_clk;
-  logic        rate_a;
-  logic        rate_b;
-  logic        pclk;
-  logic        scan_clk;
-  logic        rx_wclk [LANES];
+  bit          core_clk;
+  bit          rate_a;
+  bit          rate_b;
+  bit          pclk;
+  bit          scan_clk;
+  bit          rx_wclk [LANES];
   logic        rx_valid [LANES];
   logic [63:0] rx_data [LANES];
   logic        core_rst_n;
@@ -131,26 +132,49 @@ module pewee_sfd_tb;
     $display("%0.1f ns: %s", $realtime, text);
   endfunction
 
-  // random numbers (own generator, so both simulators see the same stimulus)
+  // random numbers: one xorshift state for each process that draws, so that the order in which the
+  // processes of one edge run never changes another's draws, and every state starts from +seed
 
-  bit [63:0] rand_state;
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_BEATS = 1;
+  localparam int STREAM_READY = 2;
+  // the pattern generator of lane L draws from STREAM_LANE + L
+  localparam int STREAM_LANE = 3;
+  localparam int STREAMS = STREAM_LANE + LANES;
 
-  function automatic bit [63:0] rnd64();
-    rand_state ^= rand_state << 13;
-    rand_state ^= rand_state >> 7;
-    rand_state ^= rand_state << 17;
-    return rand_state;
+  bit [63:0] rand_state [STREAMS];
+  int        seed;
+
+  function automatic void seed_streams(input int value);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      bit [63:0] mixed;
+      mixed = 64'h2545_F491_4F6C_DD1D ^ (64'(value) * 64'h9E37_79B9_7F4A_7C15) ^ (64'(stream + 1) * 64'hBF58_476D_1CE4_E5B9);
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      mixed = mixed ^ (mixed >> 31);
+      rand_state[stream] = (mixed == 0) ? 64'h2545_F491_4F6C_DD1D : mixed;
+    end
   endfunction
 
-  function automatic int urand(input int n);
+  function automatic bit [63:0] rnd64(input int stream);
+    bit [63:0] state;
+    state = rand_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    rand_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int urand(input int stream, input int n);
     bit [63:0] value;
+    value = rnd64(stream);
     if (n <= 1) return 0;
-    value = rnd64();
     return int'(value[62:32] % n);
   endfunction
 
-  function automatic bit chance(input int per_1024);
-    return urand(1024) < per_1024;
+  function automatic bit chance(input int stream, input int per_1024);
+    return urand(stream, 1024) < per_1024;
   endfunction
 
   // clocks
@@ -304,11 +328,12 @@ module pewee_sfd_tb;
   int  beats_taken [LANES];
   int  blocked_offers;
 
-  // scoreboard
-  bit  lossy [LANES];
+  // scoreboard; stall_flagged counts the records flagged at a record FIFO that may be full
   int  records_expected [LANES];
   int  records_seen [LANES];
   int  records_skipped [LANES];
+  int  stall_cycles [LANES];
+  int  stall_flagged [LANES];
   int  records_total;
   realtime record_seen_at;
 
@@ -337,6 +362,7 @@ module pewee_sfd_tb;
       slot = model[lane].record_slots.pop_front();
       expected.record = record;
       expected.may_drop = model[lane].record_may_drop.pop_front();
+      if (model[lane].merge_may_stall) stall_flagged[lane]++;
       expect_q[lane][slot].push_back(expected);
       records_expected[lane]++;
       if (slot_of_core(int'(record[91:88])) != slot) begin
@@ -397,13 +423,13 @@ module pewee_sfd_tb;
       int offset;
       int core;
       bit enable;
-      width = 1 + urand(64);
+      width = 1 + urand(STREAM_TEST, 64);
       if (width > extent) width = extent;
-      if (chance(256)) width = 64 < extent ? 64 : extent;
-      offset = urand(extent - width + 1);
+      if (chance(STREAM_TEST, 256)) width = 64 < extent ? 64 : extent;
+      offset = urand(STREAM_TEST, extent - width + 1);
       core = slot;
-      if (slot + CORE_SLOTS < 16 && chance(512)) core = slot + CORE_SLOTS;
-      enable = !chance(disable_per_1024);
+      if (slot + CORE_SLOTS < 16 && chance(STREAM_TEST, 512)) core = slot + CORE_SLOTS;
+      enable = !chance(STREAM_TEST, disable_per_1024);
       table_copy[lane][(base + slot) & 63] = make_row(enable, core, width, offset);
       if (offset + width > max_end) max_end = offset + width;
     end
@@ -453,8 +479,10 @@ module pewee_sfd_tb;
     int compared_bits;
     int fail_word;
     int header_index;
+    int stream;
     bit [63:0] header;
 
+    stream = STREAM_LANE + lane;
     row = generate_layout[lane];
     extent = layout_extent[lane][row];
     packet_bits = extent < 64 ? 64 : extent;
@@ -462,7 +490,7 @@ module pewee_sfd_tb;
       int room;
       room = 640 - packet_bits;
       if (room > packet_extra) room = packet_extra;
-      packet_bits = packet_bits + urand(room + 1);
+      packet_bits = packet_bits + urand(stream, room + 1);
     end
     if (packet_force > 0) packet_bits = packet_force;
 
@@ -470,25 +498,26 @@ module pewee_sfd_tb;
       int index;
       index = shape_index[lane];
       while (shape_words.size() <= index) begin
-        shape_words.push_back(words_min + 4 * urand((words_max - words_min) / 4 + 1));
-        shape_idles.push_back(4 + urand(idle_extra + 1));
+        shape_words.push_back(words_min + 4 * urand(stream, (words_max - words_min) / 4 + 1));
+        shape_idles.push_back(4 + urand(stream, idle_extra + 1));
       end
       words = shape_words[index];
       idles = shape_idles[index];
       shape_index[lane] = index + 1;
     end else begin
-      words = words_min + 4 * urand((words_max - words_min) / 4 + 1);
-      idles = 4 + urand(idle_extra + 1);
+      words = words_min + 4 * urand(stream, (words_max - words_min) / 4 + 1);
+      idles = 4 + urand(stream, idle_extra + 1);
     end
     if (words_force > 0) words = words_force;
 
     packets_max = (64 * words) / packet_bits;
     packets = packets_max;
-    if (!same_shape && packets_max > 1 && chance(512)) packets = packets_max - urand(packets_max > 3 ? 3 : packets_max);
+    if (!same_shape && packets_max > 1 && chance(stream, 512)) packets = packets_max - urand(stream, packets_max > 3 ? 3 : packets_max);
     if (packets_force > 0) packets = packets_force;
     compared_bits = packets * packet_bits;
 
-    next = layout_list[lane][urand(layout_list[lane].size())];
+    next = urand(stream, layout_list[lane].size());
+    next = layout_list[lane][next];
     header = make_header(pattern_number[lane], words, packet_bits, packets, next) ^ header_flip;
     case (inject[lane])
       1: push_word(lane, 1'b1, 1'b0, 1'b0, 64'h0123_4567_89AB_CDEF, '0, '0);
@@ -499,15 +528,15 @@ module pewee_sfd_tb;
     header_index = word_q[lane].size();
     push_word(lane, 1'b1, 1'b1, 1'b0, header, '0, '0);
     if (inject[lane] == 5) word_q[lane][word_q[lane].size() - 1].force_cause = 3'd5;
-    fail_word = (fail_mode[lane] == 3) ? urand(packets < words ? packets : words) : -1;
+    fail_word = (fail_mode[lane] == 3) ? urand(stream, packets < words ? packets : words) : -1;
 
     for (int word_index = 0; word_index < words; word_index++) begin
       bit [63:0] expected;
       bit [63:0] mask;
       bit [63:0] data;
-      expected = rnd64();
-      if (chance(512)) mask = '1;
-      else mask = rnd64() | rnd64();
+      expected = rnd64(stream);
+      if (chance(stream, 512)) mask = '1;
+      else mask = rnd64(stream) | rnd64(stream);
       data = expected;
       // filler bits after the last packet
       if (64 * word_index + 64 > compared_bits) begin
@@ -516,7 +545,7 @@ module pewee_sfd_tb;
             if (64 * word_index + bit_index >= compared_bits) mask[bit_index] = 1'b0;
           end
         end
-        data = data ^ rnd64();
+        data = data ^ rnd64(stream);
       end
       case (fail_mode[lane])
         1: begin
@@ -524,7 +553,7 @@ module pewee_sfd_tb;
           int field_bits;
           int bit_index;
           field_bits = 64 / CORE_SLOTS;
-          bit_index = (word_index % CORE_SLOTS) * field_bits + urand(field_bits);
+          bit_index = (word_index % CORE_SLOTS) * field_bits + urand(stream, field_bits);
           mask = '1;
           data = expected ^ (64'd1 << bit_index);
         end
@@ -541,14 +570,20 @@ module pewee_sfd_tb;
           end
         end
         default: begin
-          if (chance(fail_rate[lane])) begin
+          // masked bits carry noise, which no record may show
+          data = data ^ (~mask & rnd64(stream));
+          if (chance(stream, fail_rate[lane])) begin
             int flips;
-            flips = 1 + urand(3);
-            for (int flip = 0; flip < flips; flip++) data[urand(64)] ^= 1'b1;
+            flips = 1 + urand(stream, 3);
+            for (int flip = 0; flip < flips; flip++) begin
+              int flip_bit;
+              flip_bit = urand(stream, 64);
+              data[flip_bit] = ~data[flip_bit];
+            end
           end
         end
       endcase
-      if (idle_payload_rate > 0 && chance(idle_payload_rate)) begin
+      if (idle_payload_rate > 0 && chance(stream, idle_payload_rate)) begin
         expected = IDLE_WORD;
         data = IDLE_WORD;
       end
@@ -565,7 +600,7 @@ module pewee_sfd_tb;
     inject[lane] = 0;
 
     for (int index = 0; index < idles; index++) begin
-      if (gap_rate > 0 && chance(gap_rate)) begin
+      if (gap_rate > 0 && chance(stream, gap_rate)) begin
         push_word(lane, 1'b0, 1'b0, 1'b0, IDLE_WORD, '0, '0);
       end
       push_word(lane, 1'b1, 1'b0, 1'b0, IDLE_WORD, '0, '0);
@@ -575,7 +610,8 @@ module pewee_sfd_tb;
     generate_layout[lane] = next;
   endfunction
 
-  always @(negedge core_clk) begin
+  // on the rising edge, clear of the falling edge at which the beat driver and the runs' steps act
+  always @(posedge core_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (generate_on[lane] && word_q[lane].size() < generate_lead) begin
         generate_pattern(lane, 0, 0, 0, '0);
@@ -603,7 +639,7 @@ module pewee_sfd_tb;
     entries_streamed[lane] = 0;
     pause[lane] = 1'b1;
     generate_layout[lane] = first_layout[lane];
-    pattern_number[lane] = urand(1024);
+    pattern_number[lane] = urand(STREAM_TEST, 1024);
     shape_index[lane] = 0;
   endfunction
 
@@ -611,6 +647,33 @@ module pewee_sfd_tb;
     shape_words.delete();
     shape_idles.delete();
     for (int lane = 0; lane < LANES; lane++) shape_index[lane] = 0;
+  endfunction
+
+  // A merge stalled by a full record FIFO can drop any record that finds its slot queue holding two, and
+  // the FIFO of 32 is full only while 32 of the lane's records are neither delivered nor dropped. The
+  // model flags every record of a lane as droppable from the point where the lane's pending records could
+  // reach that, counting the other records of the same word and one record a core cycle while the FIFO's
+  // read pointer crosses into the lane clock. The flag stays for 4 K lane cycles after, while the merge
+  // works off the slot queues that filled during the stall.
+  localparam int RECORD_FIFO_DEPTH = 32;
+  localparam int FULL_CROSSING_SLACK = 8;
+
+  function automatic void track_record_fifo(input int lane);
+    if (expect_pending(lane) + CORE_SLOTS - 1 + FULL_CROSSING_SLACK >= RECORD_FIFO_DEPTH + 2) begin
+      stall_cycles[lane] = 4 * CORE_SLOTS;
+    end else if (stall_cycles[lane] > 0) begin
+      stall_cycles[lane]--;
+    end
+    model[lane].merge_may_stall = (stall_cycles[lane] > 0);
+  endfunction
+
+  // traffic signature: each process folds what it drives into its own sum
+  bit [63:0] word_sum [LANES];
+  bit [63:0] beat_sum;
+  bit [63:0] ready_sum;
+
+  function automatic bit [63:0] fold(input bit [63:0] sum, input bit [63:0] value);
+    return ((sum << 7) | (sum >> 57)) ^ value ^ 64'h9E37_79B9_7F4A_7C15;
   endfunction
 
   // SerDes word drivers
@@ -625,6 +688,7 @@ module pewee_sfd_tb;
         hold = 1'b1;
         source_stalls[lane]++;
       end
+      track_record_fifo(lane);
       if (word_q[lane].size() > 0 && !(pause[lane] && word_q[lane][0].header) && !hold) begin
         word = word_q[lane].pop_front();
         rx_valid[lane] <= word.valid;
@@ -632,6 +696,7 @@ module pewee_sfd_tb;
         if (word.valid) begin
           if (verbose && word.header) note($sformatf("lane %0d header %h needs %0d entries, %0d streamed, %0d words sent", lane, word.data, word.expected, entries_streamed[lane], payload_sent[lane]));
           model[lane].push_word(word.data);
+          word_sum[lane] = fold(word_sum[lane], word.data);
           words_sent[lane]++;
           if (word.payload) payload_sent[lane]++;
           if (word.payload && payload_sent[lane] == payload_stop[lane]) pause[lane] = 1'b1;
@@ -659,6 +724,7 @@ module pewee_sfd_tb;
       if (!core_rst_n || !lane_rst_n) begin
         fail_msg($sformatf("a beat to lane %0d moved while a loop reset was asserted", pat_lane));
       end else if (pat_lane_real) begin
+        beat_sum = fold(beat_sum, {entry_q[pat_lane][0][63:0]} ^ 64'(pat_lane));
         for (int index = 0; index < 4; index++) void'(entry_q[pat_lane].pop_front());
         beats_taken[pat_lane]++;
         entries_streamed[pat_lane] += 4;
@@ -668,31 +734,42 @@ module pewee_sfd_tb;
     end
   end
 
+  // the same number of draws every cycle, so that the beats drawn later do not depend on how many lanes
+  // were eligible
   always @(negedge core_clk) begin
     int chosen;
     int eligible [$];
+    int duty_draw;
+    int pick_draw;
+    int blocked_draw;
+    bit [63:0] junk;
     ready_seen = pat_ready;
+    duty_draw = urand(STREAM_BEATS, 100);
+    pick_draw = urand(STREAM_BEATS, 24);
+    blocked_draw = urand(STREAM_BEATS, 4);
+    junk = rnd64(STREAM_BEATS);
     eligible.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       if (stream_on[lane] && ready_seen[lane] === 1'b1 && entry_q[lane].size() >= 4) eligible.push_back(lane);
     end
     pat_lane_real = 1'b0;
-    if (eligible.size() > 0 && urand(100) < stream_duty) begin
-      chosen = eligible[urand(eligible.size())];
+    if (eligible.size() > 0 && duty_draw < stream_duty) begin
+      chosen = eligible[pick_draw % eligible.size()];
       pat_valid <= 1'b1;
       pat_lane <= 2'(chosen);
       pat_data <= {entry_q[chosen][3], entry_q[chosen][2], entry_q[chosen][1], entry_q[chosen][0]};
       pat_lane_real = 1'b1;
-    end else if (offer_blocked && ready_seen !== 4'hF && urand(4) == 0) begin
+    end else if (offer_blocked && ready_seen !== 4'hF && blocked_draw == 0) begin
       // a beat to a lane that is not ready must not move
-      do chosen = urand(LANES); while (ready_seen[chosen] !== 1'b0);
+      chosen = pick_draw % LANES;
+      while (ready_seen[chosen] !== 1'b0) chosen = (chosen + 1) % LANES;
       pat_valid <= 1'b1;
       pat_lane <= 2'(chosen);
-      pat_data <= {8{rnd64()}};
+      pat_data <= {8{junk}};
       blocked_offers++;
     end else begin
       pat_valid <= 1'b0;
-      pat_lane <= 2'(urand(LANES));
+      pat_lane <= 2'(pick_draw % LANES);
     end
   end
 
@@ -734,18 +811,6 @@ module pewee_sfd_tb;
       void'(expect_q[lane][slot].pop_front());
       return;
     end
-    if (lossy[lane]) begin
-      for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
-        if (expect_q[lane][slot][index].record == record) begin
-          for (int skip = 0; skip <= index; skip++) void'(expect_q[lane][slot].pop_front());
-          records_skipped[lane] += index;
-          return;
-        end
-      end
-      fail_msg($sformatf("lane %0d slot %0d record not among the expected: %s", lane, slot,
-                         record_text(record)));
-      return;
-    end
     for (int index = 1; index < expect_q[lane][slot].size(); index++) begin
       if (expect_q[lane][slot][index].record == record) begin
         int kept;
@@ -766,6 +831,7 @@ module pewee_sfd_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    int ready_draw;
     if (checks_on) begin
       if ($isunknown(fail_valid) || $isunknown(pat_ready)) begin
         fail_msg($sformatf("fail_valid %b or pat_ready %b unknown", fail_valid, pat_ready));
@@ -787,12 +853,14 @@ module pewee_sfd_tb;
     end
     fail_valid_seen = (fail_valid === 1'b1);
     fail_data_seen = fail_data;
+    ready_draw = urand(STREAM_READY, 100);
     case (fail_ready_mode)
       0: fail_ready_seen = 1'b1;
       1: fail_ready_seen = 1'b0;
-      default: fail_ready_seen = (urand(100) < fail_ready_duty);
+      default: fail_ready_seen = (ready_draw < fail_ready_duty);
     endcase
     fail_ready <= fail_ready_seen;
+    ready_sum = fold(ready_sum, 64'(fail_ready_seen));
     fail_cycles++;
   end
 
@@ -828,7 +896,12 @@ module pewee_sfd_tb;
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit error, output int waits);
     bit ready;
-    if ($realtime != apb_free_at) @(negedge pclk);
+    // A delay can end exactly on a falling pclk edge, where simulators differ in whether that edge has
+    // already passed. Stepping off it first makes every simulator start at the next falling edge.
+    if ($realtime != apb_free_at) begin
+      #(0.01);
+      @(negedge pclk);
+    end
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
@@ -936,6 +1009,16 @@ module pewee_sfd_tb;
     end
   endtask
 
+  // scan inputs stay low in every functional run from the first reset release on, because the
+  // functional modes leave the chain ends untimed
+  bit scan_watch;
+
+  always @(scan_watch or scan_mode or scan_en) begin
+    if (scan_watch && (scan_mode !== 1'b0 || scan_en !== 1'b0)) begin
+      fail_msg($sformatf("scan_mode %b, scan_en %b in a functional run", scan_mode, scan_en));
+    end
+  end
+
   // all resets low from the start, then released together
   task automatic power_on();
     core_rst_n = 1'b0;
@@ -947,6 +1030,7 @@ module pewee_sfd_tb;
     lane_rst_n = 1'b1;
     core_rst_n = 1'b1;
     presetn = 1'b1;
+    if (test_name != "scan") scan_watch = 1'b1;
     repeat (4) @(negedge pclk);
     checks_on = 1'b1;
   endtask
@@ -955,13 +1039,13 @@ module pewee_sfd_tb;
   task automatic setup_layouts(input int count, input bit burst, input int disable_per_1024);
     for (int lane = 0; lane < LANES; lane++) begin
       int base;
-      base = (lane == 3 && count > 1) ? 60 : LAYOUT_STRIDE * urand(4);
+      base = (lane == 3 && count > 1) ? 60 : LAYOUT_STRIDE * urand(STREAM_TEST, 4);
       layout_list[lane].delete();
       for (int index = 0; index < count; index++) begin
         int row;
         row = (base + LAYOUT_STRIDE * index) & 63;
         if (burst) make_burst_layout(lane, row);
-        else make_layout(lane, row, 64 + urand(577), disable_per_1024);
+        else make_layout(lane, row, 64 + urand(STREAM_TEST, 577), disable_per_1024);
         layout_list[lane].push_back(row);
       end
       for (int index = 0; index < count; index++) begin
@@ -995,16 +1079,16 @@ module pewee_sfd_tb;
       bit owed;
       realtime quiet_since;
       owed = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) if (expect_owed(lane) > 0 || lossy[lane]) owed = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) if (expect_owed(lane) > 0) owed = 1'b1;
       quiet_since = (record_seen_at > start) ? record_seen_at : start;
       // only droppable records are left and none came for a while, so they were dropped
       if (!owed && $realtime - quiet_since > 300.0) break;
       @(negedge core_clk);
     end
-    for (int lane = 0; lane < LANES; lane++) if (!lossy[lane]) give_up_droppable(lane);
+    for (int lane = 0; lane < LANES; lane++) give_up_droppable(lane);
     if (expect_pending_all() > 0) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (expect_pending(lane) > 0 && !lossy[lane]) begin
+        if (expect_pending(lane) > 0) begin
           fail_msg($sformatf("lane %0d: %0d expected records never came", lane, expect_pending(lane)));
           if (verbose) begin
             for (int slot = 0; slot < CORE_SLOTS; slot++) begin
@@ -1044,7 +1128,7 @@ module pewee_sfd_tb;
     counts[1] = model[lane].words_received;
     counts[2] = model[lane].words_compared;
     counts[3] = records_expected[lane] - records_skipped[lane] - expect_pending(lane);
-    counts[4] = records_skipped[lane] + (lossy[lane] ? expect_pending(lane) : 0);
+    counts[4] = records_skipped[lane];
   endfunction
 
   task automatic read_lane_counts(input int lane, output int counts [5]);
@@ -1142,12 +1226,11 @@ module pewee_sfd_tb;
   // defaults
 
   initial begin
-    int seed;
     errors = 0;
     checks = 0;
     checks_on = 1'b0;
-    rand_state = 64'h2545_F491_4F6C_DD1D;
-    if ($value$plusargs("seed=%d", seed)) rand_state = rand_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_streams(seed);
     apb_free_at = -1.0;
     apb_abort = 1'b0;
     psel = 1'b0;
@@ -1193,7 +1276,6 @@ module pewee_sfd_tb;
       stream_on[lane] = 1'b1;
       fail_rate[lane] = 0;
       fail_mode[lane] = 0;
-      lossy[lane] = 1'b0;
       flush_view[lane] = 1'b0;
       first_layout[lane] = 0;
       pattern_number[lane] = 0;
@@ -1279,6 +1361,20 @@ module pewee_sfd_tb;
     bit [11:0] bits;
     bits = '0;
     for (int lane = 0; lane < LANES; lane++) if (lanes[lane]) bits[3 * lane + 1] = 1'b1;
+    return bits;
+  endfunction
+
+  // the DROP bit of every lane that lost a record since the bench last cleared every status bit
+  int skipped_at_clear [LANES];
+
+  function automatic void mark_status_clear();
+    for (int lane = 0; lane < LANES; lane++) skipped_at_clear[lane] = records_skipped[lane];
+  endfunction
+
+  function automatic bit [11:0] drop_bits();
+    bit [11:0] bits;
+    bits = '0;
+    for (int lane = 0; lane < LANES; lane++) if (records_skipped[lane] > skipped_at_clear[lane]) bits[3 * lane + 2] = 1'b1;
     return bits;
   endfunction
 
@@ -1380,7 +1476,7 @@ module pewee_sfd_tb;
     // A third layout of lane 1 is written while the lane runs, into rows that no pattern names yet,
     // because rewriting a layout named by the running or next pattern has no specified outcome.
     third_row = (layout_list[1][0] + 2 * LAYOUT_STRIDE) & 63;
-    make_layout(1, third_row, 64 + urand(577), 0);
+    make_layout(1, third_row, 64 + urand(STREAM_TEST, 577), 0);
     generate_lead = 800;
     for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
     start_traffic(4'hF, 450.0);
@@ -1497,6 +1593,7 @@ module pewee_sfd_tb;
   task automatic run_fail_burst();
     bit [31:0] value;
     int drops;
+    int skipped_before [LANES];
     power_on();
     setup_layouts(1, 1'b1, 0);
     generate_lead = 200;
@@ -1521,18 +1618,35 @@ module pewee_sfd_tb;
     #(300.0);
     if (verbose) show_status("fail_burst quiet");
     note("fail_burst: 400 records in 100 ns");
+    skipped_before = records_skipped;
     resume(4'hF);
+    // every word of the burst sent before the records are counted
+    while (word_q[0].size() + word_q[1].size() + word_q[2].size() + word_q[3].size() > 0) @(negedge core_clk);
+    quiesce(4'hF);
     wait_records(2000.0);
     if (verbose) show_status("fail_burst after burst");
-    for (int lane = 0; lane < LANES; lane++) lane_expect(lane, REG_DROPS, 32'd0, "DROPS after the burst");
-    expect_irq_status(fail_bits(4'hF), "IRQ_STATUS after the burst");
 
-    // overflow: fail_ready low until logs and record FIFOs are full
+    // The warm-up may drop records that the model flags, and those count. The burst itself must lose
+    // none: the record FIFOs take up what the collector's two writes a cycle leave behind.
+    for (int lane = 0; lane < LANES; lane++) begin
+      checks++;
+      if (records_skipped[lane] != skipped_before[lane]) begin
+        fail_msg($sformatf("lane %0d lost %0d records in the burst", lane, records_skipped[lane] - skipped_before[lane]));
+      end
+      check_lane(lane, 1'b0);
+    end
+    note($sformatf("fail_burst: warm-up and burst dropped %0d %0d %0d %0d records", records_skipped[0],
+                   records_skipped[1], records_skipped[2], records_skipped[3]));
+    expect_irq_status(fail_bits(4'hF) | drop_bits(), "IRQ_STATUS after the burst");
+
+    // overflow: fail_ready low until logs and record FIFOs are full; a record may then drop only where
+    // its lane's record FIFO may be full or the model flags it
     apb_write(G_IRQ_STATUS, 32'hFFF);
+    mark_status_clear();
     quiesce(4'hF);
     fail_ready_mode = 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      lossy[lane] = 1'b1;
+      stall_flagged[lane] = 0;
       fail_mode[lane] = 1;
       for (int index = 0; index < 3; index++) generate_pattern(lane, 100, 64, 100, '0);
       fail_mode[lane] = 0;
@@ -1551,31 +1665,19 @@ module pewee_sfd_tb;
       lane_read(lane, REG_DROPS, value);
       drops += int'(value);
     end
-    note($sformatf("fail_burst: overflow dropped %0d records in the lanes, %0d skipped by the scoreboard", drops,
-                   records_skipped[0] + records_skipped[1] + records_skipped[2] + records_skipped[3] + expect_pending_all()));
+    note($sformatf("fail_burst: overflow dropped %0d records in the lanes, %0d counted by the scoreboard, of %0d flagged at a record FIFO that may be full",
+                   drops, records_skipped[0] + records_skipped[1] + records_skipped[2] + records_skipped[3],
+                   stall_flagged[0] + stall_flagged[1] + stall_flagged[2] + stall_flagged[3]));
     checks++;
     if (drops == 0) fail_msg("no drop counted after 1200 records with fail_ready low");
-    begin
-      bit [11:0] expected;
-      expected = fail_bits(4'hF);
-      for (int lane = 0; lane < LANES; lane++) begin
-        int counts [5];
-        int mine [5];
-        model_counts(lane, mine);
-        if (mine[4] > 0) expected[3 * lane + 2] = 1'b1;
-      end
-      expect_irq_status(expected, "IRQ_STATUS after the overflow");
-    end
+    expect_irq_status(fail_bits(4'hF) | drop_bits(), "IRQ_STATUS after the overflow");
     for (int lane = 0; lane < LANES; lane++) check_lane(lane, 1'b0);
 
-    // strict again
+    // traffic with random fails again
     if (verbose) apb_write(G_IRQ_MASK, 32'h249);
     if (verbose) apb_write(G_IRQ_STATUS, 32'hFFF);
     if (verbose) fork begin wait (irq === 1'b1); note("irq: frame error"); show_status("frame error"); end join_none
     for (int lane = 0; lane < LANES; lane++) begin
-      records_skipped[lane] += expect_pending(lane);
-      for (int slot = 0; slot < CORE_SLOTS; slot++) expect_q[lane][slot].delete();
-      lossy[lane] = 1'b0;
       fail_rate[lane] = 60;
       generate_on[lane] = 1'b1;
     end
@@ -1667,8 +1769,8 @@ module pewee_sfd_tb;
     power_on();
     for (int lane = 0; lane < LANES; lane++) begin
       layout_list[lane].delete();
-      make_layout(lane, 0, 64 + urand(577), 0);
-      make_layout(lane, LAYOUT_STRIDE, 64 + urand(577), 0);
+      make_layout(lane, 0, 64 + urand(STREAM_TEST, 577), 0);
+      make_layout(lane, LAYOUT_STRIDE, 64 + urand(STREAM_TEST, 577), 0);
       layout_list[lane].push_back(0);
       layout_list[lane].push_back(LAYOUT_STRIDE);
       load_layout(lane, 0);
@@ -1886,7 +1988,57 @@ module pewee_sfd_tb;
     note($sformatf("reset_apb: packets at rate A on lane 0: %0d", packets_sent[0] - packets_at[0]));
     checks++;
     if (packets_sent[0] - packets_at[0] < 250) fail_msg("fewer than 250 packets back at rate A");
+
+    flush_cut_by_apb_reset(1);
+    resume(4'hF);
+    wait_payload(1, 300);
     finish_lanes(1'b0);
+  endtask
+
+  // An APB reset that comes after a write to a lane's CTRL has reached the lane, but before the
+  // acknowledge is back in pclk: the lane takes FLUSH, the top's copy keeps the old value, and writing
+  // CTRL again brings the two back together, as the specification's Flush section tells software to do.
+  task automatic flush_cut_by_apb_reset(input int lane);
+    bit [31:0] rdata;
+    bit [31:0] value;
+    bit error;
+    int waits;
+    settle_fails(4'(1 << lane));
+    quiesce(4'hF);
+    note($sformatf("reset_apb: APB reset after a write of CTRL.FLUSH reached lane %0d", lane));
+    fork
+      apb_access(1'b1, lane_address(lane, REG_CTRL), {18'd0, 6'(first_layout[lane]), 7'd0, 1'b1}, rdata, error, waits);
+      begin
+        // the request rises two pclk edges into the access phase, the lane acknowledges a few lane
+        // cycles later, and the acknowledge needs two more pclk edges to come back
+        wait (penable === 1'b1);
+        #(30.0);
+        apb_abort = 1'b1;
+        presetn = 1'b0;
+      end
+    join
+    apb_abort = 1'b0;
+    wait_ns(45.0);
+    @(negedge pclk);
+    #(0.7);
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+
+    lane_read(lane, REG_CTRL, rdata);
+    checks++;
+    if (rdata[0] !== 1'b1) fail_msg($sformatf("lane %0d CTRL %h: the write cut by the APB reset did not land", lane, rdata));
+    apb_read(G_LANE_STATE, value);
+    checks++;
+    if (value[4 + lane] !== 1'b0) fail_msg($sformatf("LANE_STATE %h: the top's copy of lane %0d FLUSH followed a write abandoned by APB reset", value, lane));
+    note($sformatf("reset_apb: lane %0d CTRL reads %h while LANE_STATE reads %h", lane, rdata, value));
+
+    // CTRL written again, flush and release
+    flush_lane(lane, 1'b0);
+    lane_expect(lane, REG_CTRL, {18'd0, 6'(first_layout[lane]), 8'd0}, "CTRL written again after APB reset");
+    rebase_counts(lane);
+    fail_rate[lane] = 40;
+    generate_on[lane] = 1'b1;
+    #(300.0);
   endtask
 
   // rate switch with the lanes idle, A to B and back, then 500 packets a lane; ports only, so that it
@@ -2017,6 +2169,8 @@ module pewee_sfd_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           while (payload_sent[lane] < stop_words[lane]) @(negedge core_clk);
         end
+        // clear of the clock edges, at which a write may end, so that every simulator makes as many writes
+        #(1.0);
         toggling = 1'b0;
       end
     join
@@ -2191,6 +2345,7 @@ module pewee_sfd_tb;
     apb_write(G_CTRL, 32'hFFFF_FFFE);
     apb_expect(G_CTRL, 32'h0, "CTRL with bit 0 clear");
     apb_write(G_IRQ_STATUS, 32'hFFFF_FFFF);
+    mark_status_clear();
     apb_expect(G_IRQ_STATUS, 32'h0, "IRQ_STATUS after a W1C of nothing");
     apb_write(G_LANE_STATE, 32'hFFFF_FFFF);
     apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after a write");
@@ -2229,7 +2384,7 @@ module pewee_sfd_tb;
     start_traffic(4'hF, 400.0);
     wait_payload(0, 600);
     settle_fails(4'hF);
-    expect_irq_status(fail_bits(4'hF), "IRQ_STATUS after fails on every lane");
+    expect_irq_status(fail_bits(4'hF) | drop_bits(), "IRQ_STATUS after fails on every lane");
     expect_irq(1'b0, "irq with every source masked");
     apb_write(G_IRQ_MASK, 32'h080);
     expect_irq(1'b1, "irq with lane 2 FAIL unmasked");
@@ -2264,7 +2419,8 @@ module pewee_sfd_tb;
         wait_payload(0, 1400);
         fail_mode[0] = 0;
         clear_fails(0);
-        wait_ns(300.0);
+        // clear of the pclk edges, at which a write may end
+        wait_ns(301.0);
         stop_writes = 1'b1;
       end
       begin
@@ -2312,7 +2468,13 @@ module pewee_sfd_tb;
       "scan": run_scan();
       default: fail_msg($sformatf("unknown run %s", test_name));
     endcase
+    if (scan_watch) checks++;
+    // the signature is read between core_clk edges, after the last fail_ready value has been folded in
+    @(negedge core_clk);
+    #(0.1);
     note($sformatf("run %s: %0d checks, %0d records compared, %0d APB accesses", test_name, checks, records_total, apb_accesses));
+    note($sformatf("seed %0d: traffic signature %h %h %h %h, beats %h, fail_ready %h", seed, word_sum[0], word_sum[1],
+                   word_sum[2], word_sum[3], beat_sum, ready_sum));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
