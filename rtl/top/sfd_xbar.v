@@ -29,12 +29,16 @@ module sfd_xbar (
 
 `ifndef SYNTHESIS
   // The registers can start in any state, so the assertion below waits until a reset has been seen.
+  // A random start can also hold rst_n low for the first edge alone, so the check begins one edge
+  // after that.
   reg reset_seen = 1'b0;
+  reg check_on = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    check_on <= reset_seen;
   end
 `endif
 
@@ -73,7 +77,7 @@ module sfd_xbar (
 
 `ifndef SYNTHESIS
       // an entry reaches the partition exactly four cycles after its registered grant, and no other
-      a_exp_after_grant : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      a_exp_after_grant : assert property (@(posedge clk) disable iff (!rst_n || !check_on)
         exp_valid[lane] == $past(read_valid[lane], 4));
 `endif
     end
