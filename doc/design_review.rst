@@ -51,8 +51,9 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - ``lane_rst_n`` alone with the expected FIFO full leaves the feed without credits forever, or with a
        pointer inside an aborted pattern; ``core_rst_n`` alone is the mirror case.
      - The expected-data loop is reset as one unit by either reset, synchronized into each domain.
-     - ``lane:test=resets`` passes. ``top:test=reset_core`` and ``top:test=reset_lane`` fail on a record
-       with a random fail vector after the reset, and are listed in signoff/pending.
+     - ``lane:test=resets`` (the partition's sign-off, run R12). ``top:test=reset_core`` and
+       ``top:test=reset_lane`` pass on the RTL in the sign-off bench and in the four-state simulator and
+       Verilator at seeds 1 and 2. Not run yet on the routed netlists.
    * - R6
      - medium
      - Handshake ends reset on one side only: after ``lane_rst_n`` a stale request replays the last write;
@@ -72,7 +73,9 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        edge in the timer, leaving the lane domain untimed.
      - Falling-edge select flops and AND/OR cells; the flow leaves ``scan_en`` and ``scan_mode`` free.
      - The early sign-off's ``constrained`` check on the placed partition: no register clock pin without a
-       clock in func_a, func_b or shift. Shift hold at FF in the full sign-off (not run yet).
+       clock in func_a, func_b or shift. Run R12: the partition's sign-off meets hold in every mode
+       (+9.6 ps at FF), the top's final flow report meets hold at FF (+6.2 ps), and the top's sign-off
+       passes its ``constrained`` check and its shift mode.
    * - R9
      - medium
      - A layout read from the one-port table after its header reaches the last slot about K words late.
@@ -96,8 +99,8 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - medium
      - LVT clock cells: trunk, mux and partition tree add up to 658 to 705 ps against 640.
      - SLVT clock cells, M7 trunks, 270 ps at the top and 370 ps in a partition.
-     - The insertion-delay script on the routed design at SS in every mode (not built yet: routing is the
-       next stage).
+     - The insertion-delay script on the routed top at SS in every mode, run R12: at most 599.1 ps
+       (scan_clk) against 640, the partition's share at most 293.7 ps against 370.
    * - S1
      - high
      - A shared two-beat write buffer that writes its oldest beat first completes 7 beats in 12 cycles when
@@ -142,9 +145,16 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - ``presetn`` abandons a write to a lane's ``CTRL`` after its request reached the lane: the lane's
        FLUSH changes but the top's copy, updated on the acknowledge, does not, so the lane feed and the lane
        disagree until the next write.
-     - Open. Software must write ``CTRL`` of every lane again after an APB reset; the specification's Flush
-       section is to say so.
-     - Not tested yet.
+     - The specification's Flush section states it: software writes ``CTRL`` of every lane again after an
+       APB reset, with the value it last wrote there.
+     - ``top:test=reset_apb``: ``presetn`` falls 30 ns into the access phase of a write of FLUSH to lane
+       1's ``CTRL``. Lane 1 then reads FLUSH set while ``LANE_STATE`` shows the top's copy clear. ``CTRL``
+       written again (FLUSH set, then clear) flushes both sides, and lane 1 compares its records again.
+       Passes on the RTL at seeds 1 and 2 in the four-state simulator and in Verilator, and in the
+       sign-off bench. Not run yet on the routed netlists. In the four-state simulator at seeds 1 and 2
+       the step also passes with the reset 16 to 40 ns into the access phase. At 4, 8 or 12 ns the write
+       does not reach the lane, and at 45 or 50 ns the acknowledge returns first and the top's copy
+       follows. Either fails the run.
    * - D2
      - medium
      - ``rec_ready`` lags the collector's reset copies by up to two core edges, as ``pat_ready`` did before
@@ -157,16 +167,48 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - low
      - The top testbench draws every random choice of several processes from one generator on the same
        clock edge, so two simulators see different traffic, and the seed plusarg does not change it.
-     - Open. One generator state for each process.
-     - The run idle_lane found a bench fault only in the four-state simulator (run R11). Its failures on
-       the netlists from random starts 1 and 3 (R11) were another bench fault, a layout rewritten while a
-       lane could still name it, which the reshuffled traffic of a random start exposed (R12).
+     - One generator state for each process that draws: the runs' own steps, the beat driver, the
+       ``fail_ready`` driver and each lane's pattern generator, all seeded from ``+seed``. The beat and
+       ``fail_ready`` drivers draw the same number of values every cycle, a flipped bit's index is drawn
+       into a variable before it is used, so that it is drawn once, and the pattern generator runs on the
+       rising edge, apart from the falling edge at which the beat driver and the runs' steps act. The
+       testbench's clocks are two-state. As four-state variables they fell from unknown to 0 at 0 ns,
+       which the four-state simulator took as a falling edge, so its beat and ``fail_ready`` drivers drew
+       once more than Verilator's. An APB access that would start exactly on a
+       falling ``pclk`` edge waits for the next one, and the write loops of the apb and scan runs stop
+       between clock edges, because simulators differ in whether an edge of the same time has passed.
+     - Every run prints a signature of the SerDes words, beats and ``fail_ready`` values that it drove.
+       On the RTL every run passes at seeds 1 and 2 in both simulators, and seeds 1 and 2 give different
+       signatures in each of the 12 runs.
+       At seeds 1 and 2 Verilator and the four-state simulator give the same signature in all 12 runs, and
+       the sign-off bench's Verilator runs at seed 1 give the same ones too. The earlier run idle_lane found
+       a bench fault only in the four-state simulator (run R11), and its failures on the netlists from
+       random starts 1 and 3 (R11) were another bench fault, a layout rewritten while a lane could still
+       name it (R12).
    * - D4
      - low
      - The top testbench's apb and fail_burst runs expect no drop, and its drop tracking assumes that the
        record FIFO never fills, although both can happen under legal traffic.
-     - Open. The checks are to take the model's drop flags and a full record FIFO into account.
-     - Not tested yet.
+     - The model's drop flags now count everywhere, and a record FIFO that may be full is taken into
+       account. The bench flags every record of a lane as droppable while the lane's records that are
+       neither delivered nor dropped, with the other records of the same word and eight more for the
+       FIFO's pointer crossing, could fill the 32-record FIFO and stall the merge, and for 4 K lane cycles
+       after. A flagged record that never comes counts as a drop, every record that comes is still
+       compared in its slot's order, ``DROPS`` must equal the drops counted, and the DROP bits of
+       ``IRQ_STATUS`` must name the lanes that dropped. The overflow of fail_burst no longer accepts any
+       loss, only that of flagged records. fail_burst had read ``DROPS`` while its burst was still
+       leaving the lanes. It now waits until every word of the burst is sent and every record is in.
+     - ``top:test=fail_burst``: no record lost in the burst. The overflow drops 455 records, all flagged
+       (of 1,132 flagged) and all counted in ``DROPS``, at seeds 1 and 2 in both simulators.
+       ``top:test=apb`` expects the DROP bits of the lanes that dropped. Every run passes on the RTL at
+       seeds 1 and 2 in both simulators. Not run yet on the routed netlists. In the four-state simulator at
+       seeds 1 and 2, fail_burst fails with 10 or 11 records lost in the burst on each lane when the
+       collector takes one record a cycle (a copy of the RTL). It also fails on three testbench edits: a
+       flagged burst record withheld from the scoreboard (lost in the burst), one drop more counted by the
+       scoreboard after the overflow (``DROPS`` differs), and an unflagged record withheld in the overflow
+       (missing, and no merge order drops it). The possibly full FIFO is judged from every record not yet
+       out of the fail stream, those in the top's fail logs included, so while the logs hold records more
+       records are flagged than the FIFO's fill allows.
    * - D5
      - low
      - Two of the top's mutants cannot be caught at its ports with the project's RAM model: bank 0's
@@ -195,6 +237,11 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        only by the synchronized core reset, which can start released. From a random start it fails at
        0 ns, before the reset has acted (Verilator with all ones or seed 2, and the simulator's random
        two-state start).
-     - Open. The assertion is to wait until a reset has been seen. Sign-off's netlist runs carry no
-       assertions and its RTL runs start from zero, so neither sees it.
-     - Found by a random-start run of the top bench on the RTL (R12).
+     - The assertion waits until a reset has been seen, and starts one edge after the flag is set: a random
+       start can hold the crossbar's reset copy low at the first edge alone, at which its registers still
+       hold their random values. Sign-off's netlist runs carry no assertions and its RTL runs start from
+       zero, so neither sees it.
+     - Found by a random-start run of the top bench on the RTL (R12). With the flag alone, the four-state
+       simulator's random two-state start 1 still failed all 12 runs at the first ``core_clk`` edge
+       (0.339 ns) on lanes 0, 2 and 3. With the check one edge later, random starts 1 to 4 (testbench seed
+       1) pass all 12 runs with no assertion failure (R13).

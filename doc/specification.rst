@@ -454,6 +454,11 @@ top's copy changes only after the acknowledge has crossed back into ``pclk``. Th
 with any pattern number, using ``CTRL.FIRST_LAYOUT``. The source must restart that lane's pattern stream and
 its SerDes words from a new pattern after the flush.
 
+An APB reset can abandon a write to a lane's ``CTRL`` after its request has reached the lane. The lane then
+takes the new FLUSH, but the top's copy keeps the old one, because it changes only on the acknowledge, and
+the lane feed and the lane disagree until that ``CTRL`` is written again. Software therefore writes ``CTRL``
+of every lane again after an APB reset, with the value it last wrote there.
+
 Configuration and interrupt crossings
 -------------------------------------
 

@@ -181,6 +181,118 @@ delay and polarity that explain its output, if any.
      - pass
 
 
+The top testbench on the RTL
+----------------------------
+
+The top testbench (tb/pewee_sfd_tb.sv with the reference model) has twelve runs, named by ``+test``. Each
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds it in Verilator and runs each once
+at seed 1. The same runs must also pass in the four-state simulator, with the same traffic.
+
+Traffic comes from one generator for each process that draws: the runs' own steps, the beat driver, the
+``fail_ready`` driver and the pattern generator of each lane, all seeded by ``+seed=N`` (1 when it is not
+given). The order in which a simulator runs the processes of one edge then changes no draw. The
+testbench's clocks are two-state, so that a four-state simulator sees no falling edge at 0 ns. A step
+that could end exactly on a clock edge is moved off it: an APB access that would start on a falling
+``pclk`` edge starts on the next one, the write loops of the apb and scan runs stop between edges, and the
+final report is printed between ``core_clk`` edges. Each run ends with a signature of the SerDes words,
+beats and ``fail_ready`` values that it drove. In the random fail traffic, bits that an expected entry
+masks carry random data, which no record may show.
+
+Every run but scan checks that ``scan_mode`` and ``scan_en`` stay low from the first reset release to the
+end of the run, because the functional modes leave the chain ends untimed. Any other value of either fails
+the run at once.
+
+The table gives the checks and compared records of each run on the RTL of commit 0b5f118 with this
+testbench. Every run passes at seeds 1 and 2 in both simulators, with the same counts in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seed 1: checks, records
+     - seed 2: checks, records
+   * - workload
+     - 1,198, 1,085
+     - 1,674, 1,561
+   * - collide
+     - 983, 942
+     - 937, 896
+   * - idle_lane
+     - 701, 584
+     - 1,298, 1,181
+   * - drain
+     - 1,692, 1,576
+     - 1,772, 1,656
+   * - fail_burst
+     - 1,725, 1,564
+     - 1,714, 1,553
+   * - reset_core
+     - 487, 432
+     - 888, 833
+   * - reset_lane
+     - 838, 607
+     - 692, 461
+   * - reset_apb
+     - 340, 268
+     - 397, 325
+   * - flush
+     - 2,512, 2,358
+     - 3,357, 3,203
+   * - apb
+     - 438, 237
+     - 424, 223
+   * - switch
+     - 122, 87
+     - 116, 81
+   * - scan
+     - 69, 34
+     - 71, 36
+
+
+At each seed the two simulators give the same signature in all 12 runs. A trace of every SerDes word, beat,
+APB access and ``pat_ready`` sample also agrees in time and content, compared as sorted lists because
+events of equal time are printed in another order. Seeds 1 and 2 give different signatures in every run.
+
+From the four-state simulator's random two-state start of the design (``--two-state=random:N`` on the
+design, testbench seed 1), random starts 1 to 4 pass all 12 runs with no assertion failure (design review
+D7).
+
+The checks below were seen to fail on bad inputs, each a temporary edit of a copy of the testbench or the
+RTL outside the repository, run in the four-state simulator at seeds 1 and 2 unless the row says otherwise.
+They are not kept as cases, because ``make test-sims`` runs netlist cases only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - seen
+   * - scan inputs low
+     - run switch drives ``scan_en`` high from 200 to 220 ns after the reset release (seed 1)
+     - fails at 301.7 ns on ``scan_en`` 1 in a functional run
+   * - masked bits show in no record
+     - bit 120 of bank 1's read data (mask bit 56) held at 1, all 12 runs at seed 1
+     - every run fails, where the testbench without noise on masked bits passed all 12
+   * - no record lost in the burst of fail_burst
+     - a collector that takes one record a cycle (its second pick removed)
+     - 10 or 11 records lost in the burst on each lane
+   * - no record lost in the burst of fail_burst
+     - one flagged burst record of lane 0 withheld from the scoreboard
+     - lane 0 lost 1 record in the burst, and its RECORDS and DROPS differ from the model
+   * - DROPS against the scoreboard
+     - the scoreboard counts one drop more on lane 0 after the overflow
+     - lane 0 ``DROPS`` one below the scoreboard's count
+   * - only flagged records may drop in the overflow
+     - one unflagged record of lane 0 withheld from the scoreboard in the overflow
+     - an earlier record missing that no merge order drops
+   * - write cut by an APB reset (reset_apb)
+     - ``presetn`` falls 4, 8 or 12 ns into the access phase, in place of 30 ns
+     - the write does not reach lane 1 (FLUSH clear)
+   * - write cut by an APB reset (reset_apb)
+     - ``presetn`` falls 45 or 50 ns into the access phase
+     - ``LANE_STATE`` shows the top's copy of FLUSH set
+
+
 The top testbench on the netlists
 ---------------------------------
 
@@ -188,7 +300,8 @@ The top testbench on the netlists
 the top and of the partition, with the same cell and macro models, in place of the RTL. It refuses a netlist
 that is not build/LEVEL/final.v unless SWITCH_NETLISTS=any, and it fails when the testbench names a
 signal inside the design. The testbench reaches the design through its ports alone, and needs no define
-or parameter beyond its own CORE_SLOTS, which must equal the partition's default.
+or parameter beyond its own CORE_SLOTS, which must equal the partition's default. Any run takes
+``SWITCH_RUN``, and ``SWITCH_ARGS=+seed=N`` another seed.
 
 Bad cases
 ---------
@@ -231,8 +344,8 @@ lines.
 Figures
 -------
 
-Run R09 gave the partition's final netlist (K = 8) and the top's placed netlist; the top has no routed
-netlist yet (run R11).
+Run R09 gave the partition's final netlist (K = 8) and the top's placed netlist, and run R12 the top's
+routed netlist. The rows below name the netlists that each check ran on.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +378,22 @@ netlist yet (run R11).
      - eight cases
      - all rejected
      - about 3 min
+   * - top testbench, run switch, testbench of run R12
+     - routed top and partition, R12
+     - pass
+     - not recorded
+   * - top testbench, all 12 runs, seeds 1 and 2
+     - RTL of commit 0b5f118, four-state simulator and Verilator
+     - pass, lane_rate_pct 100 (workload)
+     - under 7 s a run
+   * - sign-off bench, all 12 runs, seed 1
+     - RTL of commit 0b5f118, Verilator
+     - pass, 23 of 23 items
+     - 340 s with the build
+   * - sign-off mutants and coverage, this testbench
+     - RTL of commit 0b5f118, Verilator
+     - mutants 90% (27 of 30), control 100% (20 of 20); lines 99.5%, branches 98.0%
+     - 886 s, 486 s
 
 Not covered
 -----------
@@ -275,5 +404,9 @@ Not covered
 - The netlist simulations have no timing; setup, hold and pulse width are the timer's. The 10 ps on flop
   outputs hides no fault that the timer checks, but a hold fault would not show here either.
 - Scan shift checks shifting alone, not capture; capture is not a mode of this block.
-- The top has no routed netlist yet, so the switch simulation on routed netlists has not been run; the
-  ``switch`` run passes on the RTL.
+- The current top testbench has not run on the routed netlists yet. Run R12's switch run on them used the
+  testbench of that run, whose traffic differs.
+- The record FIFO that the testbench takes as possibly full counts every record of a lane that has not left
+  the fail stream, including those already in the top's fail logs. While the logs hold records, more records
+  are flagged as droppable than the FIFO's fill allows (1,132 flagged against 455 dropped in the overflow of
+  fail_burst). A flagged record that never comes must still be counted in ``DROPS``.
