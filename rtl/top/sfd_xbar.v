@@ -27,10 +27,9 @@ module sfd_xbar (
     bank_macro <= read_bank;
   end
 
-`ifndef SYNTHESIS
   // The registers can start in any state, so the assertion below waits until a reset has been seen.
   // A random start can also hold rst_n low for the first edge alone, so the check begins one edge
-  // after that.
+  // after that. Only the assertion reads these two flops, so synthesis removes them.
   reg reset_seen = 1'b0;
   reg check_on = 1'b0;
 
@@ -40,7 +39,6 @@ module sfd_xbar (
     end
     check_on <= reset_seen;
   end
-`endif
 
   genvar lane;
   genvar bank;
