@@ -141,13 +141,6 @@ scheme = "other"
 from = ["u_apb.rate_sel_b"]
 reason = "rate select, a pclk register that software changes only while the lanes are idle. In each partition it is gated by scan_mode and reaches the glitch-free mux's two-flop select synchronizers on rate_a and rate_b"
 
-# synchronous core_clk pins
-
-[[crossing]]
-scheme = "other"
-from = ["u_xbar.exp_valid", "u_xbar.exp_data", "u_collect.rec_ready", "u_lane*.exp_credit", "u_lane*.rec_valid", "u_lane*.rec_data"]
-reason = "core_clk at both ends: crossbar and collector flops at the top, and the partition's expected-data input register, credit count and record output register. The partition's timing view, written with scan_mode free, also relates these pins to scan_clk, but in func_a and func_b scan_mode = 0 holds its test muxes on core_clk, so scan_clk clocks none of those registers. The paths are timed as core_clk paths against the partition's port budgets"
-
 # outputs that the logic holds constant
 
 [[allow]]

@@ -13,13 +13,7 @@ set_false_path -hold -to $lane_inputs
 set_max_delay 527.9 -ignore_clock_latency -to $lane_resets
 # no hold check on a raw reset
 set_false_path -hold -to $lane_resets
-# The view's setup arcs on the reset pins are the path inside less the partition's clock latency,
-# which the bound above ignores, so the pin ends the top's path instead. Through the arcs, lane 3's
-# path met by 125 ps where flat timing missed by 45 ps (R12). A flat netlist has no such arcs.
-if {[llength [get_lib_cells -quiet */sfd_lane]] > 0} {
-  foreach clock_pin {core_clk rate_a rate_b scan_clk} {
-    foreach reset_pin {core_rst_n lane_rst_n} {
-      set_disable_timing -from $clock_pin -to $reset_pin [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
-    }
-  }
-}
+# The view's setup arcs on these pins are the path inside less the partition's clock latency, which the
+# bound above ignores, so the view reads the top's share about 100 ps looser than it is. Ended at the
+# pin instead, the path counts as unconstrained in sign-off; flat timing checks the whole path from the
+# port against the core period.
