@@ -13,16 +13,16 @@ pewee_sfd,setup_slack_ns,-2.48369
 pewee_sfd,synth_cells,32010
 pewee_sfd,timed_endpoints,68101
 pewee_sfd,wire_length_um,1.50354e+06
-sfd_lane,cell_area_um2,4969.7
+sfd_lane,cell_area_um2,5002.49
 sfd_lane,core_area_um2,9429.21
 sfd_lane,die_area_um2,10475.9
-sfd_lane,excepted_endpoints,5146
-sfd_lane,exceptions,37
-sfd_lane,hold_slack_ns,0.00961
-sfd_lane,max_delays_ns,14.1558
+sfd_lane,excepted_endpoints,5162
+sfd_lane,exceptions,39
+sfd_lane,hold_slack_ns,0.009832
+sfd_lane,max_delays_ns,13.9279
 sfd_lane,period_ns,0.6779
-sfd_lane,power_mw,49.7293
-sfd_lane,setup_slack_ns,0.047241
+sfd_lane,power_mw,49.7459
+sfd_lane,setup_slack_ns,0.078059
 sfd_lane,synth_cells,25625
-sfd_lane,timed_endpoints,41881
-sfd_lane,wire_length_um,240128
+sfd_lane,timed_endpoints,41849
+sfd_lane,wire_length_um,244451

@@ -7,9 +7,9 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R12: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R13: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
-The routed partition of run R12 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
+The routed partition of run R13 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -19,47 +19,43 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. The partition gives SIGNOFF PASS. The top routes clean and meets every
-scene on its extracted wires in the flow, but its whole sign-off fails on timing in the functional modes
-(paths into partition pins that the partition's view also relates to scan_clk, which the top's functional
-constraints leave unbounded, and the chain ends of the scan outputs), on 14 slew limits and on static IR
-drop (details below and in signoff/pending). Both levels
-are built from a clean checkout through detailed routing to GDS. The RTL was frozen at commit 0fb1dcd
-(CORE_SLOTS = 10); two later changes (design review D2 and D6) are at commits 57a384c and 2bf6df8. The
-figures come from run R12: the partition's whole sign-off on the flow of commit 616632e, the top's flow
-of commit afe9081 and its whole sign-off on that database. Figures that rest on the memories'
-typical-only views are estimates. CI (`.ci/run`) passed on a clean clone of commit 888f63c with an
-empty HOME in about 51 minutes.
+The design is **not signed off**. Run R13 fixed the four classes that failed the top's sign-off in R12
+(functional timing against scan_clk at the partition pins, the chain ends, 14 slew limits and a 3.0%
+static drop), and the partition's whole sign-off passes every check but `record`, which compared the
+run with R12's recorded figures (runs/signoff.csv now holds R13's). The top's sign-off checks were run
+in subsets, side by side, on the routed top of commit cc539eb's flow (run R13a), and every check that
+finished passes except three: `clocks` (core_clk port skew at SS 40.0 ps against 33.9 ps),
+`constrained` (the reset pins, ended at the partition pin with the view's arcs disabled, count as
+unconstrained) and `crossings` (an entry that the scan_clk change made stale, since removed); `drc` was
+stopped before it ended. The constraint form of `constrained` was then changed back at commit 51e0982,
+which gives another routed top (run R13b); its flow meets every scene, but its sign-off has not run.
+Flat timing misses by 20.8 ps on the configuration paths into lane 3, which the views meet
+(signoff/pending). Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`)
+on a clean clone is described under "Using the repository".
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | R12 | met |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +47.2 ps | R12 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.6 ps | R12 sign-off | met |
-| partition static IR drop | 0.6% | 0.50% VDD, 0.47% VSS | R12 sign-off | met |
-| partition clock slew at TT | at most 60 ps (sign-off) | 54.9 ps | R12 sign-off | met |
-| partition power | (estimate) | 49.7 mW | R12 sign-off | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R12 sign-off | met |
-| partition utilization | 62% | 60.8% without taps (final DEF) | R12, own check | met |
-| top routing | clean | 0 router violations | R12 final report | met |
-| top setup, every scene (SS, extracted, flow) | slack >= 0 | +16.1 ps (raw reset into lane 3), core_clk +19.4 ps | R12 final report | met in the flow |
-| top hold (FF, extracted, flow) | slack >= 0 | +6.2 ps | R12 final report | met in the flow |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL; bench, coverage, mutants, design, equivalence, RTL, structure, crossings, placement, routing, grid, macros, power (315.1 mW, estimate), parasitics, corners, clocks, SDC, constrained, exceptions, levels, DRC and LVS pass; slack misses in func_a and func_b at the partition pins that the views relate to scan_clk and at the chain ends, 14 slew limits, static drop 3.0% against 1.4% | R12 | **open**, signoff/pending |
-| insertion delay, block pin to sink | at most 640 ps; partition share at most 370 ps | 599.1 ps scan_clk, 576.6 ps core_clk, 570.5 ps rate B; partition share at most 293.7 ps | R12, own check | met |
-| clock trunk, port to partition pin | at most 270 ps (plan) | 255.2 to 270.1 ps (rate_a at SS) | R12 final report | 0.1 ps over the plan's share |
-| skew within a partition and across levels | 60 ps and 120 ps | within a partition at most 54.2 ps (scan_clk, lane 1); across the levels at most 71.4 ps | R12, own check | met |
-| flat timing of the whole hierarchy | slack >= 0 | func_a and func_b: chain ends to scan_out up to -1.54 ns against 339 ps, raw core_rst_n into lane 3 -45.2 ps; hold met | R12, own check | **missed** |
-| SLVT share | at most 25% a level and in all | partition 2.9%, top 18.2% (final reports) | R12, own check | met |
-| channels between partitions | at most 10 um | 8.37 um | R12, own check | met |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R11 floorplan | met; stated in the specification |
-| cells | 64,000 a partition planned | partition 25,630 synthesized, 31,024 routed; top 32,024 synthesized, 62,521 routed | R12 | below plan at the largest K (run R01) |
-| lane_rate_pct (workload) | 100 | 100 | top bench, R12 | met |
-| benches | all runs pass | partition 10 of 10, top 12 of 12 (scan run added) | sign-off bench, R12 | met |
-| top mutants, coverage | 85% and 70%; 90% | 90% and 95%; coverage passes | R12 | met |
-| equivalence with the RTL | proved | both final netlists (sign-off equiv and rtl) | R12 | met |
-| four-state simulation | no control output unknown after reset | both levels pass | R11 | met |
-| scan shift through every chain | intact at the far end | all 40 chains of the routed top with the routed partitions, 59,520 bits compared | R12 | met |
-| switch simulation on the routed top netlist | 500 packets a lane, no false fail | passes on the routed netlists of both levels (rate A to B and back, then 500 packets a lane) | R12 | met |
+| partition sign-off | SIGNOFF PASS | 28 checks pass; `record` fails against R12's figures | R13 sign-off, commit 79d28b3 | **open** until a run with R13's figures recorded |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R13 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R13 sign-off | met |
+| partition static IR drop | 0.6% | 0.32% VDD, 0.35% VSS | R13 sign-off | met |
+| partition power | (estimate) | 49.7 mW | R13 sign-off | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R13 sign-off | met |
+| partition DRC, LVS | clean | pass | R13 sign-off | met |
+| top routing | clean | 0 router violations | R13a and R13b final reports | met |
+| top setup, every mode (SS, extracted) | slack >= 0 | sign-off +22.1 ps (R13a); flow +2.1 ps (R13a) | R13a | met |
+| top hold, every mode (FF) | slack >= 0 | sign-off +1.0 ps (R13a) | R13a | met |
+| top slew, capacitance, fanout | within Liberty limits | 0 pins over at every corner | R13a sign-off | met |
+| top static IR drop | 1.4% | 0.86% VDD, 0.73% VSS | R13a sign-off | met |
+| top clock slew at TT | at most 60 ps | 44.4 ps | R13a sign-off | met |
+| top port skew | at most 5% of the period | core_clk 40.0 ps at SS against 33.9 ps; TT and FF met | R13a sign-off | **missed**, signoff/pending |
+| top sign-off, other checks | pass | lock, design, size, structure, equiv, rtl, bench (23 of 23), coverage, gatesim, placement, grid, lvs, sdc, exceptions, corners, parasitics, power (116.8 mW, estimate) pass; constrained fails on the form since changed; drc not finished | R13a subsets | **open** |
+| top sign-off on the final constraints | SIGNOFF PASS | not run | R13b | **open** |
+| flat timing of the whole hierarchy | slack >= 0 | func_a and func_b SS -20.8 ps (pclk into lane 3's configuration registers); func_a FF setup +186.2 ps; hold +26.8 ps SS and +1.0 ps FF, equal to the view's; shift and the clock checks were stopped before they ended | R13a, own check | **missed**, signoff/pending |
+| top testbench on the routed netlists | all runs pass | 12 of 12 | R13a netlists | met |
+| four-state simulation, scan shift, switch run, equivalence | pass | both levels pass | R13a, own checks | met |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R13 floorplan report | met |
+| lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
 
 ## Using the repository
 
