@@ -53,7 +53,7 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - The expected-data loop is reset as one unit by either reset, synchronized into each domain.
      - ``lane:test=resets`` (the partition's sign-off, run R12). ``top:test=reset_core`` and
        ``top:test=reset_lane`` pass on the RTL in the sign-off bench and in the four-state simulator and
-       Verilator at seeds 1 and 2. Not run yet on the routed netlists.
+       Verilator at seeds 1 and 2. All 12 runs pass on the routed netlists of run R13a (seed 1).
    * - R6
      - medium
      - Handshake ends reset on one side only: after ``lane_rst_n`` a stale request replays the last write;
@@ -151,7 +151,7 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        1's ``CTRL``. Lane 1 then reads FLUSH set while ``LANE_STATE`` shows the top's copy clear. ``CTRL``
        written again (FLUSH set, then clear) flushes both sides, and lane 1 compares its records again.
        Passes on the RTL at seeds 1 and 2 in the four-state simulator and in Verilator, and in the
-       sign-off bench. Not run yet on the routed netlists. In the four-state simulator at seeds 1 and 2
+       sign-off bench. All 12 runs pass on the routed netlists of run R13a (seed 1). In the four-state simulator at seeds 1 and 2
        the step also passes with the reset 16 to 40 ns into the access phase. At 4, 8 or 12 ns the write
        does not reach the lane, and at 45 or 50 ns the acknowledge returns first and the top's copy
        follows. Either fails the run.
@@ -201,7 +201,7 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - ``top:test=fail_burst``: no record lost in the burst. The overflow drops 455 records, all flagged
        (of 1,132 flagged) and all counted in ``DROPS``, at seeds 1 and 2 in both simulators.
        ``top:test=apb`` expects the DROP bits of the lanes that dropped. Every run passes on the RTL at
-       seeds 1 and 2 in both simulators. Not run yet on the routed netlists. In the four-state simulator at
+       seeds 1 and 2 in both simulators. All 12 runs pass on the routed netlists of run R13a (seed 1). In the four-state simulator at
        seeds 1 and 2, fail_burst fails with 10 or 11 records lost in the burst on each lane when the
        collector takes one record a cycle (a copy of the RTL). It also fails on three testbench edits: a
        flagged burst record withheld from the scoreboard (lost in the burst), one drop more counted by the

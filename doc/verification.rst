@@ -404,8 +404,8 @@ Not covered
 - The netlist simulations have no timing; setup, hold and pulse width are the timer's. The 10 ps on flop
   outputs hides no fault that the timer checks, but a hold fault would not show here either.
 - Scan shift checks shifting alone, not capture; capture is not a mode of this block.
-- The current top testbench has not run on the routed netlists yet. Run R12's switch run on them used the
-  testbench of that run, whose traffic differs.
+- The top testbench's 12 runs have run on the routed netlists of run R13a at seed 1 only, without the
+  RTL's assertions, and all pass; the routed netlists of run R13b have not been simulated.
 - The record FIFO that the testbench takes as possibly full counts every record of a lane that has not left
   the fail stream, including those already in the top's fail logs. While the logs hold records, more records
   are flagged as droppable than the FIFO's fill allows (1,132 flagged against 455 dropped in the overflow of
