@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R13: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R13b: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
 The routed partition of run R13 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
@@ -28,7 +28,8 @@ finished passes except three: `clocks` (core_clk port skew at SS 40.0 ps against
 `constrained` (the reset pins, ended at the partition pin with the view's arcs disabled, count as
 unconstrained) and `crossings` (an entry that the scan_clk change made stale, since removed); `drc` was
 stopped before it ended. The constraint form of `constrained` was then changed back at commit 51e0982,
-which gives another routed top (run R13b); its flow meets every scene, but its sign-off has not run.
+which gives another routed top (run R13b); its flow meets every scene on its extracted wires (setup
++1.0 ps, hold +0.3 ps, no router violation), but of its sign-off only the constraint checks have run.
 Flat timing misses by 20.8 ps on the configuration paths into lane 3, which the views meet
 (signoff/pending). Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`)
 on a clean clone is described under "Using the repository".
@@ -43,6 +44,7 @@ on a clean clone is described under "Using the repository".
 | partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R13 sign-off | met |
 | partition DRC, LVS | clean | pass | R13 sign-off | met |
 | top routing | clean | 0 router violations | R13a and R13b final reports | met |
+| top timing in the flow, final constraints (extracted) | slack >= 0 | setup +1.0 ps (SS), hold +0.3 ps (FF); 63,087 cells, 19.7% SLVT | R13b final report | met in the flow |
 | top setup, every mode (SS, extracted) | slack >= 0 | sign-off +22.1 ps (R13a); flow +2.1 ps (R13a) | R13a | met |
 | top hold, every mode (FF) | slack >= 0 | sign-off +1.0 ps (R13a) | R13a | met |
 | top slew, capacitance, fanout | within Liberty limits | 0 pins over at every corner | R13a sign-off | met |
