@@ -29,5 +29,5 @@ R12  616632e    sfd_lane  sign-off PASS    +47.2 ps     0            +9.6 ps   0
 R12  afe9081    pewee_sfd GDS, sign-off    +16.1 ps     0            +6.2 ps   0        0     10,489              r12_top_routed.rst
 R13  79d28b3    sfd_lane  sign-off, K = 10 +78.1 ps     0            +9.8 ps   0        0     5,002               r13_closure.rst
 R13a cc539eb    pewee_sfd sign-off subsets +22.1 ps     0            +1.0 ps   0        -     10,580              r13_closure.rst
-R13b 51e0982    pewee_sfd GDS              +1.0 ps      0            +0.3 ps   0        0     10,168              r13_closure.rst
+R13b 51e0982    pewee_sfd GDS              +1.0 ps      0            +0.3 ps   0        -     10,168              r13_closure.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
