@@ -171,6 +171,15 @@ start 1 failed before. Sign-off's bench passes 23 of 23 in the R13a subsets; on 
 with this testbench its mutants gave 90% (27 of 30) with control 100% (20 of 20), and coverage 99.5% of
 lines and 98.0% of branches.
 
+CI
+--
+
+Every layout stage now runs on 8 pinned threads, in CI too, where it ran on 6. ``.ci/run`` passed on a
+clean clone of commit 51e0982 with an empty HOME in 2,632 s (44 minutes, against 51 for R12 and the 30
+aimed at), while sign-off runs of this record shared the machine. CI's partition and top reproduced the
+databases of this record (the route check read the same worst slack). Its early sign-off of the placed top
+passes ``constrained`` (26 of 26).
+
 Not run or still open
 ---------------------
 

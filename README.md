@@ -32,7 +32,7 @@ which gives another routed top (run R13b); its flow meets every scene on its ext
 +1.0 ps, hold +0.3 ps, no router violation), but of its sign-off only the constraint checks have run.
 Flat timing misses by 20.8 ps on the configuration paths into lane 3, which the views meet
 (signoff/pending). Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`)
-on a clean clone is described under "Using the repository".
+passed on a clean clone of commit 51e0982 in 44 minutes.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -69,9 +69,10 @@ OpenROAD and KLayout. The test command, which CI runs through `.ci/run`, is
 
 It runs, three jobs at a time: the lock, design and bench checks of both levels, their mutants and
 coverage; the flow of both levels through detailed routing and the ECO stage to GDS, with their route
-checks; the floorplan and scan check of both levels; equivalence of each level's final netlist with the
-RTL; the early sign-off on each placed DEF; and each of the project's own checks on its bad cases. With
-the top's detailed route it takes well over the 30 minutes aimed at (51 minutes here).
+checks, every layout stage on 8 threads; the floorplan and scan check of both levels; equivalence of each
+level's final netlist with the RTL; the early sign-off on each placed DEF; and each of the project's own
+checks on its bad cases. On a clean clone of commit 51e0982 with an empty HOME it passed in 44 minutes,
+beside other runs on the same machine, against the 30 minutes aimed at; the top's flow is most of it.
 
 | target | what it does |
 |---|---|
