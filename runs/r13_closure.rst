@@ -176,8 +176,8 @@ CI
 
 Every layout stage now runs on 8 pinned threads, in CI too, where it ran on 6. ``.ci/run`` passed on a
 clean clone of commit 51e0982 with an empty HOME in 2,632 s (44 minutes, against 51 for R12 and the 30
-aimed at), while sign-off runs of this record shared the machine. CI's partition and top reproduced the
-databases of this record (the route check read the same worst slack). Its early sign-off of the placed top
+aimed at), while sign-off runs of this record shared the machine. CI's final DEFs of the partition and the
+top are byte for byte those of R13 and R13b. Its early sign-off of the placed top
 passes ``constrained`` (26 of 26).
 
 Not run or still open
