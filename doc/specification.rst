@@ -494,9 +494,13 @@ resets           2       two-flop reset synchronizers in every domain           
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``, with the bound of the table. Where a crossing passes a partition pin, the bound is
-split between the levels: the partition keeps 500 ps of the lane period for the ``pclk`` signals and all
-but 300 ps of each domain's period for the raw resets. Its timing view carries that share as the setup or
-recovery of the pin, so the top bounds the whole path, through the pin, by the full period.
+split between the levels. The partition keeps 500 ps of the lane period for the ``pclk`` signals and 150 ps
+of the core period for the raw resets. The top bounds the path to the pin by the full lane period for the
+``pclk`` signals and by the other 527.9 ps for the raw resets, through the setup arc of the pin in the
+partition's timing view. That arc is the path inside less the partition's clock latency, which the bound
+ignores, so the view reads these bounds about 100 ps looser than they are. The flat timing check therefore
+times each such path from end to end against the bound of the table. The raw resets reach the partitions on
+a line of repeaters under them, at most 130 um apart.
 
 Port budgets
 ------------
