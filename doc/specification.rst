@@ -498,7 +498,7 @@ split between the levels. The partition keeps 500 ps of the lane period for the 
 of the core period for the raw resets. The top bounds the path to the pin by the full lane period for the
 ``pclk`` signals and by the other 527.9 ps for the raw resets, through the setup arc of the pin in the
 partition's timing view. That arc is the path inside less the partition's clock latency, which the bound
-ignores, so the view reads these bounds about 100 ps looser than they are. The flat timing check therefore
+ignores, so the view reads these bounds looser than they are by that latency. The flat timing check
 times each such path from end to end against the bound of the table. The raw resets reach the partitions on
 a line of repeaters under them, at most 130 um apart.
 
