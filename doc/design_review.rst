@@ -218,7 +218,10 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - The top bench's scan run (``scan_mode`` held, ``scan_clk`` alone, entered from rate B) catches six
        former survivors. Four survive: a lane 2 schedule shadow core bit, lane 0's unread flag of bank 7,
        bank 0's write enable stuck at 1 and one lane 3 elastic-buffer write condition.
-     - Top mutants 90% (27 of 30), control 95% (19 of 20), run R12.
+     - Top mutants 90% (27 of 30), control 95% (19 of 20), run R12. With the testbench of R13 (the RTL of
+       commit 0b5f118), control 100% (20 of 20): run reset_apb now catches the lane 3 elastic-buffer write
+       condition. Three survive: the lane 2 schedule shadow core bit, lane 0's unread flag of bank 7 and
+       bank 0's write enable stuck at 1.
    * - D6
      - medium
      - The APB state machine read the lane reset from its reset synchronizer, which asserts at any point of a
