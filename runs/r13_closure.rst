@@ -134,7 +134,8 @@ pins. The view's arcs on those pins were therefore kept (commit 51e0982): the vi
 share about 100 ps looser than it is, and flat timing checks the whole path. That commit's flow gives
 another routed top (run R13b): global route +0.3 ps with no overflow; on its extracted wires setup +1.0 ps
 at SS (``u_xbar.valid_stage1[0]``), hold +0.3 ps at FF (``u_lane0/scan_in[2]``), no router violation,
-63,087 cells (10,168.2 um2), 19.7% SLVT. Of its sign-off only the constraint checks have run (below).
+63,087 cells (10,168.2 um2), 19.7% SLVT. Its sign-off has not run; CI's early sign-off of its placed
+database passes sdc, exceptions and constrained (26 of 26).
 
 The core_clk port skew at SS comes from the pattern input registers, fenced beside the pattern pins, whose
 tree leaves spread 40 ps where the tree builder aims at 30 ps. TT (33.2 ps) and FF (30.1 ps) are within

@@ -29,7 +29,8 @@ finished passes except three: `clocks` (core_clk port skew at SS 40.0 ps against
 unconstrained) and `crossings` (an entry that the scan_clk change made stale, since removed); `drc` was
 stopped before it ended. The constraint form of `constrained` was then changed back at commit 51e0982,
 which gives another routed top (run R13b); its flow meets every scene on its extracted wires (setup
-+1.0 ps, hold +0.3 ps, no router violation), but of its sign-off only the constraint checks have run.
++1.0 ps, hold +0.3 ps, no router violation), but its sign-off has not run; the early sign-off of its
+placed database passes sdc, exceptions and constrained.
 Flat timing misses by 20.8 ps on the configuration paths into lane 3, which the views meet
 (signoff/pending). Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`)
 passed on a clean clone of commit 51e0982 in 44 minutes.
