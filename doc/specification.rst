@@ -495,11 +495,15 @@ resets           2       two-flop reset synchronizers in every domain           
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``, with the bound of the table. Where a crossing passes a partition pin, the bound is
 split between the levels. The partition keeps 500 ps of the lane period for the ``pclk`` signals and 150 ps
-of the core period for the raw resets. The top bounds the path to the pin by the full lane period for the
-``pclk`` signals and by the other 527.9 ps for the raw resets, through the setup arc of the pin in the
-partition's timing view. That arc is the path inside less the partition's clock latency, which the bound
-ignores, so the view reads these bounds looser than they are by that latency. The flat timing check
-times each such path from end to end against the bound of the table. The raw resets reach the partitions on
+of the core period for the raw resets. The top bounds the path to the pin through the setup arc of the pin in the
+partition's timing view. That arc is the path inside less the partition's clock latency, which a bound
+with ``-ignore_clock_latency`` leaves out, so the view reads a bound looser than it is by that latency.
+For the ``pclk`` signals the top's bound is therefore the lane period less 250 ps, the lane clock's
+latency inside the partition at SS being 190 to 250 ps (the clock tree paths of its view). Under the
+full lane period the view passed these paths by about 180 ps while the whole path missed by 17.5 ps
+(run R13b). The raw resets keep the other 527.9 ps of the core period, since their repeater line leaves
+the whole path about 90 ps to spare. The flat timing check times each such path from end to end against
+the bound of the table. The raw resets reach the partitions on
 a line of repeaters under them, at most 130 um apart.
 
 Port budgets

@@ -2,9 +2,10 @@
 set lane_inputs [get_pins {u_lane*/cfg_req u_lane*/cfg_write u_lane*/cfg_addr[*] u_lane*/cfg_wdata[*] u_lane*/rate_sel_b u_lane*/irq_ack[*]}]
 set lane_resets [get_pins {u_lane*/core_rst_n u_lane*/lane_rst_n}]
 
-# held until acknowledged or synchronized in the lane clock: one lane period, because the partition's
-# timing view carries its own 500 ps share as the setup of each pin
-set_max_delay 1000.0 -ignore_clock_latency -to $lane_inputs
+# Held until acknowledged or synchronized in the lane clock, so the whole path has one lane period. The
+# view's setup arc on each pin is the partition's own part less its lane clock latency, which is 190 to
+# 250 ps at SS and which the bound ignores, so the top's bound to the pin is the lane period less 250 ps.
+set_max_delay 750.0 -ignore_clock_latency -to $lane_inputs
 # no hold check into a partition input that is held or synchronized
 set_false_path -hold -to $lane_inputs
 
