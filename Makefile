@@ -129,7 +129,7 @@ $$($(1)_dir)/routed.odb: $$($(1)_dir)/droute.hash
 	@cat $$($(1)_dir)/droute.rpt
 
 # repair on the routed wires where timing misses
-$$($(1)_dir)/eco.hash: $$($(1)_dir)/routed.odb flow/eco.tcl flow/slew_repair.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
+$$($(1)_dir)/eco.hash: $$($(1)_dir)/routed.odb flow/eco.tcl flow/port_skew.tcl flow/slew_repair.tcl flow/stage_report.tcl flow/modes.tcl $$($(1)_common) \
     $$($(1)_sdc) FORCE
 	$$(stamp)
 $$($(1)_dir)/eco.odb: $$($(1)_dir)/eco.hash

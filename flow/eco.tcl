@@ -48,6 +48,35 @@ if {[sta::max_slew_violation_count] > 0} {
   report_slack $report
 }
 
+# port registers far from their clock's mean arrival on the routed wires
+if {[info exists port_skew_clocks]} {
+  source [file join $flow_dir port_skew.tcl]
+  set scene [lindex $corners 0]
+  global_route -start_incremental
+  set changed {}
+  foreach clock $port_skew_clocks {
+    set changed [concat $changed [balance_port_registers $clock $scene $port_skew_aim $port_skew_reach \
+      $port_skew_max_sinks $report]]
+  }
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  extract_parasitics -for_timing -ext_model_file $rules
+  foreach clock $port_skew_clocks {
+    foreach corner [scene_names] {
+      if {![string match *_* $corner]} {
+        report_port_skew $clock $corner $report
+      }
+    }
+  }
+  report_slack $report
+  flush $report
+}
+
 # Repair on the routed wires where timing misses: rounds of repair, routing and extraction from the
 # router's own hooks. A level without eco_rounds, or one that meets timing, passes through.
 set missed 0

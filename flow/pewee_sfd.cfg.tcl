@@ -178,6 +178,13 @@ set slvt_target 0.24
 set route_hold_margin 12
 
 # eco: repair on the routed wires, where the global routes' estimate missed
+# Port registers more than 24 ps from core_clk's mean arrival at SS move to a leaf within 40 um that
+# lies within 12 ps of it, against sign-off's 33.9 ps (5% of the period). Built to a 30 ps skew aim, the
+# tree left a leaf of pattern input registers 37.6 ps late on the routed wires.
+set port_skew_clocks {core_clk}
+set port_skew_aim 24.0
+set port_skew_reach 40.0
+set port_skew_max_sinks 16
 set eco_rounds 3
 set eco_setup_margin 0
 set eco_hold_margin 5
