@@ -1,6 +1,8 @@
 # the full sign-off, run by hand and not in CI
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# --record after a change that moves the main figures, whose runs/signoff.csv is then committed
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/full
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
@@ -38,8 +40,8 @@ signoff:
 	+@$(call signoff_step,pewee_sfd-final,$(SIGNOFF_MAKE) pewee_sfd-final,sfd_lane-views)
 
 # the sign-off command, one whole run at a time
-	@$(call signoff_step,signoff-sfd_lane,$(SIGNOFF) run signoff/sfd_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_sfd_lane,sfd_lane-final)
-	@$(call signoff_step,signoff-pewee_sfd,$(SIGNOFF) run signoff/pewee_sfd.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_pewee_sfd,pewee_sfd-final)
+	@$(call signoff_step,signoff-sfd_lane,$(SIGNOFF) run signoff/sfd_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_sfd_lane,sfd_lane-final)
+	@$(call signoff_step,signoff-pewee_sfd,$(SIGNOFF) run signoff/pewee_sfd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_pewee_sfd,pewee_sfd-final)
 
 # the project's own checks
 	+@$(call signoff_step,checks,$(SIGNOFF_MAKE) checks,pewee_sfd-final)
