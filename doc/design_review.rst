@@ -248,3 +248,15 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        simulator's random two-state start 1 still failed all 12 runs at the first ``core_clk`` edge
        (0.339 ns) on lanes 0, 2 and 3. With the check one edge later, random starts 1 to 4 (testbench seed
        1) pass all 12 runs with no assertion failure (R13).
+   * - D8
+     - high
+     - An APB access whose setup phase met the first or second ``pclk`` edge after ``presetn`` rose found the
+       APB registers still in reset behind their synchronizer. The state machine decided only in a setup
+       phase, so in the access phase it never answered, and the bus hung until the master gave up.
+     - The state machine takes up a transfer that it has not answered in its access phase as well. The
+       write then lands after the two cycles of reset, with two, one or no wait cycles.
+     - Top testbench run reset_apb_first, whose first access meets the first ``pclk`` edge after the
+       release (seeds 1 and 2, ``+first_edge`` 1 to 3); on the RTL before the fix it ran into the
+       testbench's limit of 301 wait cycles. The lane reset's first-cycle access (pslverr for two edges)
+       and the partition's expected entries in the first core edges after ``core_rst_n`` stay listed misses
+       (Verification checks of the project, section Resets alone in mid-traffic).

@@ -293,6 +293,129 @@ They are not kept as cases, because ``make test-sims`` runs netlist cases only.
      - ``LANE_STATE`` shows the top's copy of FLUSH set
 
 
+Resets alone in mid-traffic
+---------------------------
+
+The specification has an access in the first cycle after a reset ends behave as in any later cycle
+(Pewee-SFD specification, section Resets). Each reset is therefore run alone, in mid-traffic, with an
+access whose first edge is the first rising edge of its clock after the reset input rises at the level's
+pin. At the top that is an APB access whose setup phase meets the first rising ``pclk`` edge, and after a
+loop reset also beats that stand on the pattern port from the first ``core_clk`` edge on. In the partition
+it is a configuration write whose ``cfg_req`` rises at the first rising ``pclk`` edge, 0.6 ns after the
+release, or after ``core_rst_n`` an expected entry on ``exp_valid`` at the first ``core_clk`` edge. The
+partition has no ``presetn`` pin (Pewee-SFD interface, section Partition sfd_lane). It sees the top's APB
+reset as ``cfg_req`` held low and every ``irq_ack`` held high, and its run ``reset_apb_first`` does the
+same.
+
+The earlier runs access later. The top's reset_core, reset_lane and reset_apb start their first APB access
+so that its setup phase meets the third rising ``pclk`` edge after the release, and offer beats only once
+``pat_ready`` is seen high. The partition's resets and handshake runs raise ``cfg_req`` three or more
+``pclk`` edges after the release, once the testbench's copy of the top's synchronizer shows the lane out of
+reset, and offer entries after its copy of the top's core reset. The handshake run has no traffic. The six
+runs below were added for this. They are not in the sign-off bench's list of runs, so the sign-off does not
+run them. The top's runs take ``+first_edge=N``, which moves the first APB access to the N-th rising
+``pclk`` edge after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - level
+     - run
+     - what it checks
+     - first-cycle access
+     - result, seeds 1 and 2
+   * - ``core_rst_n``
+     - sfd_lane
+     - ``lane:test=reset_core_first``
+     - reset inside a 3,072-word pattern with 600 words left; the lane drops the pattern and takes new
+       ones; records, counters, credits and interrupts at the next quiet point
+     - expected entries on ``exp_valid`` from the first ``core_clk`` edge after the release
+     - **miss**: the entries at the first four ``core_clk`` edges are not written, the assertion
+       ``a_write_after_input`` of the expected FIFO fails 3.3 ns after the release, and the lane compares
+       later words with the wrong entries until the run stops at 400 errors
+   * - ``core_rst_n``
+     - pewee_sfd
+     - ``top:test=reset_core_first``
+     - reset with words and beats running on all lanes; ``pat_ready`` low in reset, ``WORDS_RECEIVED``,
+       records, lane rate 100 over 700 words a lane after the release, lane registers at the end
+     - beats on the pattern port from the first ``core_clk`` edge; a read of lane 1 ``CTRL`` whose setup
+       phase meets the first rising ``pclk`` edge
+     - pass (425 and 314 checks); the first beats moved 5 to 17 ``core_clk`` edges after the release
+   * - ``lane_rst_n``
+     - sfd_lane
+     - ``lane:test=reset_lane_first``
+     - reset inside a 3,072-word pattern; reset values of every register, then new patterns, records,
+       counters and interrupts
+     - write of ``TABLE_ADDR`` whose ``cfg_req`` rises at the first ``pclk`` edge, read back
+     - pass, acknowledged 7 ``pclk`` edges after the request rose
+   * - ``lane_rst_n``
+     - pewee_sfd
+     - ``top:test=reset_lane_first``
+     - reset with words and beats running; ``CTRL.RATE_SEL_B`` back to 0, ``IRQ_STATUS`` kept, lane
+       counters and status against the model, lane rate 100 after the release
+     - write of lane 1 ``TABLE_ADDR`` whose setup phase meets the first rising ``pclk`` edge, read back
+     - **miss**: the write ends at once with ``pslverr`` and does not land; with ``+first_edge=3`` the run
+       passes (seed 1), with ``+first_edge=2`` it fails the same way
+   * - ``presetn``
+     - sfd_lane
+     - ``lane:test=reset_apb_first``, the top's APB reset as ``cfg_req`` low and ``irq_ack`` high
+     - the pattern runs on through the reset; records, counters and interrupts against the model
+     - write of ``TABLE_ADDR`` whose ``cfg_req`` rises at the first ``pclk`` edge, read back
+     - pass, acknowledged 6 ``pclk`` edges after the request rose
+   * - ``presetn``
+     - pewee_sfd
+     - ``top:test=reset_apb_first``
+     - reset with words, beats and fail records running; records and lane rate 100 after it
+     - write of ``IRQ_MASK`` whose setup phase meets the first rising ``pclk`` edge, read back; the APB
+       domain is in reset for two ``pclk`` edges after the release, so the write may wait two cycles
+     - pass with the state machine's fix below (2, 1 and 0 wait cycles with ``+first_edge`` 1,
+       2 and 3); on the RTL of fe4ff27 **miss**, no ``pready`` for 301 cycles, where the testbench gives
+       up, and the write does not land
+
+
+The runs ran on the RTL of commit fe4ff27 in the four-state simulator. The top's three runs also ran on
+the routed netlists of run R13b (top) and run R13 (partition) at seed 1 (``make switch-netlist
+SWITCH_RUN=reset_core_first`` and so on), with the same results: reset_core_first passes, and the other two
+fail as on the RTL. In Verilator at seed 1 the six runs on the RTL give the same results, and the top's
+runs the same checks, records and signatures. The misses found on that RTL follow; two stay in as listed
+misses:
+
+- At the top, the APB state machine reads the lane reset through a two-flop synchronizer in ``pclk``
+  (design review D6), so a lane access whose setup phase meets the first or second rising ``pclk`` edge
+  after ``lane_rst_n`` rises is refused, although the lane left reset two lane cycles after the release.
+  ``LANE_STATE`` bit 0 reads 1 until the same edge.
+- The APB registers leave ``presetn`` through a two-flop synchronizer. On the RTL of fe4ff27 a setup
+  phase at the first or second rising ``pclk`` edge after the release met them in reset, and in the access
+  phase the state machine waited for a setup phase that never came, so the bus hung until the master gave
+  up. The state machine now takes up a transfer in its access phase when it has not answered it, and the
+  write lands after the two cycles of reset. This one is fixed, so two misses remain listed.
+- In the partition, the expected FIFO's write side leaves ``core_rst_n`` through its reset synchronizer
+  and then its flush synchronizer, two ``core_clk`` edges each, and drops the entries of those edges. The top's own feed cannot
+  send them: it leaves reset through a synchronizer of its own, and an entry reaches the partition's
+  input register five core cycles after the arbiter registers its request (Pewee-SFD specification,
+  section Bank arbiter and read path), which is why the top's run passes.
+
+The passing runs were seen to fail on bad inputs, each a copy of the RTL outside the repository, at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bad input
+     - seen
+   * - ``lane:test=reset_lane_first``
+     - ``TABLE_ADDR`` held at its reset value for 8 lane cycles after ``lane_rst_n`` is released
+     - ``TABLE_ADDR`` reads 0 after the first-cycle write; the partition's run resets passes with it
+   * - ``lane:test=reset_apb_first``
+     - a lane that never serves a request it first sees while, or within 8 lane cycles after, every
+       ``irq_ack`` is high
+     - no ``cfg_ack`` for the first-cycle write; the partition's run handshake passes with it
+   * - ``top:test=reset_core_first``
+     - lane accesses refused while ``core_rst_n`` is in reset as seen in ``pclk``
+     - ``pslverr`` on the first-cycle read of lane 1 ``CTRL`` (the top's reset_core fails too)
+
+
 The top testbench on the netlists
 ---------------------------------
 
@@ -405,7 +528,11 @@ Not covered
   outputs hides no fault that the timer checks, but a hold fault would not show here either.
 - Scan shift checks shifting alone, not capture; capture is not a mode of this block.
 - The top testbench's 12 runs have run on the routed netlists of run R13a at seed 1 only, without the
-  RTL's assertions, and all pass; the routed netlists of run R13b have not been simulated.
+  RTL's assertions, and all pass. Of the routed netlists of run R13b only the three first-access reset
+  runs have been simulated.
+- No run sends SerDes words in the first ``rx_wclk`` cycles after ``lane_rst_n``, since the specification
+  sets no rule for when the SerDes may start after a reset. The partition's first-access runs have run on
+  the RTL only.
 - The record FIFO that the testbench takes as possibly full counts every record of a lane that has not left
   the fail stream, including those already in the top's fail logs. While the logs hold records, more records
   are flagged as droppable than the FIFO's fill allows (1,132 flagged against 455 dropped in the overflow of

@@ -716,6 +716,9 @@ module pewee_sfd_tb;
 
   bit [3:0] ready_seen;
   bit       pat_lane_real;
+  // core cycles after a loop reset's release in which real beats are offered whatever pat_ready shows;
+  // the count holds while a loop reset is asserted
+  int       offer_early;
 
   // a beat is booked at the edge that moves it, so that a stream restarted by a reset between that
   // edge and the next falling edge never loses entries to a beat of the stream before it
@@ -750,8 +753,9 @@ module pewee_sfd_tb;
     junk = rnd64(STREAM_BEATS);
     eligible.delete();
     for (int lane = 0; lane < LANES; lane++) begin
-      if (stream_on[lane] && ready_seen[lane] === 1'b1 && entry_q[lane].size() >= 4) eligible.push_back(lane);
+      if (stream_on[lane] && (ready_seen[lane] === 1'b1 || offer_early > 0) && entry_q[lane].size() >= 4) eligible.push_back(lane);
     end
+    if (offer_early > 0 && core_rst_n === 1'b1 && lane_rst_n === 1'b1) offer_early--;
     pat_lane_real = 1'b0;
     if (eligible.size() > 0 && duty_draw < stream_duty) begin
       chosen = eligible[pick_draw % eligible.size()];
@@ -1284,6 +1288,7 @@ module pewee_sfd_tb;
     end
     idle_payload_rate = 0;
     clocks_stopped = 1'b0;
+    offer_early = 0;
   end
 
   // shared steps of the runs
@@ -2041,6 +2046,167 @@ module pewee_sfd_tb;
     #(300.0);
   endtask
 
+  // One reset alone in mid-traffic, released 2 ns after a rising pclk edge. An APB access starts at the
+  // next falling edge, so that its setup phase meets the first rising pclk edge after the release, and
+  // after a loop reset beats stand on the pattern port from the first core_clk edge after it.
+  task automatic run_reset_first(input string which);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit [31:0] status_before;
+    bit error;
+    int waits;
+    int lowest;
+    int sent_before [LANES];
+    int beats_before [LANES];
+    int first_beat [LANES];
+    bit loop_reset;
+    int first_edge;
+    loop_reset = (which != "apb");
+    // +first_edge=N moves the setup phase of the first access to the N-th rising pclk edge
+    if (!$value$plusargs("first_edge=%d", first_edge)) first_edge = 1;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      layout_list[lane].delete();
+      make_layout(lane, 0, 64 + urand(STREAM_TEST, 577), 0);
+      make_layout(lane, LAYOUT_STRIDE, 64 + urand(STREAM_TEST, 577), 0);
+      layout_list[lane].push_back(0);
+      layout_list[lane].push_back(LAYOUT_STRIDE);
+      load_layout(lane, 0);
+      load_layout(lane, LAYOUT_STRIDE);
+      first_layout[lane] = 0;
+      write_ctrl(lane, 1'b0);
+      generate_layout[lane] = 0;
+    end
+    apb_write(G_IRQ_MASK, 32'hFFF);
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    generate_lead = 800;
+    start_traffic(4'hF, 450.0);
+    wait_ns(700.0);
+
+    // a loop reset loses the records in the lanes and logs, so they are delivered first
+    if (loop_reset) settle_fails(4'hF);
+    wait_payload(0, 100);
+    apb_read(G_IRQ_STATUS, status_before);
+
+    @(posedge pclk);
+    #(1.0);
+    for (int lane = 0; lane < LANES; lane++) sent_before[lane] = model[lane].words_received;
+    note($sformatf("reset_%s_first: reset asserted in mid-traffic, %0d payload words sent on lane 0", which, payload_sent[0]));
+    case (which)
+      "core": core_rst_n = 1'b0;
+      "lane": lane_rst_n = 1'b0;
+      default: presetn = 1'b0;
+    endcase
+    if (loop_reset) begin
+      offer_early = 20;
+      loop_restart_all();
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    end
+    if (which == "lane") begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        model[lane].lane_reset();
+        first_layout[lane] = 0;
+        generate_layout[lane] = 0;
+        records_expected[lane] = 0;
+        records_skipped[lane] = 0;
+        for (int index = 0; index < 5; index++) begin
+          base_dut[lane][index] = 0;
+          base_model[lane][index] = 0;
+        end
+      end
+    end
+    repeat (5) @(posedge pclk);
+    #(2.0);
+    beats_before = beats_taken;
+    case (which)
+      "core": core_rst_n = 1'b1;
+      "lane": lane_rst_n = 1'b1;
+      default: presetn = 1'b1;
+    endcase
+    note($sformatf("reset_%s_first: released; APB setup phase at rising pclk edge %0d after it", which, first_edge));
+
+    fork
+      begin
+        repeat (first_edge - 1) @(posedge pclk);
+        case (which)
+          "core": begin
+            apb_access(1'b0, lane_address(1, REG_CTRL), '0, rdata, error, waits);
+            checks++;
+            if (error || rdata !== {18'd0, 6'(first_layout[1]), 8'd0}) begin
+              fail_msg($sformatf("lane 1 CTRL read in the first cycle after core_rst_n: %h, pslverr %b after %0d wait cycles",
+                                 rdata, error, waits));
+            end
+          end
+          "lane": begin
+            apb_access(1'b1, lane_address(1, REG_TABLE_ADDR), 32'h15, rdata, error, waits);
+            checks++;
+            if (error) fail_msg($sformatf("lane 1 TABLE_ADDR write in the first cycle after lane_rst_n ended with pslverr after %0d wait cycles", waits));
+            lane_expect(1, REG_TABLE_ADDR, 32'h15, "TABLE_ADDR written in the first cycle after lane_rst_n");
+          end
+          default: begin
+            apb_access(1'b1, G_IRQ_MASK, 32'h555, rdata, error, waits);
+            checks++;
+            // the APB domain leaves reset two pclk edges after presetn rises and
+            // accepts no transfer before, so the write may wait those two cycles
+            if (error || waits > 2) begin
+              fail_msg($sformatf("IRQ_MASK write in the first cycle after presetn: pslverr %b after %0d wait cycles", error, waits));
+            end
+            apb_expect(G_IRQ_MASK, 32'h555, "IRQ_MASK written in the first cycle after presetn");
+          end
+        endcase
+        note($sformatf("reset_%s_first: first access ended after %0d wait cycles, pslverr %b", which, waits, error));
+      end
+      begin
+        // the first beat of every lane, counted in rising core_clk edges after the release
+        first_beat = '{-1, -1, -1, -1};
+        if (loop_reset) begin
+          for (int cycle = 1; cycle <= 20; cycle++) begin
+            @(posedge core_clk);
+            #(0.01);
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (first_beat[lane] < 0 && beats_taken[lane] != beats_before[lane]) first_beat[lane] = cycle;
+            end
+          end
+          for (int lane = 0; lane < LANES; lane++) begin
+            checks++;
+            if (first_beat[lane] < 0) fail_msg($sformatf("lane %0d: no beat moved in the 20 core cycles after the release", lane));
+          end
+          note($sformatf("reset_%s_first: first beats moved at core edges %0d %0d %0d %0d after the release", which,
+                         first_beat[0], first_beat[1], first_beat[2], first_beat[3]));
+        end
+      end
+    join
+
+    case (which)
+      "core": begin
+        apb_expect(G_IRQ_MASK, 32'hFFF, "IRQ_MASK after core reset");
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_read(lane, REG_WORDS_RECEIVED, value);
+          checks++;
+          if (int'(value) > sent_before[lane] || int'(value) < sent_before[lane] - 40) begin
+            fail_msg($sformatf("lane %0d WORDS_RECEIVED %0d after core reset, %0d words sent before", lane, value, sent_before[lane]));
+          end
+          rebase_counts(lane);
+        end
+      end
+      "lane": begin
+        lane_write(1, REG_TABLE_ADDR, 32'h0);
+        apb_expect(G_CTRL, 32'h0, "CTRL.RATE_SEL_B after lane reset");
+        apb_expect(G_IRQ_STATUS, status_before, "IRQ_STATUS kept over lane reset");
+        for (int lane = 0; lane < LANES; lane++) check_lane(lane, 1'b0);
+      end
+      default: begin
+        apb_expect(G_ID, ID_VALUE, "ID after APB reset");
+        apb_write(G_IRQ_MASK, 32'hFFF);
+      end
+    endcase
+    if (loop_reset) start_traffic(4'hF, 400.0);
+    window_open();
+    wait_payload(0, 800);
+    window_close($sformatf("reset_%s_first after the release", which), 700, lowest);
+    finish_lanes(1'b0);
+  endtask
+
   // rate switch with the lanes idle, A to B and back, then 500 packets a lane; ports only, so that it
   // also runs on the routed netlist
   task automatic run_switch();
@@ -2462,6 +2628,9 @@ module pewee_sfd_tb;
       "reset_core": run_reset_core();
       "reset_lane": run_reset_lane();
       "reset_apb": run_reset_apb();
+      "reset_core_first": run_reset_first("core");
+      "reset_lane_first": run_reset_first("lane");
+      "reset_apb_first": run_reset_first("apb");
       "flush": run_flush();
       "apb": run_apb();
       "switch": run_switch();

@@ -230,12 +230,15 @@ module sfd_lane_tb;
   int exp_pct;
   int feed_reset_cycles;
   int exp_sent_total;
+  // the source sends whatever the top's reset view shows, so that an entry can stand on exp_valid at
+  // the first core_clk edge after a release
+  bit feed_blind;
 
   always @(posedge core_clk) begin
     bit send;
     bit [127:0] entry;
     send = 0;
-    if (feed_reset) begin
+    if (feed_reset && !feed_blind) begin
       feed_reset_cycles++;
       if (feed_reset_cycles > 3 && exp_credit !== 2'b00) fail($sformatf("exp_credit %b during reset or flush", exp_credit));
       credits = CREDITS;
@@ -1422,6 +1425,103 @@ module sfd_lane_tb;
     check_quiet("after core_rst_n", 0);
   endtask
 
+  // a configuration write whose request rises at the next rising pclk edge; address and data were set
+  // while the reset was in effect
+  task automatic first_cycle_write(bit [7:0] addr, bit [31:0] wdata, string where);
+    int waits;
+    @(posedge pclk);
+    cfg_req <= 1'b1;
+    waits = 0;
+    while (!ack_sync[1] && waits < 200) begin
+      @(posedge pclk);
+      waits++;
+    end
+    if (!ack_sync[1]) fail($sformatf("%s: no cfg_ack for a write whose request rose at the first pclk edge", where));
+    cfg_req <= 1'b0;
+    while (ack_sync[1] && waits < 400) begin
+      @(posedge pclk);
+      waits++;
+    end
+    note($sformatf("%s: write of 0x%02h acknowledged after %0d pclk edges", where, addr, waits));
+    reg_expect(addr, wdata, $sformatf("%s: register written at the first pclk edge", where));
+  endtask
+
+  // One reset alone inside a pattern, released 0.6 ns before a rising pclk edge, with the first access
+  // at that edge: a configuration write whose request rises there, or after core_rst_n an expected entry
+  // that stands on exp_valid at the first core_clk edge after the release. The top's APB reset reaches
+  // the partition as cfg_req held low and irq_ack held high.
+  task automatic test_reset_first(string which);
+    note($sformatf("reset_%s_first: the reset alone inside a pattern, first access at the first edge after it", which));
+    start_layouts(1);
+    fail_permille = 40;
+    gen_random(64);
+    prime_feed();
+    run_stream(10, 128);
+    gen_long_quiet(3072, 256);
+    wait_inside_tail(600);
+    wait_records();
+    while (cfg_busy) @(posedge pclk);
+
+    case (which)
+      "lane": begin
+        lane_reset_start();
+        cfg_write = 1'b1;
+        cfg_addr = REG_TABLE_ADDR;
+        cfg_wdata = 32'd3;
+        #50;
+        @(posedge pclk);
+        #(PCLK_NS - 0.6);
+        lane_rst_n = 1;
+        rx_quiet = 0;
+        first_cycle_write(REG_TABLE_ADDR, 32'd3, "reset_lane_first");
+        reg_write(REG_TABLE_ADDR, 32'd0);
+        check_reset_values("after lane_rst_n");
+        phase_start();
+        start_layouts_kept();
+        gen_random(64);
+        prime_feed();
+        run_stream(10, 128);
+        settle();
+        check_quiet("after lane_rst_n");
+      end
+      "core": begin
+        end_epoch("core_rst_n");
+        core_rst_n = 0;
+        rx_quiet = 1;
+        clear_stream();
+        model.core_reset();
+        restart_stream(model.first_layout);
+        gen_random(64);
+        #50;
+        @(negedge core_clk);
+        feed_blind = 1;
+        @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1;
+        note("reset_core_first: released, entries on exp_valid from the first core_clk edge after it");
+        while (core_in_reset) @(posedge core_clk);
+        feed_blind = 0;
+        prime_feed();
+        run_stream(10, 128);
+        settle();
+        check_quiet("after core_rst_n", 0);
+      end
+      default: begin
+        apb_reset = 1;
+        cfg_write = 1'b1;
+        cfg_addr = REG_TABLE_ADDR;
+        cfg_wdata = 32'd3;
+        #50;
+        @(posedge pclk);
+        #(PCLK_NS - 0.6);
+        apb_reset = 0;
+        first_cycle_write(REG_TABLE_ADDR, 32'd3, "reset_apb_first");
+        settle();
+        check_quiet("after the APB reset");
+      end
+    endcase
+  endtask
+
   task automatic test_flush();
     note("flush: header train while FLUSH returns to 0 (shadow set not complete, cause 4)");
     start_layouts(1);
@@ -1978,6 +2078,7 @@ module sfd_lane_tb;
     settle_go = 0;
     frame_go = 0;
     cfg_abort = 0;
+    feed_blind = 0;
     mon_off = 0;
     mon_valid = 0;
     rx_quiet = 1;
@@ -2048,6 +2149,9 @@ module sfd_lane_tb;
       "layouts": test_layouts();
       "drift": test_drift();
       "handshake": test_handshake();
+      "reset_lane_first": test_reset_first("lane");
+      "reset_core_first": test_reset_first("core");
+      "reset_apb_first": test_reset_first("apb");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) $display("BENCH PASS");

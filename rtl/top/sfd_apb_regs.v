@@ -68,8 +68,9 @@ module sfd_apb_regs (
     end
   endgenerate
 
-  // address decode
-  assign setup      = psel & ~penable;
+  // address decode; a transfer whose setup phase met the reset is taken up
+  // in its access phase, so that it ends once the reset is released
+  assign setup      = psel & ~ready_q & (~penable | (state == IDLE));
   assign complete   = psel & penable & ready_q;
   assign global_hit = (paddr[11:5] == 7'd0) & (paddr[4:2] <= 3'd4);
   assign lane_hit   = (paddr[11:10] == 2'b01);
