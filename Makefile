@@ -202,23 +202,6 @@ $(TOP_VIEWS)/pewee_sfd_ss.lib $(TOP_VIEWS)/pewee_sfd_tt.lib $(TOP_VIEWS)/pewee_s
 	  DB_IN=$(BUILD)/pewee_sfd/final.odb VIEW_DIR=$(TOP_VIEWS) $(call run_pnr,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
 $(TOP_VIEWS)/pewee_sfd.lef: $(TOP_VIEWS)/pewee_sfd_ss.lib ;
 
-# hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints
-# of every mode with the files that they source
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/sfd_lane/final.gds $(BUILD)/pewee_sfd/final.gds $(VIEW_FILES) $(TOP_VIEW_FILES) \
-    $(BUILD)/sfd_lane/final.spef $(BUILD)/pewee_sfd/final.spef
-	@rm -rf $(HANDOFF)
-	@for level in sfd_lane pewee_sfd; do \
-	  mkdir -p $(HANDOFF)/$$level/constraints && \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level/*.sdc $(HANDOFF)/$$level/constraints/ || exit 1; \
-	done
-	@find $(HANDOFF) -type f | sort
-
 # the floorplan and supply checks must fail on each bad case, at the check that the case names; a case
 # with a grid file goes to the supply checks of the place stage, the others to the floorplan check
 test-check:
@@ -247,5 +230,6 @@ test-route-check:
 	done
 
 include checks.mk
+include handoff.mk
 include signoff.mk
 include ci.mk

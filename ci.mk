@@ -36,7 +36,7 @@ ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
 
 # Each of the project's own checks must fail on its bad cases. The simulation cases take the final
 # netlists, which a make started after the flow sees.
-ci-tests: test-check test-route-check test-checks test-equiv ci-sims
+ci-tests: test-check test-route-check test-checks test-handoff test-equiv ci-sims
 
 .PHONY: ci-sims
 ci-sims: $(BUILD)/sfd_lane/final.v $(BUILD)/pewee_sfd/final.v
