@@ -383,7 +383,16 @@ pin, through the mux for lane clocks                                    most 270
 skew within a partition, each clock                        60 ps
 skew across partitions and the top, same clock             120 ps       top sinks balanced to the
                                                                         partition sink latency
+registers at the ports of a clock, from its mean arrival   5% of the
+                                                           period
+                                                           (33.9 ps for
+                                                           core_clk)
 ========================================================== ============ =============================
+
+The tree is built to a 30 ps skew aim for all of its sinks, which bounds the port registers only as an
+estimate. On the routed wires the ECO stage moves each port register more than 24 ps from its clock's
+mean arrival at SS to a leaf within 40 um that lies near the mean (in the first run with the present
+constraints, 39 pattern input registers whose leaves were up to 37.6 ps late).
 
 The longest trunk branch is about 830 um. SLVT BUFx12f repeaters about every 150 um cost about 260 ps
 there, against 35 to 38 ps per 100 um in LVT. The 270 + 370 ps split leaves about 10 ps of the 640 ps.

@@ -77,11 +77,14 @@ if {[info exists port_skew_clocks]} {
   flush $report
 }
 
-# Repair on the routed wires where timing misses: rounds of repair, routing and extraction from the
-# router's own hooks. A level without eco_rounds, or one that meets timing, passes through.
+# Repair on the routed wires where timing misses its margin: rounds of repair, routing and extraction
+# from the router's own hooks. A level without eco_rounds, or one that meets its margins, passes through.
+# Sign-off read the top's hold 5.5 ps worse than the flow's final report did (R13a: +1.0 against
+# +6.5 ps at FF), so a level's margins start the repair, not only a miss.
 set missed 0
 foreach corner [scene_names] {
-  if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 0} {
+  if {[info exists eco_rounds] && ([worst_slack -corner $corner -max] < $eco_setup_margin
+      || [worst_slack -corner $corner -min] < $eco_hold_margin)} {
     set missed 1
   }
 }

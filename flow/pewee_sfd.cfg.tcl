@@ -187,7 +187,7 @@ set port_skew_reach 40.0
 set port_skew_max_sinks 16
 set eco_rounds 3
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # fill
 # each flavour has its own fillers, which continue its implant beside the cells
