@@ -28,10 +28,14 @@ pulse_width_corners := SS FF
 
 .PHONY: checks test-checks checks-placed checks-placed-netlists $(addprefix check-,$(FLAT_CHECKS) slvt outline)
 
+# The flat checks take about ten minutes a session at the top, 21 sessions in all, so they run side by
+# side, each check's sessions one after the other.
+CHECK_JOBS ?= 4
+
 checks:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; for check in $(FLAT_CHECKS) slvt outline; do \
-	  $(MAKE) --no-print-directory check-$$check || status=1; done; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix check-,$(FLAT_CHECKS) slvt outline) \
+	  || status=1; \
 	  grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS_DIR)/,$(addsuffix .txt,$(FLAT_CHECKS) slvt outline)) \
 	    > $(CHECKS_DIR)/summary.txt 2>/dev/null; \
 	  echo "checks: $$(grep -c '^PASS' $(CHECKS_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS_DIR)/summary.txt) failed"; \
