@@ -30,4 +30,7 @@ R12  afe9081    pewee_sfd GDS, sign-off    +16.1 ps     0            +6.2 ps   0
 R13  79d28b3    sfd_lane  sign-off, K = 10 +78.1 ps     0            +9.8 ps   0        0     5,002               r13_closure.rst
 R13a cc539eb    pewee_sfd sign-off subsets +22.1 ps     0            +1.0 ps   0        -     10,580              r13_closure.rst
 R13b 51e0982    pewee_sfd GDS              +1.0 ps      0            +0.3 ps   0        -     10,168              r13_closure.rst
+R14  b4dfdf9    sfd_lane  sign-off PASS    +78.1 ps     0            +9.8 ps   0        0     5,002               r14_signoff.rst
+R14  b4dfdf9    pewee_sfd sign-off, not    +8.0 ps      0            +0.3 ps   0        -     10,312              r14_signoff.rst
+                          ended
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

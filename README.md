@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R13b: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R14: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
 The routed partition of run R13 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
@@ -19,46 +19,59 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. Run R13 fixed the four classes that failed the top's sign-off in R12
-(functional timing against scan_clk at the partition pins, the chain ends, 14 slew limits and a 3.0%
-static drop), and the partition's whole sign-off passes every check but `record`, which compared the
-run with R12's recorded figures (runs/signoff.csv now holds R13's). The top's sign-off checks were run
-in subsets, side by side, on the routed top of commit cc539eb's flow (run R13a), and every check that
-finished passes except three: `clocks` (core_clk port skew at SS 40.0 ps against 33.9 ps),
-`constrained` (the reset pins, ended at the partition pin with the view's arcs disabled, count as
-unconstrained) and `crossings` (an entry that the scan_clk change made stale, since removed); `drc` was
-stopped before it ended. The constraint form of `constrained` was then changed back at commit 51e0982,
-which gives another routed top (run R13b); its flow meets every scene on its extracted wires (setup
-+1.0 ps, hold +0.3 ps, no router violation), but its sign-off has not run; the early sign-off of its
-placed database passes sdc, exceptions and constrained.
-Flat timing misses by 20.8 ps on the configuration paths into lane 3, which the views meet
-(signoff/pending). Figures that rest on the memories' typical-only views are estimates. CI (`.ci/run`)
-passed on a clean clone of commit 51e0982 in 44 minutes.
+The design is **not signed off**. On commit b4dfdf9 (run R14) the partition gives **SIGNOFF PASS** in
+the whole `make signoff`. The top's whole sign-off was still running at the end of this session, in its
+routing check, whose logs so far hold 145 router markers in four strips of the die (M2, M3, M5 and M6,
+on many nets), where R13b's routing check passed and the flow's own check of R14 reads none; its cause
+is not established yet. Every timing session of the top's sign-off had ended and met setup and hold in
+every mode and corner, the thinnest being hold in shift at FF, +0.3 ps. The project's own flat timing check misses that same path by
+0.6 ps (shift, FF hold, `u_xbar.exp_data[154]` to `u_lane1/u_exp_fifo.write_data[26]`), where the flow's
+final report read the top's hold at FF as +10.1 ps; this is listed in signoff/pending, and its cause is
+not established yet.
+
+Run R14 (commit b4dfdf9) closed the two misses of R13 at their cause. The top now bounds the `pclk`
+configuration paths to each partition pin by the lane period less the partition's 250 ps lane clock
+latency, which the view's setup arcs leave out (flat timing had missed by 17.5 ps where the view met
+by 179 ps). The ECO stage moves port registers that the routed clock tree leaves more than 24 ps from
+`core_clk`'s mean arrival to a leaf near it, and repairs whenever a scene misses its margin (hold 10 ps at
+the top). A first-cycle APB access after `presetn`, which hung the bus, is fixed in the RTL. The whole
+`make signoff` ran on a clean clone of commit b4dfdf9, with the layout databases that its flow had built
+(the same stage hashes). Figures that rest on the memories' typical-only views are estimates. CI
+(`.ci/run`) passed on a clean clone of commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at),
+beside the top's sign-off.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | 28 checks pass; `record` fails against R12's figures | R13 sign-off, commit 79d28b3 | **open** until a run with R13's figures recorded |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R13 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R13 sign-off | met |
-| partition static IR drop | 0.6% | 0.32% VDD, 0.35% VSS | R13 sign-off | met |
-| partition power | (estimate) | 49.7 mW | R13 sign-off | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R13 sign-off | met |
-| partition DRC, LVS | clean | pass | R13 sign-off | met |
-| top routing | clean | 0 router violations | R13a and R13b final reports | met |
-| top timing in the flow, final constraints (extracted) | slack >= 0 | setup +1.0 ps (SS), hold +0.3 ps (FF); 63,087 cells, 19.7% SLVT | R13b final report | met in the flow |
-| top setup, every mode (SS, extracted) | slack >= 0 | sign-off +22.1 ps (R13a); flow +2.1 ps (R13a) | R13a | met |
-| top hold, every mode (FF) | slack >= 0 | sign-off +1.0 ps (R13a) | R13a | met |
-| top slew, capacitance, fanout | within Liberty limits | 0 pins over at every corner | R13a sign-off | met |
-| top static IR drop | 1.4% | 0.86% VDD, 0.73% VSS | R13a sign-off | met |
-| top clock slew at TT | at most 60 ps | 44.4 ps | R13a sign-off | met |
-| top port skew | at most 5% of the period | core_clk 40.0 ps at SS against 33.9 ps; TT and FF met | R13a sign-off | **missed**, signoff/pending |
-| top sign-off, other checks | pass | lock, design, size, structure, equiv, rtl, bench (23 of 23), coverage, gatesim, placement, grid, lvs, sdc, exceptions, corners, parasitics, power (116.8 mW, estimate) pass; constrained fails on the form since changed; drc not finished | R13a subsets | **open** |
-| top sign-off on the final constraints | SIGNOFF PASS | not run | R13b | **open** |
-| flat timing of the whole hierarchy | slack >= 0 | func_a and func_b SS -20.8 ps (pclk into lane 3's configuration registers); func_a FF setup +186.2 ps; hold +26.8 ps SS and +1.0 ps FF, equal to the view's; shift and the clock checks were stopped before they ended | R13a, own check | **missed**, signoff/pending |
-| top testbench on the routed netlists | all runs pass | 12 of 12 | R13a netlists | met |
-| four-state simulation, scan shift, switch run, equivalence | pass | both levels pass | R13a, own checks | met |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R13 floorplan report | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable | R14 `make signoff`, commit b4dfdf9 | **met** |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R14 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R14 sign-off | met |
+| partition static IR drop | 0.6% | 0.35% | R14 sign-off | met |
+| partition power | (estimate) | 49.7 mW | R14 sign-off | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R14 sign-off | met |
+| partition DRC, LVS | clean | pass | R14 sign-off | met |
+| top sign-off | SIGNOFF PASS | still running at the end of the session (routing check) | R14 `make signoff` | **open** |
+| top setup, every mode and corner (extracted) | slack >= 0 | +8.0 ps at SS (func_a, func_b), +125.3 ps shift SS | R14 sign-off timing reports | met |
+| top hold, every mode and corner | slack >= 0 | +8.1 ps func_a/func_b FF, +0.3 ps shift FF | R14 sign-off timing reports | met |
+| top timing in the flow (extracted) | slack >= 0 | setup +1.8 ps (SS), hold +10.1 ps (FF), 0 router violations; 61,638 cells, 10,311.6 um2, 17.8% SLVT | R14 final report | met in the flow |
+| top port skew | at most 5% of the period (33.9 ps) | core_clk +20.4 ps SS, +15.8 ps FF (flow's extraction); sign-off's figure not yet reported | R14 ECO report | met in the flow |
+| top static IR drop | 1.4% | 0.86% VDD, 0.73% VSS (R13a); R14 not yet reported | R13a sign-off | open for R14 |
+| top DRC | clean | R13b passes (3 of 3); R14 not yet reported | R13b subset | open for R14 |
+| top routing check | no router markers | R13b passes (5 of 5); R14's logs hold 145 markers in four of five strips, verdict not yet reported | R14 sign-off, running | **open** |
+| flat timing of the whole hierarchy | slack >= 0 | 15 of 16 pass: setup +8.0 ps SS, hold +8.1 ps FF in func_a and func_b; shift FF hold **-0.6 ps** | R14, own check | **missed**, signoff/pending |
+| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | every session that ended passes (core_clk insertion 547.5 ps of 640 at SS, skew across 54.6 ps of 120, SLVT 17.8% top and 8.2% all); the FF and shift sessions of the clock checks were still running | R14, own checks | met where run |
+| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R14, own checks | met |
+| reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
+| release 1.0 | `signoff run --release` on both levels | not run | - | **open** |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R14 floorplan report | met |
 | lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
+
+Open: the release runs (`signoff run --release`) of both levels have not run, so there is no release
+1.0 yet. Two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
+mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
+the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
+top never sends then. The top's clock trunks to the partition pins take up to 286.5 ps at SS
+(`scan_clk`) against the 270 ps share of the clock plan, within the 640 ps insertion budget. The
+chip integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
