@@ -116,10 +116,11 @@ the flow's own check of the routed database did not report::
     tile17:   MARKERS 15      tile17-1: MARKERS 29      tile17-2: MARKERS 66      tile17-3: MARKERS 35
     48 on M2, 46 on M3, 44 on M5, 7 on M6; end-of-line keep-out and spacing, metal spacing, corner spacing
 
-R13b's routing check passed with no marker. Unlike R13b, R14's ECO stage ran a timing repair on the routed
-wires (it inserted one hold buffer) before its last extraction and write. Whether the markers come from
-that, from the way the database is written, or from the router itself is not established, and the
-check's verdict had not been reported.
+R13b's routing check passed with no marker. The wires of eleven of the marked nets are the same in the
+routed, ECO and final databases (length and shape count), so the ECO stage did not make them. The
+router's own ``check_drc`` over the box from 95 to 130 um by 85 to 100 um, which holds the markers on
+``net17766``, gives no marker on the final database and none on the final DEF read into a fresh session.
+Where the markers come from is therefore not established, and the check's verdict had not been reported.
 
 The project's own checks of ``make signoff`` take about ten minutes a timer session at the top, 21 flat
 sessions in series. To finish within the session they were also run from the same clone, side by side,
