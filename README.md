@@ -58,7 +58,7 @@ beside the top's sign-off.
 | top DRC | clean | R13b passes (3 of 3); R14 not yet reported | R13b subset | open for R14 |
 | top routing check | no router markers | R13b passes (5 of 5); R14's logs hold 145 markers in four of five strips, verdict not yet reported | R14 sign-off, running | **open** |
 | flat timing of the whole hierarchy | slack >= 0 | 15 of 16 pass: setup +8.0 ps SS, hold +8.1 ps FF in func_a and func_b; shift FF hold **-0.6 ps** | R14, own check | **missed**, signoff/pending |
-| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | every session that ended passes (insertion 32 of 32, scan_clk 624.1 ps of 640 at SS; skew across 54.6 ps of 120; SLVT 17.8% top and 8.2% all); the last sessions of the skew and pulse-width checks were still running | R14, own checks | met where run |
+| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.1 ps of 640 at SS), skew 64 of 64 (core_clk across 54.6 ps of 120), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R14, own checks | met |
 | four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R14, own checks | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
 | release 1.0 | `signoff run --release` on both levels | not run | - | **open** |
@@ -85,7 +85,7 @@ It runs, three jobs at a time: the lock, design and bench checks of both levels,
 coverage; the flow of both levels through detailed routing and the ECO stage to GDS, with their route
 checks, every layout stage on 8 threads; the floorplan and scan check of both levels; equivalence of each
 level's final netlist with the RTL; the early sign-off on each placed DEF; and each of the project's own
-checks on its bad cases. On a clean clone of commit 51e0982 with an empty HOME it passed in 44 minutes,
+checks on its bad cases. On a clean clone of commit 4fd40da with an empty HOME it passed in 39 minutes,
 beside other runs on the same machine, against the 30 minutes aimed at; the top's flow is most of it.
 
 | target | what it does |
