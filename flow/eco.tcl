@@ -14,6 +14,17 @@ if {[info exists ::env(PNR_THREADS)]} {
   set_thread_count $::env(PNR_THREADS)
 }
 
+# Hold uncertainty of the ECO's own at named clock pins, by mode: {mode pins value ...}, in place of the
+# clock's own there. A level sets it where the flow's extraction reads a clock's wires to those pins
+# faster than sign-off's extraction of the same wires, with the measured gap in its settings.
+if {[info exists eco_pin_hold_uncertainty]} {
+  foreach {mode pattern value} $eco_pin_hold_uncertainty {
+    set_mode $mode
+    set_clock_uncertainty -hold $value [get_pins $pattern]
+  }
+  set_mode flow
+}
+
 # timing on the routed wires
 set rules $platform/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules

@@ -188,6 +188,13 @@ set port_skew_max_sinks 16
 set eco_rounds 3
 set eco_setup_margin 0
 set eco_hold_margin 10
+# On the routed R14 top, sign-off's extraction has scan_clk reach the four partitions' pins 30 to 34 ps
+# later at FF than the flow's extraction does, and the top's registers about 21 ps later, so hold at
+# the partitions' pins in shift read 4 to 16.5 ps worse in sign-off (worst +0.3 ps, u_lane1/exp_data[26],
+# where the flow read +12.6 ps). Timed with sign-off's parasitics, the flow's own timer gives sign-off's
+# slack to 0.1 ps: the gap is the extraction's. In shift the ECO stage therefore times the partitions'
+# scan_clk pins with the clock's 8 ps of hold uncertainty and the largest gap measured, 16.5 ps.
+set eco_pin_hold_uncertainty {shift u_lane*/scan_clk 24.5}
 
 # fill
 # each flavour has its own fillers, which continue its implant beside the cells
