@@ -28,9 +28,9 @@ pulse_width_corners := SS FF
 
 .PHONY: checks test-checks checks-placed checks-placed-netlists $(addprefix check-,$(FLAT_CHECKS) slvt outline)
 
-# The flat checks take about ten minutes a session at the top, 21 sessions in all, so they run side by
-# side, each check's sessions one after the other.
-CHECK_JOBS ?= 4
+# A flat session takes about seven minutes and 3.8 GB at the top (R14, shift at FF), 21 sessions in
+# all: each session is a target of its own, so that they run side by side, CHECK_JOBS at a time.
+CHECK_JOBS ?= 6
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -41,21 +41,36 @@ checks:
 	  echo "checks: $$(grep -c '^PASS' $(CHECKS_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS_DIR)/summary.txt) failed"; \
 	  exit $$status
 
-# $(call flat_check,NAME): one timer session for each mode and corner, all run before the verdict
+# $(call flat_session,NAME,MODE,CORNER): one timer session, whose lines and exit status are kept for the
+# check's verdict; the session itself always ends well, so that make starts every other session.
+define flat_session
+.PHONY: check-$(1)-$(2)-$(3)
+check-$(1)-$(2)-$(3):
+	@mkdir -p $(CHECKS_DIR)/logs $(CHECKS_DIR)/sessions
+	@log=$(CHECKS_DIR)/logs/$(1)_$(2)_$(3).log; out=$(CHECKS_DIR)/sessions/$(1)_$(2)_$(3); rm -f $$$$out.txt $$$$out.status; \
+	MODE=$(2) CORNER=$(3) PLATFORM_DIR=$(CHECK_PLATFORM) OUT_DIR=$(CHECKS_DIR)/reports \
+	  TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ESTIMATE=$(CHECK_ESTIMATE) \
+	  TOP_SPEF=$(TOP_PARASITICS)/$(3).spef LANE_SPEF=$(LANE_PARASITICS)/$(3).spef \
+	  $(CHECK_STA) -threads $(CHECK_THREADS) -no_splash -exit checks/$(1).tcl > $$$$log 2>&1; result=$$$$?; \
+	grep -E '^(PASS|FAIL) ' $$$$log > $$$$out.txt; \
+	if [ $$$$result -ne 0 ] && ! grep -q '^FAIL ' $$$$log; then \
+	  echo "FAIL $(1) $(2) $(3) stopped with exit $$$$result, see $$$$log" >> $$$$out.txt; fi; \
+	echo $$$$result > $$$$out.status; cat $$$$out.txt
+endef
+
+# $(call flat_check,NAME): the verdict of a check's sessions, one for each mode and corner; a session
+# that left no status fails the check
 define flat_check
-check-$(1):
-	@mkdir -p $(CHECKS_DIR)/logs
+$(1)_sessions := $(foreach mode,$(CHECK_MODES),$(foreach corner,$($(1)_corners),$(mode)_$(corner)))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$($(1)_corners),$(eval $(call flat_session,$(1),$(mode),$(corner)))))
+check-$(1): $(foreach mode,$(CHECK_MODES),$(foreach corner,$($(1)_corners),check-$(1)-$(mode)-$(corner)))
 	@status=0; : > $(CHECKS_DIR)/$(1).txt; \
-	for mode in $(CHECK_MODES); do for corner in $($(1)_corners); do \
-	  log=$(CHECKS_DIR)/logs/$(1)_$$$${mode}_$$$${corner}.log; \
-	  MODE=$$$$mode CORNER=$$$$corner PLATFORM_DIR=$(CHECK_PLATFORM) OUT_DIR=$(CHECKS_DIR)/reports \
-	    TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) ESTIMATE=$(CHECK_ESTIMATE) \
-	    TOP_SPEF=$(TOP_PARASITICS)/$$$$corner.spef LANE_SPEF=$(LANE_PARASITICS)/$$$$corner.spef \
-	    $(CHECK_STA) -threads $(CHECK_THREADS) -no_splash -exit checks/$(1).tcl > $$$$log 2>&1; result=$$$$?; \
-	  grep -E '^(PASS|FAIL) ' $$$$log | tee -a $(CHECKS_DIR)/$(1).txt; \
-	  if [ $$$$result -ne 0 ]; then status=1; grep -q '^FAIL ' $$$$log || \
-	    echo "FAIL $(1) $$$$mode $$$$corner stopped with exit $$$$result, see $$$$log" | tee -a $(CHECKS_DIR)/$(1).txt; fi; \
-	done; done; exit $$$$status
+	for session in $$($(1)_sessions); do \
+	  out=$(CHECKS_DIR)/sessions/$(1)_$$$$session; \
+	  if [ -f $$$$out.status ] && [ -f $$$$out.txt ]; then cat $$$$out.txt >> $(CHECKS_DIR)/$(1).txt; \
+	    [ "$$$$(cat $$$$out.status)" = 0 ] || status=1; \
+	  else echo "FAIL $(1) $$$$session left no result" >> $(CHECKS_DIR)/$(1).txt; status=1; fi; \
+	done; exit $$$$status
 endef
 $(foreach check,$(FLAT_CHECKS),$(eval $(call flat_check,$(check))))
 

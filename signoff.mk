@@ -43,15 +43,8 @@ signoff:
 	@$(call signoff_step,signoff-sfd_lane,$(SIGNOFF) run signoff/sfd_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_sfd_lane,sfd_lane-final)
 	@$(call signoff_step,signoff-pewee_sfd,$(SIGNOFF) run signoff/pewee_sfd.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full_pewee_sfd,pewee_sfd-final)
 
-# the project's own checks
-	+@$(call signoff_step,checks,$(SIGNOFF_MAKE) checks,pewee_sfd-final)
-	+@$(call signoff_step,xcheck-sfd_lane,$(SIGNOFF_MAKE) xcheck-sfd_lane,sfd_lane-final)
-	+@$(call signoff_step,xcheck-pewee_sfd,$(SIGNOFF_MAKE) xcheck-pewee_sfd,pewee_sfd-final)
-	+@$(call signoff_step,scan-shift-sfd_lane,$(SIGNOFF_MAKE) scan-shift-sfd_lane,sfd_lane-final)
-	+@$(call signoff_step,scan-shift-pewee_sfd,$(SIGNOFF_MAKE) scan-shift-pewee_sfd,pewee_sfd-final)
-	+@$(call signoff_step,switch-netlist,$(SIGNOFF_MAKE) switch-netlist,pewee_sfd-final)
-	+@$(call signoff_step,equiv-sfd_lane,$(SIGNOFF_MAKE) equiv-sfd_lane,sfd_lane-final)
-	+@$(call signoff_step,equiv-pewee_sfd,$(SIGNOFF_MAKE) equiv-pewee_sfd,pewee_sfd-final)
+# the project's own checks, side by side
+	+@$(SIGNOFF_MAKE) --no-print-directory -k -j $(OWN_JOBS) $(addprefix own-,$(OWN_STEPS)) || true
 
 	@echo; cat $(SIGNOFF_SUMMARY)
 	@if cat $(SIGNOFF_LOGS)/*.status | grep -qv '^0$$'; then \
@@ -59,3 +52,13 @@ signoff:
 	  exit 1; \
 	fi
 	@echo "SIGNED OFF: both levels give SIGNOFF PASS and the project's checks pass" | tee -a $(SIGNOFF_SUMMARY)
+
+# The project's own checks run side by side once both sign-offs have ended, each step with its own
+# log and status: the flat checks' 21 timer sessions, CHECK_JOBS at a time, beside the simulations and
+# the equivalence runs. In series they took over an hour at the top.
+OWN_STEPS := checks xcheck-sfd_lane xcheck-pewee_sfd scan-shift-sfd_lane scan-shift-pewee_sfd switch-netlist \
+             equiv-sfd_lane equiv-pewee_sfd
+OWN_JOBS ?= 4
+.PHONY: $(addprefix own-,$(OWN_STEPS))
+$(addprefix own-,$(OWN_STEPS)): own-%:
+	+@$(call signoff_step,$*,$(SIGNOFF_MAKE) $*,pewee_sfd-final)
