@@ -65,9 +65,11 @@ def check_gds(args):
         return verdict(False, head, f"{args.figures} does not exist, so the GDS that sign-off read is unknown")
     with open(args.figures) as channel:
         inputs = json.load(channel).get("inputs", {})
-    read = {name: digest for name, digest in inputs.items() if name.endswith(".gds")}
+    # A top's sign-off also reads each hardened block's GDS: the level's own is the one in its folder.
+    read = {name: digest for name, digest in inputs.items()
+            if name.endswith(".gds") and os.path.basename(os.path.dirname(name)) == args.level}
     if len(read) != 1:
-        return verdict(False, head, f"{args.figures} lists {len(read)} GDS inputs, not one")
+        return verdict(False, head, f"{args.figures} lists {len(read)} GDS inputs of {args.level}, not one")
     name, digest = next(iter(read.items()))
     if not os.path.exists(args.gds):
         return verdict(False, head, f"{args.gds} does not exist")
