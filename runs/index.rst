@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
 5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
-estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires.
+estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires;
+those of R14 and R15 come from sign-off.
 
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
 Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
@@ -33,4 +34,6 @@ R13b 51e0982    pewee_sfd GDS              +1.0 ps      0            +0.3 ps   0
 R14  b4dfdf9    sfd_lane  sign-off PASS    +78.1 ps     0            +9.8 ps   0        0     5,002               r14_signoff.rst
 R14  b4dfdf9    pewee_sfd sign-off, not    +8.0 ps      0            +0.3 ps   0        -     10,312              r14_signoff.rst
                           ended
+R15  60a6bc9    sfd_lane  sign-off PASS    +78.1 ps     0            +9.8 ps   0        0     5,002               r15_signoff.rst
+R15  60a6bc9    pewee_sfd sign-off PASS    +8.0 ps      0            +8.1 ps   0        0     10,332              r15_signoff.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

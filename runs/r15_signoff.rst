@@ -64,3 +64,77 @@ and repairs to its 10 ps hold margin as before (``eco_pin_hold_uncertainty`` in 
 Only the ECO's session carries it; the constraints that sign-off and the hand-off read are unchanged.
 A session of the flow with the pin uncertainty set gave the R14 path +0.6 ps (from +12.6 ps), so the
 value replaces the clock's uncertainty at those pins rather than adding to it.
+
+The routed top
+--------------
+
+The flow's stages up to detailed routing gave R14's databases again (the clock tree and routed
+databases are the same files). The ECO stage then found 233 endpoints under its margins with the pin
+uncertainty and, in three rounds, inserted 298 hold buffers:
+
+========================================= ================ ================
+Figure (flow, extracted)                  R14              R15
+========================================= ================ ================
+setup, SS                                 +1.8 ps          +1.9 ps
+hold, FF (the ECO's session)              +10.1 ps         +10.1 ps, pin uncertainty included
+hold buffers of the ECO stage             37               298
+router violations                         0                0
+cells                                     61,638           61,899
+cell area                                 10,311.6 um2     10,332.1 um2
+SLVT share                                17.8%            17.8%
+========================================= ================ ================
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_CORES=12 CHECK_THREADS=2 SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+60a6bc9 from 02:20 UTC, with the layout databases that the flow had built (the same stage hashes; only
+synthesis ran again, to the same netlists). There is no ``../shared`` in the clone, so ``lock`` is not
+applicable there; ``signoff lock`` in the repository passes. Sign-off's figures went to runs/signoff.csv.
+
+The partition, 16 minutes::
+
+    SIGNOFF PASS sfd_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    setup +78.1 ps (SS), hold +9.8 ps (FF), IR 0.35%, 49.7 mW, mutants 90% and 95%, lines 99.6%
+
+The top, 3 hours 6 minutes (02:37 to 05:43 UTC)::
+
+    SIGNOFF PASS pewee_sfd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    setup  func_a, func_b SS +8.0 ps   TT +112.5 ps   FF +163.8 ps   shift SS +125.3 ps   FF +329.9 ps
+    hold   func_a, func_b FF +8.1 ps   TT +17.5 ps    SS +23.8 ps    shift FF +8.1 ps     TT +17.5 ps
+    hold   partition pins, shift FF: worst +13.1 ps (u_lane1/exp_data[13]; R14 +0.3 ps)
+    port skew of core_clk 19.8 ps SS, 16.6 ps TT, 15.4 ps FF (at most 33.9 ps); clock slew 44.4 ps TT
+    IR drop 0.98% VDD, 0.99% VSS (at most 1.4%), from the 76 and 77 M7 pin shapes
+    power 315.8 mW (workload, func_a, TT; estimate: typical-only memory views)
+    routing 5 of 5, drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, crossings 14 of 14
+    mutants 86.7% and 100%, lines 99.5%, branches 98.0%
+
+The exceptions check passes and notes that the hold false path to the partitions' configuration and
+interrupt acknowledge pins (constraints/pewee_sfd/partition_pins.sdc, line 10) lies inside one clock in
+shift, where ``scan_clk`` clocks both ends, and needs the project's proof or assertion. In shift the
+ends of those paths in the partition are either synchronizer stages, which are in no chain, or scan
+flops, which take their scan input while ``scan_en`` is 1, so nothing that such a path brings in during
+shift is shifted out. That is an argument from the structure, not a proof, and no assertion or script
+checks it yet. It is listed in signoff/pending.
+
+The project's own checks ran in make signoff after both sign-offs, side by side. They had also been run
+from the same clone while the top's sign-off went on (``make checks CHECKS_DIR=build/checks_preview``,
+the simulations into their own folder), on the same netlists and parasitics::
+
+    flat_timing      12 of 12 pass: setup +8.0 ps SS (func_a, func_b), hold +8.1 ps FF in every mode,
+                     shift FF hold +8.1 ps (R14 -0.6 ps)
+    clock_insertion  32 of 32 pass (core_clk 548.0 ps, scan_clk 624.2 ps of 640 at SS, 310.8 ps of it
+                     inside u_lane1, of 370)
+    clock_skew       64 of 64 pass (scan_clk across 113.7 ps of 120 in shift at SS, core_clk 55.1 ps)
+    pulse_width      132 of 132 pass
+    slvt, outline    pass (top 17.8%, partition 3.4%, all 8.2%; partition utilization 61.1%, channels 8.37 um)
+    xcheck, scan shift (both levels), switch run on the routed netlists, equivalence (both levels): pass
+
+Hand-off
+--------
+
+``make check-handoff-sfd_lane`` on the partition's sign-off files: 46 of 46 pass, every slack equal to
+sign-off's (0.0 ps). The top's views were built by ``make pewee_sfd-views`` and its hand-off by ``make
+handoff-pewee_sfd``; its first loading check failed at once, since the check took the top's report to
+name one GDS where a top's sign-off also reads each hardened block's (fixed, commit e0d607b, with a new
+case).

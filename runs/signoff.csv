@@ -1,18 +1,18 @@
 name,figure,value
 pewee_sfd,bench_lane_rate_pct,100
-pewee_sfd,cell_area_um2,10488.9
+pewee_sfd,cell_area_um2,10332.1
 pewee_sfd,core_area_um2,127040
 pewee_sfd,die_area_um2,131220
-pewee_sfd,excepted_endpoints,6142
+pewee_sfd,excepted_endpoints,1878
 pewee_sfd,exceptions,34
-pewee_sfd,hold_slack_ns,-0.242303
-pewee_sfd,max_delays_ns,16.6779
+pewee_sfd,hold_slack_ns,0.008098
+pewee_sfd,max_delays_ns,11.9558
 pewee_sfd,period_ns,0.6779
-pewee_sfd,power_mw,315.133
-pewee_sfd,setup_slack_ns,-2.48369
-pewee_sfd,synth_cells,32010
-pewee_sfd,timed_endpoints,68101
-pewee_sfd,wire_length_um,1.50354e+06
+pewee_sfd,power_mw,315.754
+pewee_sfd,setup_slack_ns,0.007984
+pewee_sfd,synth_cells,31910
+pewee_sfd,timed_endpoints,68021
+pewee_sfd,wire_length_um,1.51785e+06
 sfd_lane,cell_area_um2,5002.49
 sfd_lane,core_area_um2,9429.21
 sfd_lane,die_area_um2,10475.9
