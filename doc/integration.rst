@@ -8,9 +8,11 @@ stream on its south edge, and clocks, resets, APB and scan on its west edge. Fun
 are given in the specification (Pewee-SFD specification) and the interface description (Pewee-SFD
 interface). This manual gives what the chip needs to place, supply, clock, reset and test the block.
 
-The block is not signed off. Its layout is that of run R14 (top) with the partition of run R13, and the
-sign-off of R14 has not finished. Figures that rest on the memories' typical-only timing views or on power
-estimates are estimates (section Estimates and open items).
+Both levels give SIGNOFF PASS in one whole sign-off of run R15 (commit 60a6bc9): the top of R15 with
+the partition of run R13, whose layout R14 and R15 kept. The release runs have not been made, and one
+item is open (section Estimates and open items). R15's floorplan, clock trees and routing up to the ECO
+stage are R14's, so figures of the floorplan and the trees that name R14 hold for R15. Figures that rest
+on the memories' typical-only timing views or on power estimates are estimates.
 
 Outline
 -------
@@ -25,7 +27,8 @@ Level                   Outline                            Core                 
 The block is a rectangle of 5:1 with its origin at the lower left corner. The block uses M1 to M7, so M8
 and the layers above it are free over the block and carry the chip's connection to its supply pins. The
 block's own LEF and Liberty views are built by ``make pewee_sfd-views`` and collected for the chip with the
-rest of the hand-off by ``make handoff``. They have not been built for R14.
+rest of the hand-off by ``make handoff``. Both levels' views were built from R15's routed databases, and
+the loading check of the hand-off is given in section Estimates and open items.
 
 Inside the block the partitions stand in lane order along the north edge and the memories stand flush
 with the south core edge in facing pairs. Positions are lower left corners in the block's coordinates,
@@ -142,9 +145,9 @@ from the M7 straps, held at the supply along their length, so each strap needs i
 spacing of the chip's straps and vias over the block is the chip's to choose.
 
 The specification sizes the grid for about 450 mA on each rail (315 mW, run R12: 50 mW a partition,
-3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R13a
-is 116.8 mW for the block, and that of run R13 49.7 mW for one partition. The chip budgets its supply for
-the larger figure, four times over.
+3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R15
+is 315.8 mW for the block on the workload run at TT, the four partitions counted with 49.7 mW each and
+the memories with their stated power. The chip budgets its supply for that figure, four times over.
 
 The static drop is shared between the levels, because their drops add (Pewee-SFD specification,
 section Power grid):
@@ -152,9 +155,9 @@ section Power grid):
 ============================= ============ =============== =============== ===========================
 Share                         Limit        VDD             VSS             Run
 ============================= ============ =============== =============== ===========================
-inside a partition            0.6%         0.32%           0.35%           R13 sign-off
-top, from the M7 pins         1.4%         0.86%           0.73%           R13a sign-off
-whole block (sum)             2.0%         1.18%           1.08%           sum of the two rows
+inside a partition            0.6%         0.32%           0.35%           R15 sign-off
+top, from the M7 pins         1.4%         0.98%           0.99%           R15 sign-off
+whole block (sum)             2.0%         1.30%           1.34%           sum of the two rows
 ============================= ============ =============== =============== ===========================
 
 The block's 2% starts at its M7 pins. What the chip's own grid drops from its bumps to those pins is the
@@ -189,8 +192,12 @@ Insertion delay
 The figures below are the earliest and latest arrival of the rising edge at any register or memory
 clock pin, from the block's clock pin, for the chip's clock balancing. They come from the flow's
 extraction of run R14, read by the timer with the kit's Liberty of each corner and the partition's
-timing views of run R13, without on-chip variation. func_a and func_b give the same figures. They will
-be replaced from the sign-off run, and they are estimates, since the memories' views are typical only.
+timing views of run R13, without on-chip variation. func_a and func_b give the same figures. They are
+estimates, since the memories' views are typical only, and the flow's extraction reads the long clock
+trunks faster than sign-off's: with sign-off's parasitics ``scan_clk`` reaches the partitions' pins 30 to
+34 ps later at FF (run R15 record). The project's clock insertion check, on sign-off's parasitics of R15,
+gives ``scan_clk`` 624.2 ps at SS from the block pin to the latest register (310.8 ps of it inside a
+partition) and ``core_clk`` 548.0 ps, against the 640 ps budget.
 
 =============== ======== ================= ================= =================
 Clock           Mode     SS (ps)           TT (ps)           FF (ps)
@@ -370,8 +377,8 @@ inputs because it reaches the load enable of the 129-bit output register through
 sign-off limits the spread of the clock at the registers of the ``core_clk`` ports to 5% of the period
 about the mean (33.9 ps). The ECO stage moves a port register that lies more than 24 ps from the mean at
 SS to a nearer leaf of the tree (Pewee-SFD specification, section Insertion delay and skew budgets). With
-the flow's extraction of R14 the farthest of the 667 port registers lies +20.4 ps from the mean at SS and
-+15.8 ps at FF. These are the flow's figures, and sign-off's of R14 are not known yet. The protocols of
+sign-off's parasitics of R15 the farthest of the 667 port registers lies 19.8 ps from the mean at SS,
+16.6 ps at TT and 15.4 ps at FF. The protocols of
 both streams are given in the interface description (Pewee-SFD interface, sections Pattern stream and
 Fail stream).
 
@@ -423,8 +430,7 @@ and sample no chain end, so they time no path to ``scan_out``. Shift takes every
 held low. The chip must hold these pins so, because a pin that floats or toggles drives paths that the
 block's constraints do not time. ``scan_en`` gets a buffer tree inside the block.
 
-Scan shift through every chain passed on the routed netlists of run R13a. Scan shift through the top's
-chains of R14 has no result yet.
+Scan shift through every chain passed on the routed netlists of run R15, both levels.
 
 Estimates and open items
 ------------------------
@@ -432,23 +438,22 @@ Estimates and open items
 ============================================ ======== ==================================================
 Figure                                       Run      Basis
 ============================================ ======== ==================================================
-outline, pins, supply straps, chains         R14,     final DEF, LEF view and flow reports
-                                             R13
+outline, pins, supply straps, chains         R14,     final DEF, LEF view and flow reports (R15 kept
+                                             R13      R14's floorplan and trees)
 insertion delay and mean register arrival    R14      the flow's extraction and the partition views of
                                                       R13, without variation, estimate (typical-only
-                                                      memory views)
-static drop                                  R13,     sign-off, estimate (estimated power)
-                                             R13a
-power                                        R12,     estimates
-                                             R13,
-                                             R13a
-timing in the flow                           R14      setup +1.8 ps (SS), hold +10.1 ps (FF), no router
-                                                      violations, final report on extracted wires, the
-                                                      memories' delays are typical with 10% either way
-port skew of ``core_clk``                    R14      +20.4 ps (SS), +15.8 ps (FF), the ECO stage's
-                                                      report on the flow's extraction
-flat timing of the whole hierarchy           R14      worst setup +2.0 ps (SS, func_a), the flow's
-                                                      extraction
+                                                      memory views); sign-off's parasitics read the
+                                                      trunks later (section Insertion delay)
+static drop                                  R15      sign-off, estimate (estimated power)
+power                                        R15      sign-off, estimate
+timing                                       R15      sign-off: setup +8.0 ps (SS), hold +8.1 ps (FF),
+                                                      every mode; the memories' delays are typical with
+                                                      10% either way
+port skew of ``core_clk``                    R15      sign-off: 19.8 ps (SS) of 33.9 ps
+flat timing of the whole hierarchy           R15      the project's check on sign-off's netlists and
+                                                      parasitics: setup +8.0 ps (SS), hold +8.1 ps (FF)
+hand-off loading                             R15      partition 46 of 46 within 0.0 ps of sign-off;
+                                                      top 46 of 46 within 0.1 ps
 first access after ``presetn``               RTL of   four-state simulator, seeds 1 and 2
                                              82ae462
 first access after the lane and core resets  RTL of   four-state simulator, seeds 1 and 2, and the
@@ -458,16 +463,11 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The sign-off of R14 is running, and its figures are not known yet. The figures of R13a come from
-  sign-off subsets on an earlier layout, which has the same floorplan and grid settings and another
-  placement.
-- Flat timing of the whole hierarchy and the port skew of ``core_clk`` are met on the flow's extraction
-  of R14, and sign-off's figures for them are not known yet. The configuration paths into the partitions,
-  which missed by 17.5 ps on R13b, are now bounded at the top to the partition pin by the lane period less
-  250 ps (Pewee-SFD specification, section Configuration and interrupt crossings), and the path that
-  missed gives +181.1 ps on R14.
-- The block's own LEF and Liberty views have not been built for R14.
-- The top testbench and scan shift have no results yet on the routed netlists of R14.
+- The release runs of the sign-off (``signoff run --release``) have not been made, so the block has no
+  release yet.
+- The hold false path to the partitions' configuration and interrupt acknowledge pins lies inside
+  ``scan_clk`` in shift. Its ends are synchronizer stages outside every chain or scan flops that take
+  their scan input in shift, which is argued from the structure and not yet proved or asserted.
 - The first lane access after ``lane_rst_n`` misses the specification (section Resets). The rule given
   there stands in for it.
 - The SerDes words in the first ``rx_wclkN`` cycle after ``lane_rst_n`` are not tested, since the

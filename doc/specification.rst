@@ -396,6 +396,9 @@ constraints, 39 pattern input registers whose leaves were up to 37.6 ps late).
 
 The longest trunk branch is about 830 um. SLVT BUFx12f repeaters about every 150 um cost about 260 ps
 there, against 35 to 38 ps per 100 um in LVT. The 270 + 370 ps split leaves about 10 ps of the 640 ps.
+As built (run R15, the project's clock insertion check on sign-off's parasitics at SS), ``scan_clk`` takes
+624.2 ps to its latest register, 310.8 ps of it inside the partition, so its trunk takes about 313 ps,
+more than its 270 ps share; ``core_clk`` takes 548.0 ps. The 640 ps budget binds, and both meet it.
 
 Resets
 ------

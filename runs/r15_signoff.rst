@@ -117,7 +117,12 @@ flops, which take their scan input while ``scan_en`` is 1, so nothing that such 
 shift is shifted out. That is an argument from the structure, not a proof, and no assertion or script
 checks it yet. It is listed in signoff/pending.
 
-The project's own checks ran in make signoff after both sign-offs, side by side. They had also been run
+The project's own checks ran in make signoff after both sign-offs, side by side, in 34 minutes (05:43 to
+06:17 UTC; 247 check lines pass and none fails, the same lines as the run below), and make signoff ended::
+
+    SIGNED OFF: both levels give SIGNOFF PASS and the project's checks pass
+
+They had also been run
 from the same clone while the top's sign-off went on (``make checks CHECKS_DIR=build/checks_preview``,
 the simulations into their own folder), on the same netlists and parasitics::
 
@@ -137,4 +142,8 @@ Hand-off
 sign-off's (0.0 ps). The top's views were built by ``make pewee_sfd-views`` and its hand-off by ``make
 handoff-pewee_sfd``; its first loading check failed at once, since the check took the top's report to
 name one GDS where a top's sign-off also reads each hardened block's (fixed, commit e0d607b, with a new
-case).
+case). Run again from the repository on the clean clone's build folder (``make
+check-handoff-pewee_sfd BUILD=...``), the top gives 46 of 46: the GDS equals the one that sign-off read,
+and in every mode and corner the hand-off netlist, SPEF and written constraints load with no new warning
+and give sign-off's worst setup and hold within 0.1 ps (every end within 0.0 ps of the source
+constraints' session).

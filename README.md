@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R14: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R15: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
 The routed partition of run R13 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
@@ -19,59 +19,62 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. On commit b4dfdf9 (run R14) the partition gives **SIGNOFF PASS** in
-the whole `make signoff`. The top's whole sign-off was still running at the end of this session, in its
-routing check, whose logs so far hold 145 router markers in four strips of the die (M2, M3, M5 and M6,
-on many nets), where R13b's routing check passed and the flow's own check of R14 reads none; its cause
-is not established yet. Every timing session of the top's sign-off had ended and met setup and hold in
-every mode and corner, the thinnest being hold in shift at FF, +0.3 ps. The project's own flat timing check misses that same path by
-0.6 ps (shift, FF hold, `u_xbar.exp_data[154]` to `u_lane1/u_exp_fifo.write_data[26]`), where the flow's
-final report read the top's hold at FF as +10.1 ps; this is listed in signoff/pending, and its cause is
-not established yet.
+Both levels give **SIGNOFF PASS** in one whole `make signoff` of commit 60a6bc9 (run R15), on a clean
+clone: the partition in 16 minutes and the top in 3 hours 6 minutes, with every timing session met
+(top setup +8.0 ps at SS, hold +8.1 ps at FF in every mode), IR drop 0.99% of 1.4%, port skew 19.8 ps of
+33.9 ps, routing, DRC and LVS passing. Every one of the project's own checks passed in the same run
+(flat timing 12 of 12, 247 check lines, simulations, scan shift and equivalence of both levels), and it
+ended with "SIGNED OFF" at 06:17 UTC, 4 hours in all. The release runs (`signoff run --release`) have
+not run yet, so there is no release 1.0. One item is open in signoff/pending: the hold false path to the
+partitions' configuration pins lies inside `scan_clk` in shift, and the project has an argument from the
+structure for it but no proof or assertion yet.
 
-Run R14 (commit b4dfdf9) closed the two misses of R13 at their cause. The top now bounds the `pclk`
-configuration paths to each partition pin by the lane period less the partition's 250 ps lane clock
-latency, which the view's setup arcs leave out (flat timing had missed by 17.5 ps where the view met
-by 179 ps). The ECO stage moves port registers that the routed clock tree leaves more than 24 ps from
-`core_clk`'s mean arrival to a leaf near it, and repairs whenever a scene misses its margin (hold 10 ps at
-the top). A first-cycle APB access after `presetn`, which hung the bus, is fixed in the RTL. The whole
-`make signoff` ran on a clean clone of commit b4dfdf9, with the layout databases that its flow had built
-(the same stage hashes). Figures that rest on the memories' typical-only views are estimates. CI
-(`.ci/run`) passed on a clean clone of commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at),
-beside the top's sign-off.
+Run R15 (commit 60a6bc9) rebuilt the top with one change to the ECO stage. On R14, sign-off read hold in
+shift at FF as +0.3 ps where the flow had +10.1 ps; timed with sign-off's parasitics, the flow's own timer
+gives sign-off's slack to 0.1 ps, so the gap is the extraction's: sign-off's parasitics bring `scan_clk`
+to the partitions' pins 30 to 34 ps later at FF, and the top's registers about 21 ps later. The ECO stage
+now times the partitions' `scan_clk` pins in shift with 24.5 ps of hold uncertainty (the clock's 8 ps and
+the largest gap measured), in its own session only, and inserted 298 hold buffers. Run alone on R14, the
+routing check that had logged markers passed (5 of 5). The record is runs/r15_signoff.rst. Figures that
+rest on the memories' typical-only views are estimates. CI (`.ci/run`) last passed on a clean clone of
+commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable | R14 `make signoff`, commit b4dfdf9 | **met** |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R14 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R14 sign-off | met |
-| partition static IR drop | 0.6% | 0.35% | R14 sign-off | met |
-| partition power | (estimate) | 49.7 mW | R14 sign-off | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R14 sign-off | met |
-| partition DRC, LVS | clean | pass | R14 sign-off | met |
-| top sign-off | SIGNOFF PASS | still running at the end of the session (routing check) | R14 `make signoff` | **open** |
-| top setup, every mode and corner (extracted) | slack >= 0 | +8.0 ps at SS (func_a, func_b), +125.3 ps shift SS | R14 sign-off timing reports | met |
-| top hold, every mode and corner | slack >= 0 | +8.1 ps func_a/func_b FF, +0.3 ps shift FF | R14 sign-off timing reports | met |
-| top timing in the flow (extracted) | slack >= 0 | setup +1.8 ps (SS), hold +10.1 ps (FF), 0 router violations; 61,638 cells, 10,311.6 um2, 17.8% SLVT | R14 final report | met in the flow |
-| top port skew | at most 5% of the period (33.9 ps) | core_clk +20.4 ps SS, +15.8 ps FF (flow's extraction); sign-off's figure not yet reported | R14 ECO report | met in the flow |
-| top static IR drop | 1.4% | 0.86% VDD, 0.73% VSS (R13a); R14 not yet reported | R13a sign-off | open for R14 |
-| top DRC | clean | R13b passes (3 of 3); R14 not yet reported | R13b subset | open for R14 |
-| top routing check | no router markers | R13b passes (5 of 5); R14's logs hold 145 markers in four of five strips, verdict not yet reported | R14 sign-off, running | **open** |
-| flat timing of the whole hierarchy | slack >= 0 | 15 of 16 pass: setup +8.0 ps SS, hold +8.1 ps FF in func_a and func_b; shift FF hold **-0.6 ps** | R14, own check | **missed**, signoff/pending |
-| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.1 ps of 640 at SS), skew 64 of 64 (core_clk across 54.6 ps of 120), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R14, own checks | met |
-| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R14, own checks | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable | R15 `make signoff`, commit 60a6bc9 | **met** |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R15 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R15 sign-off | met |
+| partition static IR drop | 0.6% | 0.35% | R15 sign-off | met |
+| partition power | (estimate) | 49.7 mW | R15 sign-off | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R15 sign-off | met |
+| partition DRC, LVS | clean | pass | R15 sign-off | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | R15 `make signoff`, commit 60a6bc9 | **met** |
+| top setup, every mode and corner (extracted) | slack >= 0 | +8.0 ps at SS (func_a, func_b), +125.3 ps shift SS | R15 sign-off | met |
+| top hold, every mode and corner | slack >= 0 | +8.1 ps at FF (func_a, func_b, shift); partition pins in shift +13.1 ps (R14 +0.3 ps) | R15 sign-off | met |
+| top timing in the flow (extracted) | slack >= 0 | setup +1.9 ps (SS), hold +10.1 ps (FF, with the ECO's pin uncertainty), 0 router violations; 61,899 cells, 10,332.1 um2, 17.8% SLVT | R15 ECO and final reports | met in the flow |
+| top port skew | at most 5% of the period (33.9 ps) | core_clk 19.8 ps SS, 16.6 ps TT, 15.4 ps FF | R15 sign-off | met |
+| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R15 sign-off | met |
+| top power | (estimate) | 315.8 mW (workload, func_a, TT) | R15 sign-off | estimate |
+| top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R15 sign-off | met |
+| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 100%; 99.5% lines, 98.0% branches | R15 sign-off | met |
+| hold exceptions inside one clock | a proof or an assertion | the hold false path to the partitions' configuration pins in shift: argued from the structure only | R15 sign-off note | **open**, signoff/pending |
+| flat timing of the whole hierarchy | slack >= 0 | 12 of 12 pass: setup +8.0 ps SS (func_a, func_b), hold +8.1 ps FF (every mode) | R15, own check | met |
+| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.2 ps of 640 at SS), skew 64 of 64 (scan_clk across 113.7 ps of 120 in shift at SS, core_clk 55.1 ps), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R15, own checks | met |
+| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
+| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R15, `make check-handoff-<level>` on the clean clone's sign-off files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
 | release 1.0 | `signoff run --release` on both levels | not run | - | **open** |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R14 floorplan report | met |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R15 floorplan report | met |
 | lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
 
 Open: the release runs (`signoff run --release`) of both levels have not run, so there is no release
 1.0 yet. Two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
 mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
 the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
-top never sends then. The top's clock trunks to the partition pins take up to 286.5 ps at SS
-(`scan_clk`) against the 270 ps share of the clock plan, within the 640 ps insertion budget. The
-chip integration notes are in [doc/integration.rst](doc/integration.rst).
+top never sends then. `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
+parasitics (624.2 ps in all, 310.8 ps of it inside the partition), against the 270 ps share of the clock
+plan, within the 640 ps insertion budget. The chip integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -97,9 +100,9 @@ beside other runs on the same machine, against the 30 minutes aimed at; the top'
 | `make check-handoff` | each level, mode and corner loaded in a fresh timer session from the hand-off files alone, against sign-off's slacks (`build/handoff/load.txt`) |
 | `make <level>-check`, `make <level>-route-check` | floorplan and scan targets; router violations and slack against signoff/pending |
 | `make equiv-sfd_lane`, `make equiv-pewee_sfd` | equivalence of the final netlist with the RTL |
-| `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels |
+| `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels; each flat timer session is a target of its own, `CHECK_JOBS` (6) at a time |
 | `make sims` | four-state simulation of both levels, scan shift through every chain, the top bench's switch run on the routed netlists |
-| `make signoff` | every level from its sources to GDS, the whole sign-off of each level and all of the project's own checks, outside CI |
+| `make signoff` | every level from its sources to GDS, the whole sign-off of each level, then all of the project's own checks side by side (`OWN_JOBS`, and `CHECK_JOBS` flat timer sessions), outside CI |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files. The
 constraints source the sign-off command's SDC helper (`/opt/signoff/sdc.tcl`).
