@@ -147,3 +147,17 @@ check-handoff-pewee_sfd BUILD=...``), the top gives 46 of 46: the GDS equals the
 and in every mode and corner the hand-off netlist, SPEF and written constraints load with no new warning
 and give sign-off's worst setup and hold within 0.1 ps (every end within 0.0 ps of the source
 constraints' session).
+
+Release run of the partition
+----------------------------
+
+``signoff run signoff/sfd_lane.toml --release -j 12`` ran in the repository on commit 2e808fe, on the same
+layout files as the whole sign-off (the partition's GDS is byte for byte the clone's), from 06:22 to
+06:39 UTC::
+
+    SIGNOFF PASS sfd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    lock 2 of 2, record 15 of 15 (the figures equal runs/signoff.csv)
+
+Not applicable, as the command gives it: nothing is frozen, the kit has no antenna rules, no view is
+listed as rebuilt, the partition holds no hardened block, and no fault is listed. The top's release run
+(about three hours) has not run, so there is no release 1.0 yet.

@@ -24,8 +24,8 @@ clone: the partition in 16 minutes and the top in 3 hours 6 minutes, with every 
 (top setup +8.0 ps at SS, hold +8.1 ps at FF in every mode), IR drop 0.99% of 1.4%, port skew 19.8 ps of
 33.9 ps, routing, DRC and LVS passing. Every one of the project's own checks passed in the same run
 (flat timing 12 of 12, 247 check lines, simulations, scan shift and equivalence of both levels), and it
-ended with "SIGNED OFF" at 06:17 UTC, 4 hours in all. The release runs (`signoff run --release`) have
-not run yet, so there is no release 1.0. One item is open in signoff/pending: the hold false path to the
+ended with "SIGNED OFF" at 06:17 UTC, 4 hours in all. The partition's release run (`signoff run
+--release`) gives SIGNOFF PASS; the top's has not run yet, so there is no release 1.0. One item is open in signoff/pending: the hold false path to the
 partitions' configuration pins lies inside `scan_clk` in shift, and the project has an argument from the
 structure for it but no proof or assertion yet.
 
@@ -63,12 +63,11 @@ commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at).
 | four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
 | hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R15, `make check-handoff-<level>` on the clean clone's sign-off files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
-| release 1.0 | `signoff run --release` on both levels | not run | - | **open** |
+| release 1.0 | `signoff run --release` on both levels | partition SIGNOFF PASS (29 passed, lock and record among them); top not run | partition on 2e808fe | **open** (top) |
 | outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R15 floorplan report | met |
 | lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
 
-Open: the release runs (`signoff run --release`) of both levels have not run, so there is no release
-1.0 yet. Two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
+Open: the top's release run (`signoff run --release`) has not run, so there is no release 1.0 yet. Two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
 mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
 the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
 top never sends then. `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
