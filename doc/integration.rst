@@ -9,10 +9,11 @@ are given in the specification (Pewee-SFD specification) and the interface descr
 interface). This manual gives what the chip needs to place, supply, clock, reset and test the block.
 
 Both levels give SIGNOFF PASS in one whole sign-off of run R15 (commit 60a6bc9): the top of R15 with
-the partition of run R13, whose layout R14 and R15 kept. The release runs have not been made, and one
-item is open (section Estimates and open items). R15's floorplan, clock trees and routing up to the ECO
-stage are R14's, so figures of the floorplan and the trees that name R14 hold for R15. Figures that rest
-on the memories' typical-only timing views or on power estimates are estimates.
+the partition of run R13, whose layout R14 and R15 kept. The partition's release run passes, the top's
+has not been made, and one item is open (section Estimates and open items). R15's floorplan, clock
+trees and routing up to the ECO stage are R14's, so figures of the floorplan and the trees that name
+R14 hold for R15. Figures that rest on the memories' typical-only timing views or on power estimates are
+estimates.
 
 Outline
 -------
@@ -463,8 +464,8 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The release runs of the sign-off (``signoff run --release``) have not been made, so the block has no
-  release yet.
+- The top's release run of the sign-off (``signoff run --release``) has not been made, so the block has
+  no release yet. The partition's passes (run R15 record).
 - The hold false path to the partitions' configuration and interrupt acknowledge pins lies inside
   ``scan_clk`` in shift. Its ends are synchronizer stages outside every chain or scan flops that take
   their scan input in shift, which is argued from the structure and not yet proved or asserted.
