@@ -21,12 +21,13 @@ CHECK_ESTIMATE ?=
 CHECK_LABEL ?= $(if $(CHECK_ESTIMATE),estimate,final)
 
 FLAT_CHECKS := flat_timing clock_insertion clock_skew pulse_width
+OTHER_CHECKS := slvt outline shift_hold
 flat_timing_corners := SS FF
 clock_insertion_corners := SS
 clock_skew_corners := SS FF
 pulse_width_corners := SS FF
 
-.PHONY: checks test-checks checks-placed checks-placed-netlists $(addprefix check-,$(FLAT_CHECKS) slvt outline)
+.PHONY: checks test-checks checks-placed checks-placed-netlists $(addprefix check-,$(FLAT_CHECKS) $(OTHER_CHECKS))
 
 # A flat session takes about seven minutes and 3.8 GB at the top (R14, shift at FF), 21 sessions in
 # all: each session is a target of its own, so that they run side by side, CHECK_JOBS at a time.
@@ -34,9 +35,9 @@ CHECK_JOBS ?= 6
 
 checks:
 	@mkdir -p $(CHECKS_DIR)
-	@status=0; $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix check-,$(FLAT_CHECKS) slvt outline) \
+	@status=0; $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix check-,$(FLAT_CHECKS) $(OTHER_CHECKS)) \
 	  || status=1; \
-	  grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS_DIR)/,$(addsuffix .txt,$(FLAT_CHECKS) slvt outline)) \
+	  grep -h -E '^(PASS|FAIL) ' $(addprefix $(CHECKS_DIR)/,$(addsuffix .txt,$(FLAT_CHECKS) $(OTHER_CHECKS))) \
 	    > $(CHECKS_DIR)/summary.txt 2>/dev/null; \
 	  echo "checks: $$(grep -c '^PASS' $(CHECKS_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS_DIR)/summary.txt) failed"; \
 	  exit $$status
@@ -79,6 +80,20 @@ check-slvt:
 	@python3 -B checks/slvt.py --top-def $(TOP_DEF) --partition-def $(LANE_DEF) --label "$(CHECK_LABEL)" \
 	  > $(CHECKS_DIR)/slvt.txt; status=$$?; cat $(CHECKS_DIR)/slvt.txt; exit $$status
 
+# the structural proof of the hold exceptions at the partitions' configuration and interrupt pins in
+# shift: one session, both netlists linked flat, no parasitics
+check-shift_hold:
+	@mkdir -p $(CHECKS_DIR)/logs $(CHECKS_DIR)/reports
+	@log=$(CHECKS_DIR)/logs/shift_hold.log; \
+	PLATFORM_DIR=$(CHECK_PLATFORM) OUT_DIR=$(CHECKS_DIR)/reports TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) \
+	  $(CHECK_STA) -threads 1 -no_splash -exit checks/shift_hold.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) ' $$log > $(CHECKS_DIR)/shift_hold.txt; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $$log; then \
+	  echo "FAIL shift_hold stopped with exit $$status, see $$log" >> $(CHECKS_DIR)/shift_hold.txt; fi; \
+	if [ $$status -eq 0 ] && ! grep -q '^PASS ' $$log; then \
+	  echo "FAIL shift_hold ended without a verdict, see $$log" >> $(CHECKS_DIR)/shift_hold.txt; status=1; fi; \
+	cat $(CHECKS_DIR)/shift_hold.txt; exit $$status
+
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 -B checks/outline.py --partition-def $(LANE_DEF) --top-def $(TOP_DEF) --partition-lef $(LANE_LEF) \
@@ -111,12 +126,16 @@ checks-placed: checks-placed-netlists
 test-checks:
 	@mkdir -p $(CHECKS_DIR)/cases
 	@for case in tests/cases/flat_timing_*/ tests/cases/clock_insertion_*/ tests/cases/clock_skew_*/ \
-	    tests/cases/pulse_width_*/ tests/cases/slvt_*/ tests/cases/outline_*/; do \
+	    tests/cases/pulse_width_*/ tests/cases/slvt_*/ tests/cases/outline_*/ tests/cases/shift_hold_*/; do \
 	  name=$$(basename $$case); out=$(CHECKS_DIR)/cases/$$name; mkdir -p $$out; \
 	  check=$$(cat $$case/check); \
 	  case $$check in \
 	  slvt) python3 -B checks/slvt.py --top-def $$case/top.def --partition-def $$case/partition.def \
 	          --label case > $$out/run.log 2>&1; status=$$? ;; \
+	  shift_hold) python3 -B checks/shift_hold_case.py --defect $$(cat $$case/defect) --out $$out; \
+	     TOP_NETLIST=$$out/pewee_sfd.v LANE_NETLIST=$$out/sfd_lane.v SDC=$$out/shift.sdc PLATFORM_DIR=$(CHECK_PLATFORM) \
+	       OUT_DIR=$$out $(CHECK_STA) -threads 1 -no_splash -exit checks/shift_hold.tcl > $$out/run.log 2>&1; \
+	     status=$$? ;; \
 	  outline) python3 -B checks/outline.py --top-def $$case/top.def --partition-def $$case/partition.def \
 	          --partition-lef $$case/partition.lef --platform $(CHECK_PLATFORM) --label case > $$out/run.log 2>&1; \
 	        status=$$? ;; \
@@ -130,3 +149,8 @@ test-checks:
 	  if [ $$status -eq 1 ] && grep -qF "FAIL $$(cat $$case/expect)" $$out/run.log; then \
 	    echo "ok $$name rejected"; else echo "FAIL $$name (exit $$status)"; grep -E '^(PASS|FAIL)' $$out/run.log; exit 1; fi; \
 	done
+	@out=$(CHECKS_DIR)/cases/shift_hold_sound; python3 -B checks/shift_hold_case.py --defect none --out $$out; \
+	  TOP_NETLIST=$$out/pewee_sfd.v LANE_NETLIST=$$out/sfd_lane.v SDC=$$out/shift.sdc PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    OUT_DIR=$$out $(CHECK_STA) -threads 1 -no_splash -exit checks/shift_hold.tcl > $$out/run.log 2>&1 \
+	  && grep -q '^PASS shift_hold' $$out/run.log && echo "ok shift_hold_sound passed" \
+	  || { echo "FAIL shift_hold_sound: the sound netlist does not pass"; grep -E '^(PASS|FAIL)' $$out/run.log; exit 1; }

@@ -100,6 +100,10 @@ Checks
      - partition utilization, standard cells and macros over the core that the rows span; the channels between the four partition instances at the top, from their placement and the partition's LEF size
      - 62% +- 2 points, 10 um
      - 
+   * - shift_hold.tcl
+     - in shift, every register and memory input reached from the partitions' configuration and interrupt pins, both ways, through logic that the case analysis leaves open (section Hold exceptions in shift)
+     - only scan flop D pins with SE at 1, and storage outside the chains whose contents reach only those
+     - none (structure)
 
 
 Partition utilization counts standard cells and macros over the core, as the floorplan does; the
@@ -107,6 +111,39 @@ sign-off's figure also counts the taps.
 
 Pulse width is read with the path exceptions left out, because OpenSTA reports no pulse width check
 on a clock that an exception starts from, and exceptions change no pulse width.
+
+Hold exceptions in shift
+------------------------
+
+No hold is checked on the paths through the partitions' configuration and interrupt pins (cfg_req,
+cfg_write, cfg_addr, cfg_wdata, rate_sel_b and irq_ack into each partition, cfg_ack, cfg_rdata and
+irq_req out of it): the top's partition pin constraints hold-false the paths to the lane inputs, the
+partition's configuration port constraints those from its pclk inputs and to its lane outputs, and the
+flat checks' shift constraints those through the pins both ways. In func_a and func_b the paths cross
+between pclk and the lane clock, where the handshake and the two-flop synchronizers carry them. In
+shift every register runs on scan_clk, so the exceptions lie inside one clock, and checks/shift_hold.tcl
+is their proof from the structure: a hold miss on such a path can only spoil the value that a register or
+a memory captures from it, and no such value may reach a chain.
+
+The check links both final netlists flat, reads the top's shift constraints for their case analysis
+(scan_mode and scan_en at 1, which it checks first) and traces every load from the pins through the
+timing graph, leaving out the arcs that the constants disable (the rate select meets scan_mode in the
+same gate ahead of the glitch-free mux's select synchronizer). Each register or memory input that it
+reaches must be the D pin of a scan flop whose SE is at 1, which loads its scan input in shift, or a data
+input of a storage element outside every chain (a flop without scan pins, or a memory); the outputs of
+such an element are traced on, to the same rule. A scan input, a scan enable, a clock or asynchronous pin,
+a clock gate, a latch, a port or a pin without a timing arc fails. Where the top joins several of a
+partition's pins on one net, each gets the loads of all, which can only add ends. It writes the storage
+elements that it reached, with the path that reached each first, to build/checks/reports/shift_hold_storage.txt.
+
+On the R15 netlists it passes: 328 pins of the four partitions reach 3,750 scan flop D pins with SE at 1
+and 204 inputs of 68 storage elements outside the chains (the request and interrupt acknowledge
+synchronizers of each partition, the top's acknowledge and interrupt request synchronizers, and each
+partition's schedule table memory), in 30 seconds. Its bad cases (``make test-checks``) are small
+two-level netlists written by checks/shift_hold_case.py: a configuration pin into a scan input, a
+capturing scan flop whose SE is free, a synchronizer stage that reaches a clock gate's enable or a scan
+input, read data into a port, and constraints that hold scan_en at 0; the same netlist without a
+defect must pass.
 
 Unknown control outputs after reset
 -----------------------------------
