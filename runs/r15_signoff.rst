@@ -115,7 +115,10 @@ shift, where ``scan_clk`` clocks both ends, and needs the project's proof or ass
 ends of those paths in the partition are either synchronizer stages, which are in no chain, or scan
 flops, which take their scan input while ``scan_en`` is 1, so nothing that such a path brings in during
 shift is shifted out. That is an argument from the structure, not a proof, and no assertion or script
-checks it yet. It is listed in signoff/pending.
+checks it yet. It was listed in signoff/pending until commit 9346ee5 added the proof from the structure,
+checks/shift_hold.tcl (doc/verification.rst, section Hold exceptions in shift), which passes on this run's
+netlists: 328 pins reach 3,750 scan flop D pins with SE at 1 and 68 storage elements outside the chains,
+whose contents reach only such pins.
 
 The project's own checks ran in make signoff after both sign-offs, side by side, in 34 minutes (05:43 to
 06:17 UTC; 247 check lines pass and none fails, the same lines as the run below), and make signoff ended::

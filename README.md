@@ -25,9 +25,10 @@ clone: the partition in 16 minutes and the top in 3 hours 6 minutes, with every 
 33.9 ps, routing, DRC and LVS passing. Every one of the project's own checks passed in the same run
 (flat timing 12 of 12, 247 check lines, simulations, scan shift and equivalence of both levels), and it
 ended with "SIGNED OFF" at 06:17 UTC, 4 hours in all. The partition's release run (`signoff run
---release`) gives SIGNOFF PASS; the top's has not run yet, so there is no release 1.0. One item is open in signoff/pending: the hold false path to the
-partitions' configuration pins lies inside `scan_clk` in shift, and the project has an argument from the
-structure for it but no proof or assertion yet.
+--release`) gives SIGNOFF PASS; the top's has not run yet, so there is no release 1.0. The hold exceptions at the partitions'
+configuration and interrupt pins, which lie inside `scan_clk` in shift, now have their proof from the
+structure (checks/shift_hold.tcl, doc/verification.rst, section Hold exceptions in shift), which passes on
+the R15 netlists at commit 9346ee5; signoff/pending is empty.
 
 Run R15 (commit 60a6bc9) rebuilt the top with one change to the ECO stage. On R14, sign-off read hold in
 shift at FF as +0.3 ps where the flow had +10.1 ps; timed with sign-off's parasitics, the flow's own timer
@@ -57,7 +58,7 @@ commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at).
 | top power | (estimate) | 315.8 mW (workload, func_a, TT) | R15 sign-off | estimate |
 | top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R15 sign-off | met |
 | top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 100%; 99.5% lines, 98.0% branches | R15 sign-off | met |
-| hold exceptions inside one clock | a proof or an assertion | the hold false path to the partitions' configuration pins in shift: argued from the structure only | R15 sign-off note | **open**, signoff/pending |
+| hold exceptions inside one clock | a proof or an assertion | the hold exceptions at the partitions' configuration and interrupt pins in shift: proved from the structure, 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R15 netlists, commit 9346ee5 | met |
 | flat timing of the whole hierarchy | slack >= 0 | 12 of 12 pass: setup +8.0 ps SS (func_a, func_b), hold +8.1 ps FF (every mode) | R15, own check | met |
 | insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.2 ps of 640 at SS), skew 64 of 64 (scan_clk across 113.7 ps of 120 in shift at SS, core_clk 55.1 ps), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R15, own checks | met |
 | four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
@@ -99,7 +100,7 @@ beside other runs on the same machine, against the 30 minutes aimed at; the top'
 | `make check-handoff` | each level, mode and corner loaded in a fresh timer session from the hand-off files alone, against sign-off's slacks (`build/handoff/load.txt`) |
 | `make <level>-check`, `make <level>-route-check` | floorplan and scan targets; router violations and slack against signoff/pending |
 | `make equiv-sfd_lane`, `make equiv-pewee_sfd` | equivalence of the final netlist with the RTL |
-| `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels; each flat timer session is a target of its own, `CHECK_JOBS` (6) at a time |
+| `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels, the proof of the hold exceptions in shift; each flat timer session is a target of its own, `CHECK_JOBS` (6) at a time |
 | `make sims` | four-state simulation of both levels, scan shift through every chain, the top bench's switch run on the routed netlists |
 | `make signoff` | every level from its sources to GDS, the whole sign-off of each level, then all of the project's own checks side by side (`OWN_JOBS`, and `CHECK_JOBS` flat timer sessions), outside CI |
 
