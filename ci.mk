@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 CI_JOBS ?= 3
 
-.PHONY: ci ci-all ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
+.PHONY: ci ci-all ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests \
+  $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-mutants-,$(LEVELS))
 
 # The function checks and the flow run side by side in one make, which keeps each stage in order.
 ci:
@@ -15,14 +16,17 @@ ci:
 
 ci-all: ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
 
-ci-function:
-	$(SIGNOFF) run signoff/sfd_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_function
-	$(SIGNOFF) run signoff/pewee_sfd.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_function
+# Each level's function checks and then its mutants and coverage run as a chain of their own, beside the
+# other level's, so that the top's mutants start as soon as its bench has passed.
+ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-mutants: $(addprefix ci-mutants-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_$*_function
 
 # coverage joined the mutants at the RTL freeze
-ci-mutants: ci-function
-	$(SIGNOFF) run signoff/sfd_lane.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_sfd_lane_mutants
-	$(SIGNOFF) run signoff/pewee_sfd.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_pewee_sfd_mutants
+$(addprefix ci-mutants-,$(LEVELS)): ci-mutants-%: ci-function-%
+	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_$*_mutants
 
 ci-flow: sfd_lane-final sfd_lane-check sfd_lane-views pewee_sfd-final pewee_sfd-check
 
