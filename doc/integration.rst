@@ -433,6 +433,12 @@ block's constraints do not time. ``scan_en`` gets a buffer tree inside the block
 
 Scan shift through every chain passed on the routed netlists of run R15, both levels.
 
+The block's constraints check no hold on the paths through the partitions' configuration and interrupt
+pins, which in shift lie inside ``scan_clk``. The project's proof from the structure (Verification checks
+of the project, section Hold exceptions in shift) shows on the R15 netlists that in shift such a path
+reaches only scan flops whose scan enable is at 1 and storage outside the chains that feeds only such
+flops, so a hold miss there spoils no shifted bit.
+
 Estimates and open items
 ------------------------
 
@@ -466,9 +472,6 @@ Not run or open:
 
 - The top's release run of the sign-off (``signoff run --release``) has not been made, so the block has
   no release yet. The partition's passes (run R15 record).
-- The hold false path to the partitions' configuration and interrupt acknowledge pins lies inside
-  ``scan_clk`` in shift. Its ends are synchronizer stages outside every chain or scan flops that take
-  their scan input in shift, which is argued from the structure and not yet proved or asserted.
 - The first lane access after ``lane_rst_n`` misses the specification (section Resets). The rule given
   there stands in for it.
 - The SerDes words in the first ``rx_wclkN`` cycle after ``lane_rst_n`` are not tested, since the
