@@ -6,8 +6,9 @@ the layout. The project's own checks below measure what the sign-off command lea
 hierarchy timed flat, clock insertion and skew across the levels, pulse width at the clock muxes, the
 SLVT share, the partition's utilization and the channels, unknown control outputs after reset, scan
 shift through every chain and the top bench on the routed netlists. Each is seen to fail on its bad
-cases in ``tests/cases/`` (``make test-checks``, ``make test-sims``), and each open result stands in
-signoff/pending under a key of its own.
+cases in ``tests/cases/`` (``make test-checks``, ``make test-sims``). An open result that a check of the
+sign-off or of ``make signoff`` would fail on stands in signoff/pending under a key of its own; the runs
+outside both that miss (section Resets alone in mid-traffic) are listed there and in the README.
 
 The sign-off command times each level by itself, with the partition as a Liberty view at the top. The
 checks below measure the targets of the requirements that it leaves out, on the whole hierarchy or on
