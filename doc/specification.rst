@@ -585,9 +585,10 @@ partition N.
 
 A partition has its SerDes pins on its north edge and every other pin on its south edge, clocks in the
 middle of the south edge. Its five macros sit along the south edge, near the core-clock pins, with their pin
-edges facing the logic. Partition utilization is 62%: cells, taps and macros of the routed partition over
-its core. The floorplan sizes the core from the area after scan synthesis times the growth that the
-tree, the port buffers, repair and taps add (1.14, measured on the routed partition of run R09).
+edges facing the logic. Partition utilization is about 62%: cells, taps and macros of the routed partition
+over its core, 61.1% as built (the project's utilization check on the partition that run R15 signed
+off). The floorplan sizes the core from the area after scan synthesis times the growth that the tree,
+the port buffers, repair and taps add (1.14, measured on the routed partition of run R09).
 
 The channels beside the partitions carry only top-level wires and have no rows. A band of rows 2.16 um
 tall between the partitions and the north core edge holds the input buffers of the SerDes ports.
@@ -630,7 +631,8 @@ up to 4 um of rail and dropped 0.75% without them (run R13). The static IR-drop 
 add. The analysis counts 3 mW for each 256x128 macro and 1 mW for each lane macro.
 
 The top's grid carries about 450 mA on each rail: 50 mW for each partition, 3 mW for each 256x128 macro
-and about 85 mW for the top's own cells and clock trees (315 mW in all, run R12). Its straps are sized
+and about 85 mW for the top's own cells and clock trees (315 mW in all in run R12, and 315.8 mW by
+run R15's sign-off, an estimate on the memories' typical-only views). Its straps are sized
 for the two places where that current gathers.
 
 - Over a partition, 70 mA leaves the M6 straps for the partition's M5 pins. A 0.288 um M6 strap has about
