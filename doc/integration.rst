@@ -9,8 +9,10 @@ are given in the specification (Pewee-SFD specification) and the interface descr
 interface). This manual gives what the chip needs to place, supply, clock, reset and test the block.
 
 Both levels give SIGNOFF PASS in one whole sign-off of run R15 (commit 60a6bc9): the top of R15 with
-the partition of run R13, whose layout R14 and R15 kept. The partition's release run passes, the top's
-has not been made, and one item is open (section Estimates and open items). R15's floorplan, clock
+the partition of run R13, whose layout R14 and R15 kept. Release 1.0 is run R16 (commit 40617cf), which
+rebuilt the same layouts from the sources and gives SIGNOFF PASS at both levels under the sign-off's
+release bars, with every main figure equal to R15's; the items still open are in section Estimates and
+open items. R15's floorplan, clock
 trees and routing up to the ECO stage are R14's, so figures of the floorplan and the trees that name
 R14 hold for R15. Figures that rest on the memories' typical-only timing views or on power estimates are
 estimates.
@@ -470,8 +472,8 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The top's release run of the sign-off (``signoff run --release``) has not been made, so the block has
-  no release yet. The partition's passes (run R15 record).
+- The hand-off's loading check ran on R15's sign-off files, not again on R16's, whose layouts and
+  sign-off figures are R15's.
 - The first lane access after ``lane_rst_n`` misses the specification (section Resets). The rule given
   there stands in for it.
 - The SerDes words in the first ``rx_wclkN`` cycle after ``lane_rst_n`` are not tested, since the

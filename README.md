@@ -19,42 +19,39 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in one whole `make signoff` of commit 60a6bc9 (run R15), on a clean
-clone: the partition in 16 minutes and the top in 3 hours 6 minutes, with every timing session met
-(top setup +8.0 ps at SS, hold +8.1 ps at FF in every mode), IR drop 0.99% of 1.4%, port skew 19.8 ps of
-33.9 ps, routing, DRC and LVS passing. Every one of the project's own checks passed in the same run
-(flat timing 12 of 12, 247 check lines, simulations, scan shift and equivalence of both levels), and it
-ended with "SIGNED OFF" at 06:17 UTC, 4 hours in all. The partition's release run (`signoff run
---release`) gives SIGNOFF PASS; the top's has not run yet, so there is no release 1.0. The hold exceptions at the partitions'
-configuration and interrupt pins, which lie inside `scan_clk` in shift, now have their proof from the
-structure (checks/shift_hold.tcl, doc/verification.rst, section Hold exceptions in shift), which passes on
-the R15 netlists at commit 9346ee5; signoff/pending is empty.
+**Release 1.0** is run R16 (runs/r16_release.rst): one `make signoff SIGNOFF_FLAGS=--release` in the
+repository from an empty build folder, the flow on commit 347ea60 and the release runs of the sign-off
+command (`signoff run --release`) on commit 40617cf, which differ from it only in documents. Both levels
+give **SIGNOFF PASS** under the release bars, with the lock and record checks among them: the partition
+29 passed in 19 minutes, the top 30 passed in 3 hours 23 minutes (10:10 to 13:33 UTC). The flow rebuilt
+R15's layouts from the sources, and every main figure equals R15's (run R15, commit 60a6bc9): top setup
++8.0 ps at SS and hold +8.1 ps at FF in every mode, IR drop 0.99% of 1.4%, routing, DRC and LVS passing.
+The project's own checks passed in the same run (248 check lines, flat timing 12 of 12, simulations,
+scan shift and equivalence of both levels), and it ended with "SIGNED OFF" at 14:12 UTC. Later commits change no design, constraint, flow or sign-off configuration file. Figures
+that rest on the memories' typical-only views are estimates.
 
-Run R15 (commit 60a6bc9) rebuilt the top with one change to the ECO stage. On R14, sign-off read hold in
-shift at FF as +0.3 ps where the flow had +10.1 ps; timed with sign-off's parasitics, the flow's own timer
-gives sign-off's slack to 0.1 ps, so the gap is the extraction's: sign-off's parasitics bring `scan_clk`
-to the partitions' pins 30 to 34 ps later at FF, and the top's registers about 21 ps later. The ECO stage
-now times the partitions' `scan_clk` pins in shift with 24.5 ps of hold uncertainty (the clock's 8 ps and
-the largest gap measured), in its own session only, and inserted 298 hold buffers. Run alone on R14, the
-routing check that had logged markers passed (5 of 5). The record is runs/r15_signoff.rst. Figures that
-rest on the memories' typical-only views are estimates. CI (`.ci/run`) last passed on a clean clone of
-commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at).
+The hold exceptions at the partitions' configuration and interrupt pins, which lie inside `scan_clk` in
+shift, have their proof from the structure (checks/shift_hold.tcl, doc/verification.rst, section Hold
+exceptions in shift), and signoff/pending is empty. Open: two first-cycle reset runs, which the sign-off's
+bench does not run, are listed misses (below), and CI takes longer than aimed at. CI (`.ci/run`) passed on
+a clean clone of commit 20a4b90 in 2,206 s (36.8 minutes, beside the top's release run), against the 30
+aimed at.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable | R15 `make signoff`, commit 60a6bc9 | **met** |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks pass, 5 not applicable (R15: 27 pass) | R16 release run, commit 40617cf | **met** |
 | partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R15 sign-off | met |
 | partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R15 sign-off | met |
 | partition static IR drop | 0.6% | 0.35% | R15 sign-off | met |
 | partition power | (estimate) | 49.7 mW | R15 sign-off | estimate |
 | partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R15 sign-off | met |
 | partition DRC, LVS | clean | pass | R15 sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, 6 not applicable | R15 `make signoff`, commit 60a6bc9 | **met** |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks pass, 4 not applicable (R15: 28 pass) | R16 release run, commit 40617cf | **met** |
 | top setup, every mode and corner (extracted) | slack >= 0 | +8.0 ps at SS (func_a, func_b), +125.3 ps shift SS | R15 sign-off | met |
 | top hold, every mode and corner | slack >= 0 | +8.1 ps at FF (func_a, func_b, shift); partition pins in shift +13.1 ps (R14 +0.3 ps) | R15 sign-off | met |
 | top timing in the flow (extracted) | slack >= 0 | setup +1.9 ps (SS), hold +10.1 ps (FF, with the ECO's pin uncertainty), 0 router violations; 61,899 cells, 10,332.1 um2, 17.8% SLVT | R15 ECO and final reports | met in the flow |
 | top port skew | at most 5% of the period (33.9 ps) | core_clk 19.8 ps SS, 16.6 ps TT, 15.4 ps FF | R15 sign-off | met |
-| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R15 sign-off | met |
+| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R15 sign-off and R16 release run | met |
 | top power | (estimate) | 315.8 mW (workload, func_a, TT) | R15 sign-off | estimate |
 | top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R15 sign-off | met |
 | top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 100%; 99.5% lines, 98.0% branches | R15 sign-off | met |
@@ -64,16 +61,17 @@ commit 4fd40da in 2,312 s (39 minutes, against the 30 aimed at).
 | four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
 | hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R15, `make check-handoff-<level>` on the clean clone's sign-off files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
-| release 1.0 | `signoff run --release` on both levels | partition SIGNOFF PASS (29 passed, lock and record among them); top not run | partition on 2e808fe | **open** (top) |
+| release 1.0 | `signoff run --release` on both levels | SIGNOFF PASS at both levels: partition 29 passed, top 30 passed, lock and record among them | R16, commit 40617cf | **met** |
 | outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R15 floorplan report | met |
 | lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
 
-Open: the top's release run (`signoff run --release`) has not run, so there is no release 1.0 yet. Two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
+Open: two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
 mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
 the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
 top never sends then. `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
 parasitics (624.2 ps in all, 310.8 ps of it inside the partition), against the 270 ps share of the clock
-plan, within the 640 ps insertion budget. The chip integration notes are in
+plan, within the 640 ps insertion budget. CI takes 33 to 37 minutes against the 30 aimed at; the flow of
+both levels in series is 31 minutes of it. The chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
@@ -88,8 +86,8 @@ It runs, three jobs at a time: the lock, design and bench checks of both levels,
 coverage; the flow of both levels through detailed routing and the ECO stage to GDS, with their route
 checks, every layout stage on 8 threads; the floorplan and scan check of both levels; equivalence of each
 level's final netlist with the RTL; the early sign-off on each placed DEF; and each of the project's own
-checks on its bad cases. On a clean clone of commit 4fd40da with an empty HOME it passed in 39 minutes,
-beside other runs on the same machine, against the 30 minutes aimed at; the top's flow is most of it.
+checks on its bad cases. On a clean clone of commit 20a4b90 with an empty HOME it passed in 36.8 minutes,
+beside the top's release run, against the 30 minutes aimed at; the flow of both levels is most of it.
 
 | target | what it does |
 |---|---|
