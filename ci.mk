@@ -6,15 +6,28 @@
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/signoff
 CI_JOBS ?= 3
+CI_LAYOUT_JOBS ?= 3
+CI_CORES ?= 3
+# the top's mutants are the longest sign-off step of CI
+CI_MUTANT_CORES_sfd_lane ?= 3
+CI_MUTANT_CORES_pewee_sfd ?= 5
 
-.PHONY: ci ci-all ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests \
-  $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-mutants-,$(LEVELS))
+.PHONY: ci ci-all ci-layout ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests \
+  ci-cases ci-netlist-cases $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-mutants-,$(LEVELS)) \
+  $(addprefix ci-early-,$(LEVELS))
 
-# The function checks and the flow run side by side in one make, which keeps each stage in order.
 ci:
-	$(MAKE) -j $(CI_JOBS) ci-all SIGNOFF_CORES=3
+	$(MAKE) -j $(CI_JOBS) ci-all
 
-ci-all: ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests
+ci-all: ci-layout ci-function ci-mutants ci-cases
+
+# The flow, and every step that reads its results, runs in a make with job slots of its own, so that the
+# checks beside it never hold back a stage. Its goals are listed in the order of the flow. A dry run
+# stays dry there too.
+ci-layout:
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -j $(CI_LAYOUT_JOBS) --no-print-directory \
+	  $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--just-print) \
+	  ci-flow ci-early ci-route-check ci-equiv ci-netlist-cases
 
 # Each level's function checks and then its mutants and coverage run as a chain of their own, beside the
 # other level's, so that the top's mutants start as soon as its bench has passed.
@@ -22,25 +35,28 @@ ci-function: $(addprefix ci-function-,$(LEVELS))
 ci-mutants: $(addprefix ci-mutants-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_$*_function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/ci_$*_function
 
 # coverage joined the mutants at the RTL freeze
 $(addprefix ci-mutants-,$(LEVELS)): ci-mutants-%: ci-function-%
-	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage -j $(SIGNOFF_CORES) --out $(CI_OUT)/ci_$*_mutants
+	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage -j $(CI_MUTANT_CORES_$*) --out $(CI_OUT)/ci_$*_mutants
 
-ci-flow: sfd_lane-final sfd_lane-check sfd_lane-views pewee_sfd-final pewee_sfd-check
+ci-flow: sfd_lane-final sfd_lane-views sfd_lane-check pewee_sfd-final pewee_sfd-check
 
 ci-route-check: sfd_lane-route-check pewee_sfd-route-check
 
 ci-equiv: equiv-sfd_lane equiv-pewee_sfd
 
-ci-early: $(BUILD)/sfd_lane/placed.def $(BUILD)/pewee_sfd/placed.def
-	$(SIGNOFF) run signoff/sfd_lane.toml --early $(BUILD)/sfd_lane/placed.def -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/pewee_sfd.toml --early $(BUILD)/pewee_sfd/placed.def -j $(SIGNOFF_CORES)
+# each level's early sign-off starts once that level is placed
+ci-early: $(addprefix ci-early-,$(LEVELS))
+$(addprefix ci-early-,$(LEVELS)): ci-early-%: $(BUILD)/%/placed.def
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(CI_CORES)
 
-# Each of the project's own checks must fail on its bad cases. The simulation cases take the final
-# netlists, which a make started after the flow sees.
-ci-tests: test-check test-route-check test-checks test-handoff test-equiv ci-sims
+# Each of the project's own checks must fail on its bad cases. The cases of equivalence and simulation
+# take the final netlists, which a make started after the flow sees.
+ci-tests: ci-cases ci-netlist-cases
+ci-cases: test-check test-route-check test-checks test-handoff
+ci-netlist-cases: test-equiv ci-sims
 
 .PHONY: ci-sims
 ci-sims: $(BUILD)/sfd_lane/final.v $(BUILD)/pewee_sfd/final.v
