@@ -434,6 +434,14 @@ misses:
   input register five core cycles after the arbiter registers its request (Pewee-SFD specification,
   section Bank arbiter and read path), which is why the top's run passes.
 
+Neither listed miss can be mended without breaking another rule of the specification. The APB logic learns
+that ``lane_rst_n`` has risen only through its synchronizer, so a lane access in the first two ``pclk``
+cycles after the release cannot be told from one to a lane still in reset. Holding it with wait cycles, as
+the fix of the APB reset does, would also delay the ``pslverr`` that an access to a lane in reset must
+give at once (Pewee-SFD specification, section Resets). The partition's expected port has credits and no
+ready signal, so its write side can only drop an entry while it is in reset, and it stays in reset until
+``core_rst_n`` has passed its synchronizer in ``core_clk``.
+
 The passing runs were seen to fail on bad inputs, each a copy of the RTL outside the repository, at seed 1:
 
 .. list-table::
