@@ -101,10 +101,13 @@ switch-netlist: $(CELL_MODELS) $(call netlist_prerequisites,$(NETLIST_pewee_sfd)
 	  +test=$(SWITCH_RUN) $(SWITCH_ARGS),$(SIM_OUT)/switch_netlist/$(SWITCH_RUN).log,BENCH PASS,run $(SWITCH_RUN) of the top testbench on $(NETLIST_pewee_sfd) with $(NETLIST_sfd_lane))
 
 # Each check must fail on its bad cases. A case names the target, make settings, an optional netlist edit
-# (level and edit) and the lines that the failing run must print.
-test-sims: $(call netlist_prerequisites,$(NETLIST_sfd_lane) $(NETLIST_pewee_sfd))
-	@for case in tests/cases/xcheck_*/ tests/cases/scan_shift_*/ tests/cases/switch_*/; do \
-	  name=$$(basename $$case); out=$(SIM_DIR)/cases/$$name; rm -rf $$out; mkdir -p $$out; \
+# (level and edit) and the lines that the failing run must print. Each case is a target of its own, so
+# that make -j runs them side by side.
+SIM_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/xcheck_*/ tests/cases/scan_shift_*/ tests/cases/switch_*/)))
+.PHONY: $(SIM_CASES:%=test-sim-%)
+test-sims: $(SIM_CASES:%=test-sim-%)
+$(SIM_CASES:%=test-sim-%): test-sim-%: $(CELL_MODELS) $(call netlist_prerequisites,$(NETLIST_sfd_lane) $(NETLIST_pewee_sfd))
+	@case=tests/cases/$*/; out=$(SIM_DIR)/cases/$*; rm -rf $$out; mkdir -p $$out; \
 	  settings="$$(cat $$case/settings 2>/dev/null)"; \
 	  if [ -f $$case/edit ]; then \
 	    read level edit < $$case/edit; \
@@ -118,4 +121,4 @@ test-sims: $(call netlist_prerequisites,$(NETLIST_sfd_lane) $(NETLIST_pewee_sfd)
 	  missing=0; while IFS= read -r line; do \
 	    grep -rqF -- "$$line" $$out || { echo "  missing: $$line"; missing=1; }; done < $$case/expect; \
 	  if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then printf 'ok %s rejected %s\n' $$case "$$(cat $$out/edit.log 2>/dev/null)"; \
-	  else tail -20 $$out/make.log; echo "FAIL $$case (exit $$status)"; exit 1; fi; done
+	  else tail -20 $$out/make.log; echo "FAIL $$case (exit $$status)"; exit 1; fi
