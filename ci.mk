@@ -11,6 +11,8 @@ CI_CORES ?= 3
 # the top's mutants are the longest sign-off step of CI
 CI_MUTANT_CORES_sfd_lane ?= 3
 CI_MUTANT_CORES_pewee_sfd ?= 5
+# the early sign-off times each mode and corner in a session of one thread
+CI_EARLY_CORES ?= 6
 
 .PHONY: ci ci-all ci-layout ci-function ci-mutants ci-flow ci-route-check ci-equiv ci-early ci-tests \
   ci-cases ci-netlist-cases $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-mutants-,$(LEVELS)) \
@@ -50,7 +52,7 @@ ci-equiv: equiv-sfd_lane equiv-pewee_sfd
 # each level's early sign-off starts once that level is placed
 ci-early: $(addprefix ci-early-,$(LEVELS))
 $(addprefix ci-early-,$(LEVELS)): ci-early-%: $(BUILD)/%/placed.def
-	$(SIGNOFF) run signoff/$*.toml --early $< -j $(CI_CORES)
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(CI_EARLY_CORES)
 
 # Each of the project's own checks must fail on its bad cases. The cases of equivalence and simulation
 # take the final netlists, which a make started after the flow sees.
