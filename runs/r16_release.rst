@@ -79,8 +79,9 @@ timing 12 of 12 with setup +8.0 ps at SS and hold +8.1 ps at FF, the proof of th
 partition utilization 61.1% and channels of 8.37 um among them), four-state simulation, scan shift and
 equivalence of both levels and the switch run on the routed netlists pass, and ``make signoff`` ended::
 
-    SIGNED OFF: both levels give SIGNOFF PASS and the project's checks pass The hand-off's loading check (``make check-handoff``) was
-not run again on R16; on R15's identical sign-off files it gave 46 of 46 at both levels (run R15 record).
+    SIGNED OFF: both levels give SIGNOFF PASS and the project's checks pass
+
+The hand-off's loading check (``make check-handoff``) was not run again on R16; on R15's identical sign-off files it gave 46 of 46 at both levels (run R15 record).
 ``.ci/run`` passed (exit 0) on a clean clone of commit 20a4b90, whose sign-off inputs are 40617cf's, in
 2,206 s (36.8 minutes), beside the top's release run, against the 30 minutes aimed at; on commit 347ea60 it
 had taken 1,961 s (32.7 minutes) beside another run.
