@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
 5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
 estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires;
-those of R14 to R16 come from sign-off.
+those of R14 to R17 come from sign-off.
 
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
 Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
@@ -38,4 +38,6 @@ R15  60a6bc9    sfd_lane  sign-off PASS    +78.1 ps     0            +9.8 ps   0
 R15  60a6bc9    pewee_sfd sign-off PASS    +8.0 ps      0            +8.1 ps   0        0     10,332              r15_signoff.rst
 R16  40617cf    sfd_lane  release PASS     +78.1 ps     0            +9.8 ps   0        0     5,002               r16_release.rst
 R16  40617cf    pewee_sfd release PASS     +8.0 ps      0            +8.1 ps   0        0     10,332              r16_release.rst
+R17  62fdaf6    sfd_lane  release PASS     +78.1 ps     0            +9.8 ps   0        0     5,002               r17_rebuild.rst
+R17  62fdaf6    pewee_sfd release PASS     +8.0 ps      0            +8.1 ps   0        0     10,332              r17_rebuild.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
