@@ -11,8 +11,9 @@ interface). This manual gives what the chip needs to place, supply, clock, reset
 Both levels give SIGNOFF PASS in one whole sign-off of run R15 (commit 60a6bc9): the top of R15 with
 the partition of run R13, whose layout R14 and R15 kept. Release 1.0 is run R16 (commit 40617cf), which
 rebuilt the same layouts from the sources and gives SIGNOFF PASS at both levels under the sign-off's
-release bars, with every main figure equal to R15's; the items still open are in section Estimates and
-open items. R15's floorplan, clock
+release bars, with every main figure equal to R15's. Run R17 rebuilt release 1.0 once more from an
+empty build folder, with the same verdicts and figures, and ran the hand-off's loading check on its
+sign-off files. The items still open are in section Estimates and open items. R15's floorplan, clock
 trees and routing up to the ECO stage are R14's, so figures of the floorplan and the trees that name
 R14 hold for R15. Figures that rest on the memories' typical-only timing views or on power estimates are
 estimates.
@@ -30,8 +31,8 @@ Level                   Outline                            Core                 
 The block is a rectangle of 5:1 with its origin at the lower left corner. The block uses M1 to M7, so M8
 and the layers above it are free over the block and carry the chip's connection to its supply pins. The
 block's own LEF and Liberty views are built by ``make pewee_sfd-views`` and collected for the chip with the
-rest of the hand-off by ``make handoff``. Both levels' views were built from R15's routed databases, and
-the loading check of the hand-off is given in section Estimates and open items.
+rest of the hand-off by ``make handoff``. Both levels' views were built from R17's routed databases, which
+equal R15's, and the loading check of the hand-off is given in section Estimates and open items.
 
 Inside the block the partitions stand in lane order along the north edge and the memories stand flush
 with the south core edge in facing pairs. Positions are lower left corners in the block's coordinates,
@@ -461,7 +462,7 @@ timing                                       R15      sign-off: setup +8.0 ps (S
 port skew of ``core_clk``                    R15      sign-off: 19.8 ps (SS) of 33.9 ps
 flat timing of the whole hierarchy           R15      the project's check on sign-off's netlists and
                                                       parasitics: setup +8.0 ps (SS), hold +8.1 ps (FF)
-hand-off loading                             R15      partition 46 of 46 within 0.0 ps of sign-off;
+hand-off loading                             R17      partition 46 of 46 within 0.0 ps of sign-off;
                                                       top 46 of 46 within 0.1 ps
 first access after ``presetn``               RTL of   four-state simulator, seeds 1 and 2
                                              82ae462
@@ -472,8 +473,6 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The hand-off's loading check ran on R15's sign-off files, not again on R16's, whose layouts and
-  sign-off figures are R15's.
 - The first lane access after ``lane_rst_n`` misses the specification (section Resets). The rule given
   there stands in for it.
 - The SerDes words in the first ``rx_wclkN`` cycle after ``lane_rst_n`` are not tested, since the

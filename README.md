@@ -27,15 +27,23 @@ give **SIGNOFF PASS** under the release bars, with the lock and record checks am
 R15's layouts from the sources, and every main figure equals R15's (run R15, commit 60a6bc9): top setup
 +8.0 ps at SS and hold +8.1 ps at FF in every mode, IR drop 0.99% of 1.4%, routing, DRC and LVS passing.
 The project's own checks passed in the same run (248 check lines, flat timing 12 of 12, simulations,
-scan shift and equivalence of both levels), and it ended with "SIGNED OFF" at 14:12 UTC. Later commits change no design, constraint, flow or sign-off configuration file. Figures
-that rest on the memories' typical-only views are estimates.
+scan shift and equivalence of both levels), and it ended with "SIGNED OFF" at 14:12 UTC. Figures that
+rest on the memories' typical-only views are estimates.
+
+Run R17 (runs/r17_rebuild.rst) rebuilt release 1.0 on a new machine from an empty build folder, with the
+same command on commit 62fdaf6, whose design, constraint, flow and sign-off configuration files are
+R16's. Both levels give **SIGNOFF PASS** under the release bars again (the partition 29 passed in 17
+minutes, the top 30 passed in 3 hours 30 minutes), every main figure equals R16's, the project's own checks
+pass (248 check lines), and it ended with "SIGNED OFF". The hand-off's loading check ran on R17's
+sign-off files: 92 of 92, within 0.1 ps of sign-off's slacks. Later commits change CI's order of steps
+and documents, and no design, constraint, flow or sign-off configuration file.
 
 The hold exceptions at the partitions' configuration and interrupt pins, which lie inside `scan_clk` in
 shift, have their proof from the structure (checks/shift_hold.tcl, doc/verification.rst, section Hold
 exceptions in shift), and signoff/pending is empty. Open: two first-cycle reset runs, which the sign-off's
-bench does not run, are listed misses (below), and CI takes longer than aimed at. CI (`.ci/run`) passed on
-a clean clone of commit 20a4b90 in 2,206 s (36.8 minutes, beside the top's release run), against the 30
-aimed at.
+bench does not run, are listed misses (below). CI (`.ci/run`) passed on a clean clone of commit d9c7066
+in 1,840 s (30.7 minutes, beside the top's release run of R17), against the 30 aimed at, where commit
+62fdaf6 took 2,238 s on the same machine.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -59,19 +67,20 @@ aimed at.
 | flat timing of the whole hierarchy | slack >= 0 | 12 of 12 pass: setup +8.0 ps SS (func_a, func_b), hold +8.1 ps FF (every mode) | R15, own check | met |
 | insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.2 ps of 640 at SS), skew 64 of 64 (scan_clk across 113.7 ps of 120 in shift at SS, core_clk 55.1 ps), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R15, own checks | met |
 | four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
-| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R15, `make check-handoff-<level>` on the clean clone's sign-off files | met |
+| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R17, `make check-handoff` on the release run's sign-off files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
-| release 1.0 | `signoff run --release` on both levels | SIGNOFF PASS at both levels: partition 29 passed, top 30 passed, lock and record among them | R16, commit 40617cf | **met** |
+| release 1.0 | `signoff run --release` on both levels | SIGNOFF PASS at both levels: partition 29 passed, top 30 passed, lock and record among them | R16, commit 40617cf; rebuilt in R17, commit 62fdaf6 | **met** |
 | outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R15 floorplan report | met |
 | lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
 
 Open: two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
 mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
 the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
-top never sends then. `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
+top never sends then. Neither can be mended without breaking another rule of the specification (the
+same section). `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
 parasitics (624.2 ps in all, 310.8 ps of it inside the partition), against the 270 ps share of the clock
-plan, within the 640 ps insertion budget. CI takes 33 to 37 minutes against the 30 aimed at; the flow of
-both levels in series is 31 minutes of it. The chip integration notes are in
+plan, within the 640 ps insertion budget. CI takes 31 to 34 minutes on the machine of R17 against the 30
+aimed at; the top's flow, 20 minutes of it beside the other checks, is its longest chain. The chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
@@ -82,12 +91,13 @@ OpenROAD and KLayout. The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, three jobs at a time: the lock, design and bench checks of both levels, their mutants and
-coverage; the flow of both levels through detailed routing and the ECO stage to GDS, with their route
-checks, every layout stage on 8 threads; the floorplan and scan check of both levels; equivalence of each
-level's final netlist with the RTL; the early sign-off on each placed DEF; and each of the project's own
-checks on its bad cases. On a clean clone of commit 20a4b90 with an empty HOME it passed in 36.8 minutes,
-beside the top's release run, against the 30 minutes aimed at; the flow of both levels is most of it.
+It runs the lock, design and bench checks of both levels, their mutants and coverage, and each of the
+project's own checks on its bad cases, two jobs at a time beside the flow (`CI_JOBS`, 3, counts the
+flow's make as one job); and, in a make with three job slots of its own (`CI_LAYOUT_JOBS`), the flow
+of both levels through detailed routing and the ECO stage to GDS, every layout stage on 8 threads, with the floorplan and scan check and the route check
+of each level, the early sign-off on each placed DEF, and equivalence of each level's final netlist with
+the RTL. On a clean clone of commit d9c7066 with an empty HOME it passed in 30.7 minutes, beside the
+top's release run of R17, against the 30 minutes aimed at; the top's flow is its longest chain.
 
 | target | what it does |
 |---|---|
