@@ -114,15 +114,18 @@ whole run                          37.3                      30.7
 
 The fourth run, with the top's mutants and the early runs on four cores each, and four slots for the flow's
 make, took 2,034 s (33.9 minutes): the top's mutants then ended last, at 32.1 minutes. The committed
-settings are those of d9c7066. The top's flow, from its floorplan to GDS, is now the longest chain: about
-15 minutes with the machine otherwise idle, 20.5 beside the checks of d9c7066's run. CI therefore stays
-near the 30 minutes aimed at rather than below it, and the figure moves by minutes with the load beside.
+settings are those of d9c7066. A fifth run, of commit 8cdf42c, whose CI files are d9c7066's, ran after
+the release run with the machine otherwise idle and passed in 1,688 s (28.1 minutes): the partition's
+final stage ended at 6.3 minutes, the top's detailed route at 21.5, its mutants at 23.0, its GDS at 25.2.
+The top's flow, from its floorplan to GDS, is now the longest chain: about 15 minutes alone, 18 to 20.5
+beside the checks. CI meets the 30 minutes aimed at on an idle machine of this kind, and the figure moves
+by minutes with any load beside it.
 
 Open items
 ----------
 
 The open items of R16 stand, but for the hand-off's loading check, which ran here, and CI, which now
-takes 31 to 34 minutes:
+passes in 28.1 minutes on an idle machine:
 
 - Two first-cycle reset runs are listed misses (Verification checks of the project, section Resets alone
   in mid-traffic), which that section explains cannot be mended without breaking another rule of the

@@ -41,9 +41,9 @@ and documents, and no design, constraint, flow or sign-off configuration file.
 The hold exceptions at the partitions' configuration and interrupt pins, which lie inside `scan_clk` in
 shift, have their proof from the structure (checks/shift_hold.tcl, doc/verification.rst, section Hold
 exceptions in shift), and signoff/pending is empty. Open: two first-cycle reset runs, which the sign-off's
-bench does not run, are listed misses (below). CI (`.ci/run`) passed on a clean clone of commit d9c7066
-in 1,840 s (30.7 minutes, beside the top's release run of R17), against the 30 aimed at, where commit
-62fdaf6 took 2,238 s on the same machine.
+bench does not run, are listed misses (below). CI (`.ci/run`) passed on a clean clone of commit 8cdf42c
+in 1,688 s (28.1 minutes) with the machine otherwise idle, against the 30 aimed at, where commit 62fdaf6
+had taken 2,238 s on the same machine (run R17).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -79,8 +79,8 @@ the partition alone drops expected entries in the first four core cycles after `
 top never sends then. Neither can be mended without breaking another rule of the specification (the
 same section). `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
 parasitics (624.2 ps in all, 310.8 ps of it inside the partition), against the 270 ps share of the clock
-plan, within the 640 ps insertion budget. CI takes 31 to 34 minutes on the machine of R17 against the 30
-aimed at; the top's flow, 20 minutes of it beside the other checks, is its longest chain. The chip integration notes are in
+plan, within the 640 ps insertion budget. CI meets its 30 minutes only narrowly: 28.1 on an idle machine,
+30.7 to 33.9 beside another run (R17), with the top's flow as its longest chain. The chip integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
@@ -96,8 +96,8 @@ project's own checks on its bad cases, two jobs at a time beside the flow (`CI_J
 flow's make as one job); and, in a make with three job slots of its own (`CI_LAYOUT_JOBS`), the flow
 of both levels through detailed routing and the ECO stage to GDS, every layout stage on 8 threads, with the floorplan and scan check and the route check
 of each level, the early sign-off on each placed DEF, and equivalence of each level's final netlist with
-the RTL. On a clean clone of commit d9c7066 with an empty HOME it passed in 30.7 minutes, beside the
-top's release run of R17, against the 30 minutes aimed at; the top's flow is its longest chain.
+the RTL. On a clean clone of commit 8cdf42c with an empty HOME it passed in 28.1 minutes with the
+machine otherwise idle, against the 30 minutes aimed at (run R17); the top's flow is its longest chain.
 
 | target | what it does |
 |---|---|
