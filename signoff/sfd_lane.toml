@@ -106,7 +106,7 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.flush", "u_exp_fifo.u_flush_core.stage2", "u_elastic.overflow_toggle", "u_elastic.clear_hold"]
+from = ["u_cfg.flush", "u_exp_fifo.u_flush_core.stage2", "u_elastic.overflow_toggle", "u_elastic.u_flush_wr.stage2"]
 reason = "flush levels and the overflow toggle, each held for many cycles of the receiving clock"
 
 [[crossing]]

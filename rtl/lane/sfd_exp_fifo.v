@@ -1,6 +1,7 @@
 module sfd_exp_fifo (
   input  wire         wr_clk,
   input  wire         wr_rst_n,
+  input  wire         wr_lane_rst_n,
   input  wire         flush,
   input  wire         exp_valid,
   input  wire [127:0] exp_data,
@@ -55,12 +56,12 @@ module sfd_exp_fifo (
 
   genvar b;
 
-  // flush into core_clk, held as flushed until seen low after a reset
-  sfd_sync2 #(
-    .RESET_VALUE(1'b1)
-  ) u_flush_core (
+  // flush into core_clk. FLUSH is a lane register that only the lane reset
+  // clears, so its synchronizer runs on through a core reset and the write
+  // side takes entries from the first cycle after its loop reset ends.
+  sfd_sync2 u_flush_core (
     .clk  (wr_clk),
-    .rst_n(wr_rst_n),
+    .rst_n(wr_lane_rst_n),
     .d    (flush),
     .q    (flush_core)
   );

@@ -38,7 +38,9 @@ module sfd_lane #(
   wire rx_clock;
   wire lane_clock;
   wire core_loop_rst_n;
+  wire lane_core_rst_n;
   wire rx_rst_n;
+  wire rx_loop_rst_n;
   wire lane_rst_sync_n;
   wire lane_loop_rst_n;
   wire loop_clear;
@@ -142,7 +144,9 @@ module sfd_lane #(
     .rx_clock       (rx_clock),
     .lane_clock     (lane_clock),
     .core_loop_rst_n(core_loop_rst_n),
+    .lane_core_rst_n(lane_core_rst_n),
     .rx_rst_n       (rx_rst_n),
+    .rx_loop_rst_n  (rx_loop_rst_n),
     .lane_only_rst_n(lane_rst_sync_n),
     .lane_loop_rst_n(lane_loop_rst_n)
   );
@@ -151,21 +155,23 @@ module sfd_lane #(
   assign loop_clear = ~lane_loop_rst_n | flush;
 
   sfd_rx_elastic u_elastic (
-    .wr_clk      (rx_clock),
-    .wr_rst_n    (rx_rst_n),
-    .rx_data     (rx_data),
-    .rx_valid    (rx_valid),
-    .rd_clk      (lane_clock),
-    .rd_rst_n    (lane_rst_sync_n),
-    .clear       (loop_clear),
-    .word        (word),
-    .word_valid  (word_valid),
-    .word_header (word_header),
-    .word_payload(word_payload),
-    .word_last   (word_last),
-    .word_gap    (word_gap),
-    .overflow    (overflow),
-    .in_pattern  (in_pattern)
+    .wr_clk       (rx_clock),
+    .wr_rst_n     (rx_rst_n),
+    .wr_loop_rst_n(rx_loop_rst_n),
+    .rx_data      (rx_data),
+    .rx_valid     (rx_valid),
+    .rd_clk       (lane_clock),
+    .rd_rst_n     (lane_rst_sync_n),
+    .clear        (loop_clear),
+    .flush        (flush),
+    .word         (word),
+    .word_valid   (word_valid),
+    .word_header  (word_header),
+    .word_payload (word_payload),
+    .word_last    (word_last),
+    .word_gap     (word_gap),
+    .overflow     (overflow),
+    .in_pattern   (in_pattern)
   );
 
   sfd_framer u_framer (
@@ -200,18 +206,19 @@ module sfd_lane #(
   );
 
   sfd_exp_fifo u_exp_fifo (
-    .wr_clk    (core_clock),
-    .wr_rst_n  (core_loop_rst_n),
-    .flush     (flush),
-    .exp_valid (exp_valid),
-    .exp_data  (exp_data),
-    .exp_credit(exp_credit),
-    .rd_clk    (lane_clock),
-    .rd_rst_n  (lane_loop_rst_n),
-    .read      (compare),
-    .empty     (fifo_empty),
-    .read_data (expected),
-    .read_mask (expected_mask)
+    .wr_clk       (core_clock),
+    .wr_rst_n     (core_loop_rst_n),
+    .wr_lane_rst_n(lane_core_rst_n),
+    .flush        (flush),
+    .exp_valid    (exp_valid),
+    .exp_data     (exp_data),
+    .exp_credit   (exp_credit),
+    .rd_clk       (lane_clock),
+    .rd_rst_n     (lane_loop_rst_n),
+    .read         (compare),
+    .empty        (fifo_empty),
+    .read_data    (expected),
+    .read_mask    (expected_mask)
   );
 
   sfd_schedule #(

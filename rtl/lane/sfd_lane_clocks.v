@@ -12,7 +12,9 @@ module sfd_lane_clocks (
   output wire rx_clock,
   output wire lane_clock,
   output wire core_loop_rst_n,
+  output wire lane_core_rst_n,
   output wire rx_rst_n,
+  output wire rx_loop_rst_n,
   output wire lane_only_rst_n,
   output wire lane_loop_rst_n
 );
@@ -22,6 +24,7 @@ module sfd_lane_clocks (
   wire select_b;
   wire core_rst_core_n;
   wire lane_rst_core_n;
+  wire core_rst_rx_n;
   wire core_rst_lane_n;
   wire lane_rst_lane_n;
 
@@ -78,13 +81,22 @@ module sfd_lane_clocks (
   );
 
   assign core_loop_rst_n = core_rst_core_n & lane_rst_core_n;
+  assign lane_core_rst_n = lane_rst_core_n;
 
-  // rx clock reset
+  // rx clock resets
   sfd_rst_sync u_rst_lane_rx (
     .clk   (rx_clock),
     .arst_n(lane_rst_n),
     .rst_n (rx_rst_n)
   );
+
+  sfd_rst_sync u_rst_core_rx (
+    .clk   (rx_clock),
+    .arst_n(core_rst_n),
+    .rst_n (core_rst_rx_n)
+  );
+
+  assign rx_loop_rst_n = rx_rst_n & core_rst_rx_n;
 
   // lane clock resets
   sfd_rst_sync u_rst_core_lane (

@@ -1,11 +1,13 @@
 module sfd_rx_elastic (
   input  wire        wr_clk,
   input  wire        wr_rst_n,
+  input  wire        wr_loop_rst_n,
   input  wire [63:0] rx_data,
   input  wire        rx_valid,
   input  wire        rd_clk,
   input  wire        rd_rst_n,
   input  wire        clear,
+  input  wire        flush,
   output reg  [63:0] word,
   output reg         word_valid,
   output reg         word_header,
@@ -48,7 +50,9 @@ module sfd_rx_elastic (
   reg  [13:0] wr_remaining;
   wire [4:0]  rd_gray_sync;
   wire [4:0]  wr_level;
-  wire        wr_clear;
+  wire        flush_wr;
+  wire        wr_hold;
+  wire        wr_live_n;
   wire        wr_pattern_open;
   wire        in_idle;
   wire        in_header;
@@ -64,7 +68,9 @@ module sfd_rx_elastic (
   reg         started;
   reg  [13:0] remaining;
   reg         overflow_seen;
-  reg         clear_hold;
+  wire        flush_seen;
+  wire        rd_hold;
+  wire        rd_live_n;
   wire [4:0]  wr_gray_sync;
   wire        overflow_sync;
   wire [4:0]  rd_level;
@@ -76,10 +82,27 @@ module sfd_rx_elastic (
 
   genvar b;
 
+  // The write side is held empty while either reset is seen in rx_wclk or
+  // CTRL.FLUSH is seen through its synchronizer: it takes no word, and its
+  // pointers, the read pointer it has seen and the overflow toggle are 0. The
+  // read side is held the same way while its loop clear (either reset in the
+  // lane clock, or FLUSH) or the write side's flush is seen, so its hold spans
+  // the write side's hold of a flush. Both sides start again from pointer 0,
+  // and no word that arrived during a hold is read after it.
+  sfd_sync2 u_flush_wr (
+    .clk  (wr_clk),
+    .rst_n(wr_rst_n),
+    .d    (flush),
+    .q    (flush_wr)
+  );
+
+  assign wr_hold   = ~wr_loop_rst_n | flush_wr;
+  assign wr_live_n = ~wr_hold;
+
   // boundary register
   always @(posedge wr_clk) begin
     data_in <= rx_data;
-    if (!wr_rst_n) begin
+    if (wr_hold) begin
       valid_in <= 1'b0;
     end else begin
       valid_in <= rx_valid;
@@ -91,22 +114,12 @@ module sfd_rx_elastic (
     for (b = 0; b < 5; b = b + 1) begin : g_rd_sync
       sfd_sync2 u_sync (
         .clk  (wr_clk),
-        .rst_n(wr_rst_n),
+        .rst_n(wr_live_n),
         .d    (rd_gray[b]),
         .q    (rd_gray_sync[b])
       );
     end
   endgenerate
-
-  // loop clear into rx_wclk, held as cleared until seen low after a reset
-  sfd_sync2 #(
-    .RESET_VALUE(1'b1)
-  ) u_clear_sync (
-    .clk  (wr_clk),
-    .rst_n(wr_rst_n),
-    .d    (clear_hold),
-    .q    (wr_clear)
-  );
 
   // pattern boundaries on the write side, so that an idle code inside a
   // pattern is kept as payload
@@ -115,7 +128,7 @@ module sfd_rx_elastic (
   assign wr_pattern_open = (wr_remaining != 14'd0);
 
   always @(posedge wr_clk) begin
-    if (!wr_rst_n | wr_clear) begin
+    if (wr_hold) begin
       wr_remaining <= 14'd0;
     end else if (valid_in & wr_pattern_open) begin
       wr_remaining <= wr_remaining - 14'd1;
@@ -132,7 +145,7 @@ module sfd_rx_elastic (
   assign wr_ptr_next = wr_ptr + {4'd0, write};
 
   always @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
+    if (wr_hold) begin
       wr_ptr          <= 5'd0;
       wr_gray         <= 5'd0;
       rd_ptr_seen     <= 5'd0;
@@ -153,12 +166,23 @@ module sfd_rx_elastic (
     end
   end
 
+  // the write side's flush back into the lane clock
+  sfd_sync2 u_flush_seen (
+    .clk  (rd_clk),
+    .rst_n(rd_rst_n),
+    .d    (flush_wr),
+    .q    (flush_seen)
+  );
+
+  assign rd_hold   = clear | flush_seen;
+  assign rd_live_n = ~rd_hold;
+
   // write pointer and overflow into the lane clock
   generate
     for (b = 0; b < 5; b = b + 1) begin : g_wr_sync
       sfd_sync2 u_sync (
         .clk  (rd_clk),
-        .rst_n(rd_rst_n),
+        .rst_n(rd_live_n),
         .d    (wr_gray[b]),
         .q    (wr_gray_sync[b])
       );
@@ -167,17 +191,12 @@ module sfd_rx_elastic (
 
   sfd_sync2 u_overflow_sync (
     .clk  (rd_clk),
-    .rst_n(rd_rst_n),
+    .rst_n(rd_live_n),
     .d    (overflow_toggle),
     .q    (overflow_sync)
   );
 
   assign overflow = overflow_sync ^ overflow_seen;
-
-  // loop clear level for the write side
-  always @(posedge rd_clk) begin
-    clear_hold <= clear;
-  end
 
   // read decision: always inside a pattern, between patterns only above 6 words
   assign rd_level       = wr_ptr_seen - rd_ptr;
@@ -190,7 +209,7 @@ module sfd_rx_elastic (
 
   always @(posedge rd_clk) begin
     word <= head;
-    if (!rd_rst_n) begin
+    if (rd_hold) begin
       rd_ptr        <= 5'd0;
       rd_gray       <= 5'd0;
       wr_ptr_seen   <= 5'd0;
@@ -217,9 +236,9 @@ module sfd_rx_elastic (
     end
   end
 
-  // a loop reset or flush drops the current pattern
+  // a hold drops the current pattern
   always @(posedge rd_clk) begin
-    if (clear) begin
+    if (rd_hold) begin
       remaining <= 14'd0;
     end else if (read & pattern_open) begin
       remaining <= remaining - 14'd1;
