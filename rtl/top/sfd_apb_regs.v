@@ -133,11 +133,12 @@ module sfd_apb_regs (
     end
   end
 
-  // request held with address and data until the acknowledge is seen
+  // request held with address and data until the acknowledge is seen; the
+  // address is a byte address of 32-bit registers, its two low bits 0
   always @(posedge clk) begin
     if (start) begin
       cfg_write <= pwrite;
-      cfg_addr  <= paddr[7:0];
+      cfg_addr  <= {paddr[7:2], 2'b00};
       cfg_wdata <= pwdata;
     end
   end
