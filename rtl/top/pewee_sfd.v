@@ -296,12 +296,14 @@ module pewee_sfd (
   // and no beat moves while the loop is in reset
   assign pat_ready = pat_ready_reg & {4{loop_rst_n}};
 
-  // lane feeds, flush copies held as a reset of the feed
+  // lane feeds, flush copies held as a reset of the feed. Only the lane reset,
+  // which clears the copies, clears their synchronizers, so pat_ready stays low
+  // through a core reset that meets a flush.
   sfd_sync2 #(
     .RESET_VALUE(1'b0)
   ) u_flush_sync0 (
     .clk  (core_clk_root),
-    .rst_n(core_rst_core_n),
+    .rst_n(lane_rst_core_n),
     .d    (flush[0]),
     .q    (hold[0])
   );
@@ -321,7 +323,7 @@ module pewee_sfd (
     .RESET_VALUE(1'b0)
   ) u_flush_sync1 (
     .clk  (core_clk_root),
-    .rst_n(core_rst_core_n),
+    .rst_n(lane_rst_core_n),
     .d    (flush[1]),
     .q    (hold[1])
   );
@@ -341,7 +343,7 @@ module pewee_sfd (
     .RESET_VALUE(1'b0)
   ) u_flush_sync2 (
     .clk  (core_clk_root),
-    .rst_n(core_rst_core_n),
+    .rst_n(lane_rst_core_n),
     .d    (flush[2]),
     .q    (hold[2])
   );
@@ -361,7 +363,7 @@ module pewee_sfd (
     .RESET_VALUE(1'b0)
   ) u_flush_sync3 (
     .clk  (core_clk_root),
-    .rst_n(core_rst_core_n),
+    .rst_n(lane_rst_core_n),
     .d    (flush[3]),
     .q    (hold[3])
   );
