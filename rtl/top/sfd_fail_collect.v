@@ -19,6 +19,7 @@ module sfd_fail_collect (
   wire [3:0]   pick_first;
   wire [3:0]   pick_second;
   wire [3:0]   taken;
+  reg  [9:0]   freed_seen;
   wire [9:0]   held;
   wire         take_two;
   reg          space_one;
@@ -127,9 +128,20 @@ module sfd_fail_collect (
     end
   endgenerate
 
-  // up to two records a cycle while the logs have room, counted with the
-  // rows freed by the last cycle
-  assign held     = write_count - freed_count;
+  // Up to two records a cycle while the logs have room, counted with the
+  // rows freed two cycles before. With the logs full, a row freed by a read
+  // of one log is written three cycles after that read, when the drain,
+  // reading the logs in turn, reads the other log, so the write does not make
+  // the drain's read wait.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      freed_seen <= 10'd0;
+    end else begin
+      freed_seen <= freed_count;
+    end
+  end
+
+  assign held     = write_count - freed_seen;
   assign take_two = |pick_second;
 
   always @(posedge clk) begin
