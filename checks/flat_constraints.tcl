@@ -40,8 +40,11 @@ switch $mode {
 set off_side [expr {$lane_clock eq "rate_a" ? "u_gate_b" : "u_gate_a"}]
 set_case_analysis 0 [get_pins u_lane*/u_clocks.u_rate_mux.$off_side/B]
 
+# The expected FIFO's write pointer and the record FIFO's read pointer are Gray-coded and can change
+# on every core_clk edge, so each crossing from core_clk is bounded by one core period.
+set_max_delay 677.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $lane_clock]
 # Gray pointers, held words and the cross-coupled mux select into the lane clock: one lane period
-set_max_delay $lane_period -ignore_clock_latency -from [get_clocks "core_clk rx_wclk* $other_rate"] -to [get_clocks $lane_clock]
+set_max_delay $lane_period -ignore_clock_latency -from [get_clocks "rx_wclk* $other_rate"] -to [get_clocks $lane_clock]
 # no hold check across the synchronizers into the lane clock
 set_false_path -hold -from [get_clocks "core_clk rx_wclk* $other_rate"] -to [get_clocks $lane_clock]
 # read pointer to the rx_wclk side: one lane period

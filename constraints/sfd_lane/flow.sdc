@@ -47,8 +47,11 @@ set_false_path -hold -from [get_clocks rate_a] -to [get_clocks rate_b]
 # as above, the other way
 set_false_path -hold -from [get_clocks rate_b] -to [get_clocks rate_a]
 
-# Gray pointers and held words into the lane clock: one lane period
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks {core_clk rx_wclk}] -to [get_clocks {rate_a rate_b}]
+# The expected FIFO's write pointer and the record FIFO's read pointer are Gray-coded and can change
+# on every core_clk edge, so each crossing from core_clk is bounded by one core period.
+set_max_delay 677.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {rate_a rate_b}]
+# Gray pointers and held words from rx_wclk into the lane clock: one lane period
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks rx_wclk] -to [get_clocks {rate_a rate_b}]
 # no hold check across the synchronizers into the lane clock
 set_false_path -hold -from [get_clocks {core_clk rx_wclk}] -to [get_clocks {rate_a rate_b}]
 # read pointer to the rx_wclk side: one lane period

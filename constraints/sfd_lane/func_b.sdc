@@ -33,8 +33,11 @@ set_max_delay 150.0 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_
 # no hold check on a reset input, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
 
+# The expected FIFO's write pointer and the record FIFO's read pointer are Gray-coded and can change
+# on every core_clk edge, so each crossing from core_clk is bounded by one core period.
+set_max_delay 677.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rate_b]
 # Gray pointers, held words and the cross-coupled mux select into the lane clock: one lane period
-set_max_delay 1600.0 -ignore_clock_latency -from [get_clocks {core_clk rx_wclk rate_a}] -to [get_clocks rate_b]
+set_max_delay 1600.0 -ignore_clock_latency -from [get_clocks {rx_wclk rate_a}] -to [get_clocks rate_b]
 # no hold check across the synchronizers into the lane clock
 set_false_path -hold -from [get_clocks {core_clk rx_wclk rate_a}] -to [get_clocks rate_b]
 # read pointer to the rx_wclk side: one lane period
