@@ -52,7 +52,6 @@ module sfd_rx_elastic (
   wire [4:0]  wr_level;
   wire        flush_wr;
   wire        wr_hold;
-  wire        wr_live_n;
   wire        wr_pattern_open;
   wire        in_idle;
   wire        in_header;
@@ -70,7 +69,6 @@ module sfd_rx_elastic (
   reg         overflow_seen;
   wire        flush_seen;
   wire        rd_hold;
-  wire        rd_live_n;
   wire [4:0]  wr_gray_sync;
   wire        overflow_sync;
   wire [4:0]  rd_level;
@@ -88,7 +86,8 @@ module sfd_rx_elastic (
   // read side is held the same way while its loop clear (either reset in the
   // lane clock, or FLUSH) or the write side's flush is seen, so its hold spans
   // the write side's hold of a flush. Both sides start again from pointer 0,
-  // and no word that arrived during a hold is read after it.
+  // and no word that arrived during a hold is read after it. The pointer
+  // synchronizers keep their own resets: each hold outlasts their two stages.
   sfd_sync2 u_flush_wr (
     .clk  (wr_clk),
     .rst_n(wr_rst_n),
@@ -96,8 +95,7 @@ module sfd_rx_elastic (
     .q    (flush_wr)
   );
 
-  assign wr_hold   = ~wr_loop_rst_n | flush_wr;
-  assign wr_live_n = ~wr_hold;
+  assign wr_hold = ~wr_loop_rst_n | flush_wr;
 
   // boundary register
   always @(posedge wr_clk) begin
@@ -114,7 +112,7 @@ module sfd_rx_elastic (
     for (b = 0; b < 5; b = b + 1) begin : g_rd_sync
       sfd_sync2 u_sync (
         .clk  (wr_clk),
-        .rst_n(wr_live_n),
+        .rst_n(wr_rst_n),
         .d    (rd_gray[b]),
         .q    (rd_gray_sync[b])
       );
@@ -174,15 +172,14 @@ module sfd_rx_elastic (
     .q    (flush_seen)
   );
 
-  assign rd_hold   = clear | flush_seen;
-  assign rd_live_n = ~rd_hold;
+  assign rd_hold = clear | flush_seen;
 
   // write pointer and overflow into the lane clock
   generate
     for (b = 0; b < 5; b = b + 1) begin : g_wr_sync
       sfd_sync2 u_sync (
         .clk  (rd_clk),
-        .rst_n(rd_live_n),
+        .rst_n(rd_rst_n),
         .d    (wr_gray[b]),
         .q    (wr_gray_sync[b])
       );
@@ -191,7 +188,7 @@ module sfd_rx_elastic (
 
   sfd_sync2 u_overflow_sync (
     .clk  (rd_clk),
-    .rst_n(rd_live_n),
+    .rst_n(rd_rst_n),
     .d    (overflow_toggle),
     .q    (overflow_sync)
   );
