@@ -26,6 +26,14 @@ proc count_violations {path} {
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 file delete $::env(DRC_REPORT)
 detailed_route -check_only -output_drc $::env(DRC_REPORT)
+
+# A call stops once its count of violations no longer falls. At a few crowded places a second call, which
+# goes on from the wires of the first, can still close the route.
+for {set call 2} {$call <= 3 && [count_violations $::env(DRC_REPORT)] > 0} {incr call} {
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  file delete $::env(DRC_REPORT)
+  detailed_route -check_only -output_drc $::env(DRC_REPORT)
+}
 set report [open $::env(REPORT) w]
 puts $report "detailed route: [count_violations $::env(DRC_REPORT)] violations"
 close $report
