@@ -229,8 +229,9 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        and ``pslverr`` registers could take different values (WAIT to DONE with ``pready`` low), and the bus
        would hang until ``presetn``.
      - Fixed after the RTL freeze. The state machine reads a two-flop copy of ``lane_rst_n`` in ``pclk``,
-       which is asserted and released on ``pclk`` edges. An access to a lane in reset still ends with
-       ``pslverr``, two ``pclk`` cycles after the reset is asserted at the latest.
+       which is asserted and released on ``pclk`` edges. A lane access that ``lane_rst_n`` cuts ends with
+       ``pslverr`` by the fourth rising ``pclk`` edge after the assertion, and one that the lane
+       acknowledged before the APB logic saw the reset ends normally.
      - Top testbench run reset_lane (an access cut by ``lane_rst_n``, accesses during the reset and in the
        first cycles after it): 22 of 22 runs pass. No run asserts the reset at a chosen point of the
        cycle.
@@ -257,6 +258,6 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
        write then lands after the two cycles of reset, with two, one or no wait cycles.
      - Top testbench run reset_apb_first, whose first access meets the first ``pclk`` edge after the
        release (seeds 1 and 2, ``+first_edge`` 1 to 3); on the RTL before the fix it ran into the
-       testbench's limit of 301 wait cycles. The lane reset's first-cycle access (pslverr for two edges)
-       and the partition's expected entries in the first core edges after ``core_rst_n`` stay listed misses
-       (Verification checks of the project, section Resets alone in mid-traffic).
+       testbench's limit of 301 wait cycles. A lane access in the first two ``pclk`` edges after
+       ``lane_rst_n`` rises ends with ``pslverr``, as the interface description gives (Pewee-SFD
+       interface, section APB).

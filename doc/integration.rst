@@ -308,7 +308,9 @@ holds all three low for 60 ns with every clock running and releases them togethe
 the lanes and the rate select only once ``LANE_STATE`` bit 0 reads 0, since ``CTRL.RATE_SEL_B`` is held
 by the lane reset as seen in ``pclk`` and lane accesses are refused until then. After ``core_rst_n`` or
 ``lane_rst_n`` the sources restart every lane: the pattern stream with entry 0 of each lane, and the
-SerDes with a new pattern, whose header may carry any pattern number.
+SerDes with a new pattern, whose header may carry any pattern number. The SerDes may send that header from
+the first cycle after the reset has ended in the lane clock and ``rx_wclkN``, two edges of each after the
+release, as long as the pattern stream leads it as section Port budgets gives.
 
 The APB registers leave ``presetn`` two ``pclk`` edges after it rises. An APB access whose setup phase
 meets the first or second rising ``pclk`` edge after the release is held with ``pready`` low for two or one
@@ -317,12 +319,12 @@ to two wait cycles, which the chip's APB master must accept. The run reset_apb_f
 shows this on the RTL of commit 82ae462 and passes at seeds 1 and 2 (Verification checks of the project,
 section Resets alone in mid-traffic).
 
-The first lane access after a lane reset is later than the specification allows. After ``lane_rst_n``
-rises, a lane access whose setup phase meets the first or second rising ``pclk`` edge ends at once with
-``pslverr`` and does not land, and one at the third edge passes (run reset_lane_first, on the RTL of
-commit fe4ff27 and on the routed netlists of R13b). Until the block is changed, software makes no lane
-access after a lane reset until ``LANE_STATE`` bit 0 reads 0, which by the RTL happens at the third rising
-``pclk`` edge. After ``core_rst_n`` an access in the first cycle works (run reset_core_first).
+The APB logic sees ``lane_rst_n`` through a two-flop synchronizer. After ``lane_rst_n`` rises, a lane
+access whose setup phase meets the first or second rising ``pclk`` edge therefore ends at once with
+``pslverr`` and does not land, and one at the third edge lands (Pewee-SFD interface, section APB, and run
+reset_lane_first, on the RTL of commit fe4ff27 and on the routed netlists of R13b). ``LANE_STATE`` bit 0
+reads 0 from that third edge on. After ``core_rst_n`` an access in the first cycle works (run
+reset_core_first).
 
 After an APB reset, software does two things:
 
@@ -385,6 +387,12 @@ sign-off's parasitics of R15 the farthest of the 667 port registers lies 19.8 ps
 16.6 ps at TT and 15.4 ps at FF. The protocols of
 both streams are given in the interface description (Pewee-SFD interface, sections Pattern stream and
 Fail stream).
+
+The beat that holds a pattern's entries 0 to 3 must be taken at least 5 ``core_clk`` cycles before the
+rising ``rx_wclkN`` edge that takes the pattern's header, also after a reset or a flush (Pewee-SFD
+specification, section Bank arbiter and read path). After a reset ``pat_ready`` rises at the fourth
+``core_clk`` edge after the release, so the first beat is taken at the fifth edge at the earliest, and the
+SerDes holds its first header back until the lead is met.
 
 The APB slave follows the two-phase protocol. Global registers answer in the first access cycle, except
 just after ``presetn`` (section Resets), and lane registers a few lane and ``pclk`` cycles later.
@@ -473,7 +481,7 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The first lane access after ``lane_rst_n`` misses the specification (section Resets). The rule given
-  there stands in for it.
-- The SerDes words in the first ``rx_wclkN`` cycle after ``lane_rst_n`` are not tested, since the
-  specification sets no rule for when the SerDes may start after a reset.
+- The SerDes words in the first ``rx_wclkN`` cycles after ``lane_rst_n`` are not tested (Verification
+  checks of the project, section Not covered).
+- The lead of 5 ``core_clk`` cycles of the pattern stream over the SerDes (section Port budgets) is
+  derived from the RTL's read path in the specification and has not been measured by a run.

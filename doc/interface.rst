@@ -59,25 +59,31 @@ beat moves at an edge at which the loop is in reset. A beat offered on an earlie
 The source may offer a beat for any lane in any cycle, and may change ``pat_lane`` or drop ``pat_valid``
 without a transfer. The beats of one lane carry that lane's entries in order, four a beat, starting with entry
 0 after a reset or flush of the lane. ``pat_ready[L]`` is low while ``core_rst_n`` or ``lane_rst_n`` is in
-reset in ``core_clk``, and while lane L's flush is set.
+reset in ``core_clk``. It is also low from the completion of the APB write that sets lane L's FLUSH until
+``pready`` rises for the write that clears it, and it can rise again from the third ``core_clk`` edge after
+that, before the write completes.
 
 Fail stream
 ~~~~~~~~~~~
 
 A record moves when ``fail_valid`` and ``fail_ready`` are high. While ``fail_valid`` is high and
-``fail_ready`` low, ``fail_valid`` and ``fail_data`` hold. With ``fail_ready`` held high and records waiting,
-one distinct record moves each cycle. Records of one lane leave in the order in which they left that lane.
-Between lanes the order is free.
+``fail_ready`` low, ``fail_valid`` and ``fail_data`` hold. With ``fail_ready`` held high and the fail logs
+full, one distinct record moves each cycle. While the logs have room the stream may pause in cycles in
+which the collector writes both logs, or writes the log that the drain is reading. Records of one lane leave
+in the order in which they left that lane. Between lanes the order is free.
 
 APB
 ~~~
 
 The APB slave follows the usual two-phase protocol. Global registers answer with ``pready`` in the first
-access cycle. Lane registers answer when the lane has acknowledged, a few lane and APB cycles later; an access
-to a lane whose lane domain is in reset ends at once with ``pslverr``, and one that is cut by ``lane_rst_n``
-ends with ``pslverr`` within two ``pclk`` cycles of the assertion, because the APB logic reads the lane reset
-through a two-flop synchronizer. Accesses to an unmapped address end at once with ``pslverr``; a write there changes nothing and a
-read returns 0.
+access cycle, except that a setup phase at the first or second rising ``pclk`` edge after ``presetn`` rises
+waits two or one cycles. Lane registers answer when the lane has acknowledged, a few lane and APB cycles
+later. An access to a lane whose lane domain is in reset ends at once with ``pslverr``. The APB logic sees
+``lane_rst_n`` through a two-flop synchronizer, so a lane access whose setup phase meets the first or second
+rising ``pclk`` edge after ``lane_rst_n`` rises also ends at once with ``pslverr`` and does not land. A lane
+access that ``lane_rst_n`` cuts ends with ``pslverr`` by the fourth rising ``pclk`` edge after the
+assertion, and one that the lane acknowledged before the APB logic saw the reset ends normally. Accesses to
+an unmapped address end at once with ``pslverr``. A write there changes nothing and a read returns 0.
 
 ============== ====================================================
 Address        Region
@@ -98,11 +104,13 @@ Offset Name         Bits   Access  Reset      Function
 0x004  CTRL         0      RW      0          RATE_SEL_B: 1 runs every lane from rate B. Reset only by
                                               ``lane_rst_n``
 0x008  IRQ_STATUS   11:0   W1C     0          sticky sources, bit 3L + n: n = 0 FRAME_ERR, 1 FAIL, 2 DROP
-                                              of lane L. Writing 1 clears a bit
+                                              of lane L. Writing 1 clears a bit. FAIL: a slot made a fail
+                                              record (written or dropped)
 0x00C  IRQ_MASK     11:0   RW      0          1 enables the source's bit onto ``irq``
 0x010  LANE_STATE   0      RO      none       ``lane_rst_n`` in reset, as seen in ``pclk``
                     1      RO      none       ``core_rst_n`` in reset, as seen in ``pclk``
-                    7:4    RO      0          the top's copy of each lane's ``CTRL.FLUSH``
+                    7:4    RO      0          the top's copy of each lane's ``CTRL.FLUSH``. Reset only by
+                                              ``lane_rst_n``, kept over ``presetn``
 ====== ============ ====== ======= ========== ============================================================
 
 Unlisted bits read 0 and ignore writes. If an interrupt event of a source and a write of 1 to its bit meet
@@ -120,9 +128,12 @@ Offset Name           Bits   Access  Reset  Function
 0x00   CTRL           0      RW      0      FLUSH: 1 holds the lane's expected-data loop flushed
                       13:8   RW      0      FIRST_LAYOUT: first table row of the layout of the first
                                             pattern after a reset or flush
-0x04   STATUS         0      RO      0      IN_PATTERN: a pattern is being received
+0x04   STATUS         0      RO      0      IN_PATTERN: 1 from a header until its W payload words have
+                                            been read, 0 while the lane is stopped and after a reset or
+                                            flush
                       1      RO      0      STOPPED: a framing error has stopped the lane
-                      4:2    RO      0      ERR_CAUSE: cause of the first framing error (1 to 6)
+                      4:2    RO      0      ERR_CAUSE: cause of the first framing error since the last
+                                            reset or flush (1 to 6), 0 if none
                       5      RO      0      LAYOUT_READY: the shadow set holds the named layout
                       25:16  RO      0      LAST_PATTERN: number of the last accepted header
 0x08   TABLE_ADDR     5:0    RW      0      row of the next table write; adds one after each write
@@ -197,7 +208,7 @@ rec_ready       in    1      core_clk    the top takes the record
 rec_data        out   92     core_clk    registered fail record
 cfg_req         in    1      pclk        lane access request (four-phase)
 cfg_write       in    1      pclk        held with ``cfg_req``: 1 write, 0 read
-cfg_addr        in    8      pclk        held with ``cfg_req``: register offset
+cfg_addr        in    8      pclk        held with ``cfg_req``: register offset, bits [1:0] at 0
 cfg_wdata       in    32     pclk        held with ``cfg_req``: write data
 cfg_ack         out   1      lane        access done (four-phase)
 cfg_rdata       out   32     lane        read data, stable while ``cfg_ack`` is high

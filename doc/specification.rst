@@ -33,7 +33,9 @@ Lane word stream
 ~~~~~~~~~~~~~~~~
 
 A lane receives one 64-bit word on each rising edge of its recovered clock ``rx_wclk`` at which ``rx_valid``
-is high. A cycle with ``rx_valid`` low carries no word. Three kinds of word exist:
+is high. A cycle with ``rx_valid`` low carries no word. ``rx_valid`` may be low between patterns. Inside a
+pattern the SerDes keeps it high, and a gap there that empties the elastic buffer is framing error cause 6.
+Three kinds of word exist:
 
 ========= ================================================ ===============================================
 Kind      Encoding                                          Where it may appear
@@ -98,7 +100,8 @@ layout named by ``next_layout`` in the previous pattern's header. The schedule e
 one row each lane cycle, into a shadow set of slot fields while the current pattern runs or while the lane
 is idle, and copies the shadow set to the slots in one cycle when the header arrives. While the lane is
 between patterns the engine reads the named layout again and again, so that table writes made while a lane
-is idle take effect within K + 4 lane cycles of the write.
+is idle take effect within K + 4 lane cycles after the lane acknowledges the write (before the APB write
+completes).
 
 A header must arrive no earlier than K + 4 lane cycles after the previous header. Because W is at least 16,
 every legal pattern keeps this spacing, and the elastic buffer never removes a payload word. A header that
@@ -160,6 +163,8 @@ Cause Condition
 6     the elastic buffer overflows, or runs empty inside a pattern
 ===== =========================================================================================
 
+When two causes meet in one word, the lower number is recorded.
+
 An expected-data underrun is a framing error because a word that cannot be compared cannot be stalled, and
 the entry that arrives late would otherwise be compared with the next word and every later one.
 
@@ -197,9 +202,17 @@ is idle, lies between patterns, and the buffer holds 10 or more words as seen th
 pointer, in which case the idle word is dropped. The write side tracks pattern boundaries itself: a header
 word between patterns starts a pattern of W payload words, taken from the header's ``words`` field, so that
 a payload word that happens to equal the idle code is never dropped. A header whose ``words`` field is out of
-range is a framing error of the lane, which then ignores the words that follow until it is flushed. The read side reads one word each lane cycle. It starts reading once the buffer
-holds 8 words after a reset. Between patterns it inserts an idle word, by not reading, when the buffer
-holds 6 or fewer words as seen through the synchronized write pointer. Inside a pattern it always reads.
+range is a framing error of the lane, which then ignores the words that follow until it is flushed. The
+read side reads one word each lane cycle. Between patterns it inserts an idle word, by not reading, when the
+buffer holds 6 or fewer words as seen through the synchronized write pointer. Inside a pattern it always
+reads.
+
+The write side is held while either reset is in effect in ``rx_wclk``, and while ``CTRL.FLUSH``, seen
+through a two-flop synchronizer in ``rx_wclk``, is set. In a hold it takes no word and its pointers are 0,
+so words that arrive then are dropped. The read side is held empty in the same way while its loop clear
+(either reset in the lane clock, or FLUSH) is in effect, and until the write side's view of FLUSH, returned
+through a two-flop synchronizer in the lane clock, is 0 again. After a reset or a flush the read side starts
+reading once it sees 8 words.
 
 The recovered clock may differ from the lane clock by at most 200 ppm. A pattern is at most 8193 words, so
 the buffer level moves by at most 1.7 words within one pattern. With a level kept between 6 and 10 and
@@ -228,14 +241,18 @@ pointer crosses to ``core_clk`` in Gray code through two flops; the core side co
 its last count and drives that number on the registered ``exp_credit[1:0]`` (0 to 3 a cycle). The top
 starts each lane with 64 credits, spends one for each request it issues and gets back the number on
 ``exp_credit``. The FIFO therefore never overflows. An entry is never written while its slot is unread,
-because the top holds no credit for it.
+because the top holds no credit for it. The write side takes entries from the first ``core_clk`` cycle
+after its loop reset ends, the third edge after the release. Its synchronizer of ``CTRL.FLUSH`` is reset
+only by the lane reset, which also clears FLUSH, so it runs on through a core reset.
 
 Record FIFO
 ~~~~~~~~~~~
 
 The record FIFO holds 32 records in two fakeregfile_32x46 macros (bits [91:46] and [45:0]), written in the
-lane clock and read in ``core_clk``. Its core side presents the oldest record on registered ``rec_valid`` and
-``rec_data``; a record moves when ``rec_valid`` and ``rec_ready`` are high at a rising edge of ``core_clk``.
+lane clock and read in ``core_clk``, and its core side holds two more (the read stage and the output
+register), 34 records in all with ``rec_ready`` low. The core side presents the oldest record on the
+registered ``rec_valid`` and ``rec_data``, and a record moves when ``rec_valid`` and ``rec_ready`` are high
+at a rising edge of ``core_clk``.
 
 Top pewee_sfd
 -------------
@@ -273,6 +290,10 @@ lane's 512 bank entries are free counting beats already taken, and every bank qu
 after the beat that may be taken in the current cycle. A lane feed counts an entry as written, and may read
 it, only when no older entry of that lane for the same bank is still in the input register or a queue.
 
+The beat that holds a pattern's entries 0 to 3 must be taken at least 5 core cycles before the rising
+``rx_wclkN`` edge that takes the pattern's header, also after a reset or a flush. The figure is derived
+under Bank arbiter and read path.
+
 The queues replace a shared two-beat write buffer. With four lanes reading two banks every three cycles,
 a shared buffer that writes its oldest beat first completes only 7 beats in 12 cycles while the lanes read
 8, so it underruns after a few thousand words. Queues at each bank write whenever their own bank is free.
@@ -292,17 +313,59 @@ output register takes the data (edge 2), the first crossbar stage selects one of
 partition's input register takes it (edge 5) and the FIFO macro writes it (edge 6). Every entry reaches
 the expected FIFO exactly six core cycles after its registered request.
 
+Entry 0 of a pattern is needed when the framer checks the pattern's first payload word for an empty
+expected FIFO (cause 5). The lead of the pattern stream follows from the two paths to that check, with all
+four lanes running. Counted in ``core_clk`` edges from the edge that takes the beat (edge 0), with cycle k
+between edges k and k + 1, entry 0 goes as follows:
+
+- The input register holds the beat at edge 0, and the write queue of entry 0's bank (bank 0 or 4) takes
+  it at edge 1.
+- The queue writes in cycles in which no lane asks for its bank. A bank that is asked for is granted to one
+  lane in that cycle, and each lane is granted a given bank at most once in any eight cycles, because it
+  reads its entries in bank order. With at most three entries ahead of entry 0 and three other lanes, entry
+  0 is written in cycle 7 at the latest (cycle 1 without contention).
+- The lane feed counts the entry as written at the edge that ends that cycle and asks for it from the next
+  edge. Under the rotating priority at most three other lanes win the bank first, so the request is
+  registered at edge 13 at the latest (edge 4 without contention).
+- The FIFO's write pointer changes six cycles later, at edge 19 (edge 10). The lane sees the change after
+  the pointer's two synchronizer flops and the register of the seen pointer, at the third lane edge after
+  it, or at the fourth when the first flop misses it.
+
+The header is counted in edges from the ``rx_wclk`` edge that takes it (rx edge 0). The write side writes
+it at rx edge 1 and payload word k at rx edge k + 2. Between patterns the read side reads only while it
+sees 7 or more words, so it reads the header once payload word 5, written at rx edge 7, has passed the
+write pointer's synchronizer and the seen pointer's register, at the fourth lane edge after rx edge 7.
+Payload word 0 follows one lane edge later and is checked after the seventh lane edge after rx edge 7.
+After a reset or a flush the read side starts only when it sees 8 words, so the check comes after the
+eighth lane edge after rx edge 8.
+
+Entry 0 is in time if core edge 19 comes no later than three lane periods after rx edge 7, or four after
+rx edge 8 after a reset or a flush. The beat must therefore lead the header by
+19 x 677.9 - 7 x 999.8 - 3 x 1000 = 2,881.5 ps (4.25 core cycles) at rate A, and by 881.7 ps after a reset
+or a flush. At rate B the lead comes out negative (-3,117.7 ps). Without contention entry 0 would
+be in time with a beat taken 3.2 ns after the header, so the lead of 5 core cycles (3,389.5 ps) is set by
+the contention at the bank. The derivation assumes that the lane's earlier entries have all been requested
+and that it holds a credit, as it does when its expected FIFO runs low, that ``rx_wclk`` is at most
+200 ppm fast (999.8 ps), that payload word 0 follows the header in the next ``rx_wclk`` cycle, and that the
+write pointer of the elastic buffer reaches the lane clock's first flop with no delay.
+
 Fail collection and fail stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The collector takes up to two records a cycle from the four lanes, with rotating priority, adds the lane
 number, and writes them to the two fail logs, which together form one queue of 512 records: record q goes
-to log ``q mod 2`` at row ``(q div 2) mod 256``. Writes win over reads. ``rec_ready[L]`` is a registered
-output of the collector. The drain reads records in queue order into a small prefetch queue, and the fail
-output register loads the next record in every cycle in which ``fail_ready`` is high and a record is
-waiting. ``fail_ready`` reaches that load enable through a few gates only, so the stream moves one record
-every cycle that it is high. Records are never dropped at the top: when the logs are full the collector
-stops taking records and the lanes' record FIFOs fill.
+to log ``q mod 2`` at row ``(q div 2) mod 256``. Writes win over reads, and a read that meets a write to
+its log waits a cycle. ``rec_ready[L]`` is a registered output of the collector. The drain reads records in
+queue order into a small prefetch queue, and the fail output register loads the next record in every cycle
+in which ``fail_ready`` is high and a record is waiting. ``fail_ready`` reaches that load enable through a
+few gates only. Records are never dropped at the top: when the logs are full the collector stops taking
+records and the lanes' record FIFOs fill.
+
+The collector counts a row as free one cycle after the drain reports its read, so that with full logs each
+write lands three cycles after the read that freed its row, beside a read of the other log. The stream
+then moves one record every cycle while the logs are full and ``fail_ready`` is high. While the logs have
+room, a collector write can meet the drain's read of the same log, as it does in every cycle in which the
+collector writes both logs, and the stream may then pause for a cycle.
 
 Bandwidth at rate A
 ~~~~~~~~~~~~~~~~~~~
@@ -406,8 +469,10 @@ Resets
 ============== ======================= ====================================================================
 Reset          Domain                  Scope
 ============== ======================= ====================================================================
-``core_rst_n`` core_clk                top core logic, banks, fail logs, partition FIFO core sides
-``lane_rst_n`` lane clock and rx_wclk  all four lanes, and the rate select
+``core_rst_n`` core_clk, lane clock,   top core logic, banks, fail logs, partition FIFO core sides, the
+               rx_wclk                 expected-data loop and the elastic buffer of each lane
+``lane_rst_n`` lane clock, rx_wclk,    all four lanes, and the rate select
+               core_clk, pclk
 ``presetn``    pclk                    APB registers and interrupt status
 ============== ======================= ====================================================================
 
@@ -421,8 +486,9 @@ Loops that span two domains are reset as one unit, by either reset:
 - The expected-data loop of a lane (lane feed, the lane's bank entries, crossbar valids, expected FIFO,
   framer, schedule and slots) is reset by ``core_rst_n`` or ``lane_rst_n``. The top synchronizes
   ``lane_rst_n`` into ``core_clk``, returns every lane feed to 64 credits with zero pointers, and holds
-  ``pat_ready`` low. The partition synchronizes ``core_rst_n`` into the lane clock; the lane drops its
-  current pattern, clears its framing error and waits for a header with any pattern number.
+  ``pat_ready`` low. The partition synchronizes ``core_rst_n`` into the lane clock and ``rx_wclk``. The
+  lane drops its current pattern and the words in its elastic buffer, clears its framing error and waits
+  for a header with any pattern number.
 - The record FIFO is reset on both sides by either reset. Records in it are lost.
 - The configuration handshake and each interrupt handshake are reset on both sides by ``presetn`` or
   ``lane_rst_n``. The partition has no ``presetn`` pin: while the top's APB domain is in reset it holds
@@ -450,21 +516,26 @@ Reset alone    Effect elsewhere
 ============== ===========================================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``pat_ready`` and ``rec_ready`` are low,
-and an APB access to a lane whose lane domain is in reset completes at once with ``pslverr``. An access in
-the first cycle after a reset ends behaves as in any later cycle.
+and an APB access to a lane completes at once with ``pslverr`` while ``lane_rst_n`` is in effect in
+``pclk``. An access in the first cycle after a reset ends behaves as in any later cycle. After a reset the
+SerDes may send a header from the first cycle after the reset has ended in the lane clock and ``rx_wclk``
+(two edges of each after the release). Words that arrive while the reset is in effect in ``rx_wclk`` are
+dropped.
 
 Flush
 ~~~~~
 
 ``CTRL.FLUSH`` of a lane is a level. While it is 1, that lane's expected-data loop is held as in a reset on
-both sides: the lane drops its pattern, clears its framing error, empties its expected FIFO and returns no
-credits; the top holds the lane feed at 64 credits with zero pointers and ``pat_ready[L]`` low. Other lanes
-are not touched. The top learns of the flush from the lane write itself: ``sfd_apb_regs`` keeps a copy of each
-lane's FLUSH bit, updated when the lane acknowledges a write to ``CTRL``, and passes it to the lane feed
-through a two-flop synchronizer. When FLUSH returns to 0 the partition releases its FIFO first, because the
-top's copy changes only after the acknowledge has crossed back into ``pclk``. The lane then waits for a header
-with any pattern number, using ``CTRL.FIRST_LAYOUT``. The source must restart that lane's pattern stream and
-its SerDes words from a new pattern after the flush.
+both sides: the lane drops its pattern, clears its framing error, empties its elastic buffer and expected FIFO
+and returns no credits; the top holds the lane feed at 64 credits with zero pointers and ``pat_ready[L]`` low.
+Other lanes are not touched. The top learns of the flush from the lane write itself: ``sfd_apb_regs`` keeps a
+copy of each lane's FLUSH bit, updated when the lane acknowledges any write to ``CTRL``, and passes it to the
+lane feed through a two-flop synchronizer. Only the lane reset, which also clears the copy, resets that
+synchronizer, so ``pat_ready[L]`` stays low through a core reset while lane L's FLUSH is set. When FLUSH
+returns to 0 the partition releases its FIFO first, because the top's copy changes only after the acknowledge
+has crossed back into ``pclk``. The lane then waits for a header with any pattern number, using
+``CTRL.FIRST_LAYOUT``. The source must restart that lane's pattern stream and its SerDes words from a new
+pattern after the flush.
 
 An APB reset can abandon a write to a lane's ``CTRL`` after its request has reached the lane. The lane then
 takes the new FLUSH, but the top's copy keeps the old one, because it changes only on the acknowledge, and
@@ -493,10 +564,12 @@ sit behind a mask, and ``irq`` is the registered OR of the unmasked bits.
 ================ ======= ===================================================== ===========================
 Crossing         Stages  Scheme                                                  Bound
 ================ ======= ===================================================== ===========================
-rx_wclk to lane  2       elastic buffer, Gray pointers                           one lane period
-core to lane     2       expected FIFO write pointer, Gray                       one lane period
+rx_wclk to lane  2       elastic buffer, Gray pointers and ``CTRL.FLUSH``,       one lane period
+                         both ways
+core to lane     2       expected FIFO write pointer and record FIFO read        one core period
+                         pointer, Gray
 lane to core     2       expected FIFO read pointer (credits), record FIFO       one core period
-                         write pointer, Gray
+                         write pointer, Gray, and ``CTRL.FLUSH``
 pclk to lane     2       ``cfg_req``; address and data held until acknowledge    one lane period
 lane to pclk     2       ``cfg_ack`` and ``irq_req``; ``cfg_rdata`` held         one pclk period
 pclk to lane     2       ``irq_ack``                                             one lane period
@@ -505,18 +578,19 @@ resets           2       two-flop reset synchronizers in every domain           
 ================ ======= ===================================================== ===========================
 
 Every crossing is bounded in the constraints by ``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``, with the bound of the table. Where a crossing passes a partition pin, the bound is
-split between the levels. The partition keeps 500 ps of the lane period for the ``pclk`` signals and 150 ps
-of the core period for the raw resets. The top bounds the path to the pin through the setup arc of the pin in the
-partition's timing view. That arc is the path inside less the partition's clock latency, which a bound
-with ``-ignore_clock_latency`` leaves out, so the view reads a bound looser than it is by that latency.
-For the ``pclk`` signals the top's bound is therefore the lane period less 250 ps, the lane clock's
-latency inside the partition at SS being 190 to 250 ps (the clock tree paths of its view). Under the
-full lane period the view passed these paths by about 180 ps while the whole path missed by 17.5 ps
-(run R13b). The raw resets keep the other 527.9 ps of the core period, since their repeater line leaves
-the whole path about 90 ps to spare. The flat timing check times each such path from end to end against
-the bound of the table. The raw resets reach the partitions on
-a line of repeaters under them, at most 130 um apart.
+``set_false_path -hold``, with the bound of the table. The two Gray pointers from ``core_clk`` can change at
+every core edge, so the spread of delay among their bits must stay below the core period, and their crossing
+into the lane clock is bounded by it in every mode. Where a crossing passes a partition pin, the bound is
+split between the levels. The partition keeps 500 ps of the lane period for the ``pclk`` signals and 150 ps of
+the core period for the raw resets. The top bounds the path to the pin through the setup arc of the pin in the
+partition's timing view. That arc is the path inside less the partition's clock latency, which a bound with
+``-ignore_clock_latency`` leaves out, so the view reads a bound looser than it is by that latency. For the
+``pclk`` signals the top's bound is therefore the lane period less 250 ps, the lane clock's latency inside the
+partition at SS being 190 to 250 ps (the clock tree paths of its view). Under the full lane period the view
+passed these paths by about 180 ps while the whole path missed by 17.5 ps (run R13b). The raw resets keep the
+other 527.9 ps of the core period, since their repeater line leaves the whole path about 90 ps to spare. The
+flat timing check times each such path from end to end against the bound of the table. The raw resets reach
+the partitions on a line of repeaters under them, at most 130 um apart.
 
 Port budgets
 ------------
@@ -563,8 +637,9 @@ cfg_*, rate_sel_b, irq_ack      asynchronous, max delay       500 ps from the pi
                                                               of the lane period being the top's
 cfg_ack, cfg_rdata, irq_req     asynchronous, max delay       500 ps to the pin; the top has the rest
                                                               of the pclk period
-core_rst_n, lane_rst_n          asynchronous, max delay       one period of each domain less the top's
-                                                              300 ps to the pin
+core_rst_n, lane_rst_n          asynchronous, max delay       150 ps from the pin in every domain, the
+                                                              other 527.9 ps of the core period being
+                                                              the top's
 scan_in, scan_out, scan_en      input and output 0 to 5 ns    scan_clk, shift only
 =============================== ============================= ==========================================
 
