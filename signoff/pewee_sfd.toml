@@ -147,3 +147,10 @@ reason = "rate select, a pclk register that software changes only while the lane
 what = "constant_output"
 names = ["fail_data[94]", "fail_data[95]", "fail_data[96]", "fail_data[97]", "fail_data[98]", "fail_data[99]", "fail_data[100]", "fail_data[101]", "fail_data[102]", "fail_data[103]", "fail_data[104]", "fail_data[105]", "fail_data[106]", "fail_data[107]", "fail_data[108]", "fail_data[109]", "fail_data[110]", "fail_data[111]", "fail_data[112]", "fail_data[113]", "fail_data[114]", "fail_data[115]", "fail_data[116]", "fail_data[117]", "fail_data[118]", "fail_data[119]", "fail_data[120]", "fail_data[121]", "fail_data[122]", "fail_data[123]", "fail_data[124]", "fail_data[125]", "fail_data[126]", "fail_data[127]"]
 reason = "a fail record fills bits 91 to 0 of the fail stream and its lane number bits 93 and 92; the interface defines bits 127 to 94 as zero"
+
+# inputs that the logic does not read
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and the interface ignores paddr bits 1 and 0"
