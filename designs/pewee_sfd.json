@@ -119,7 +119,10 @@
       "+test=flush",
       "+test=apb",
       "+test=switch",
-      "+test=scan"
+      "+test=scan",
+      "+test=ctrl_address",
+      "+test=flush_reset",
+      "+test=fail_full"
     ],
     "timescale": "1ns/1ps"
   },

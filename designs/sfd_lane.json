@@ -79,7 +79,11 @@
       "+test=underrun",
       "+test=layouts",
       "+test=drift",
-      "+test=handshake"
+      "+test=handshake",
+      "+test=flush_words",
+      "+test=reset_words",
+      "+test=reset_header",
+      "+test=reset_entries"
     ],
     "timescale": "1ns/1ps"
   },

@@ -309,7 +309,9 @@ module pewee_sfd_tb;
   // payload words that carry the idle code
   int  idle_payload_rate;
 
-  // word driver controls; a header waits until the stream has taken its pattern's entries
+  // word driver controls; a header waits until the stream has taken its pattern's entries, or with
+  // header_lead set only the first header_lead of them, for patterns longer than the banks hold
+  int  header_lead;
   bit  pause [LANES];
   int  entries_generated [LANES];
   int  entries_streamed [LANES];
@@ -327,6 +329,8 @@ module pewee_sfd_tb;
   bit  offer_blocked;
   int  beats_taken [LANES];
   int  blocked_offers;
+  // a lane offered a beat of junk in every cycle, whatever its pat_ready shows, -1 for none
+  int  offer_held;
 
   // scoreboard; stall_flagged counts the records flagged at a record FIFO that may be full
   int  records_expected [LANES];
@@ -597,6 +601,7 @@ module pewee_sfd_tb;
       end
     end
     word_q[lane][header_index].expected = (inject[lane] == 5) ? 64'd0 : 64'(entries_generated[lane]);
+    if (header_lead > 0 && words > header_lead && inject[lane] != 5) word_q[lane][header_index].expected = 64'(entries_generated[lane] - words + header_lead);
     inject[lane] = 0;
 
     for (int index = 0; index < idles; index++) begin
@@ -731,6 +736,8 @@ module pewee_sfd_tb;
         for (int index = 0; index < 4; index++) void'(entry_q[pat_lane].pop_front());
         beats_taken[pat_lane]++;
         entries_streamed[pat_lane] += 4;
+      end else if (offer_held == int'(pat_lane)) begin
+        fail_msg($sformatf("a beat offered to lane %0d in every cycle, while the lane was flushed, moved", pat_lane));
       end else begin
         fail_msg($sformatf("a beat offered to lane %0d while its pat_ready was low moved", pat_lane));
       end
@@ -757,7 +764,12 @@ module pewee_sfd_tb;
     end
     if (offer_early > 0 && core_rst_n === 1'b1 && lane_rst_n === 1'b1) offer_early--;
     pat_lane_real = 1'b0;
-    if (eligible.size() > 0 && duty_draw < stream_duty) begin
+    if (offer_held >= 0) begin
+      pat_valid <= 1'b1;
+      pat_lane <= 2'(offer_held);
+      pat_data <= {8{junk}};
+      blocked_offers++;
+    end else if (eligible.size() > 0 && duty_draw < stream_duty) begin
       chosen = eligible[pick_draw % eligible.size()];
       pat_valid <= 1'b1;
       pat_lane <= 2'(chosen);
@@ -994,8 +1006,9 @@ module pewee_sfd_tb;
     #(time_ns);
   endtask
 
-  task automatic write_ctrl(input int lane, input bit flush);
-    lane_write(lane, REG_CTRL, {18'd0, 6'(first_layout[lane]), 7'd0, flush});
+  // low: paddr[1:0] of the write, which the registers ignore
+  task automatic write_ctrl(input int lane, input bit flush, input bit [1:0] low = 2'd0);
+    lane_write(lane, REG_CTRL | 8'(low), {18'd0, 6'(first_layout[lane]), 7'd0, flush});
     model[lane].set_first_layout(first_layout[lane]);
   endtask
 
@@ -1289,6 +1302,8 @@ module pewee_sfd_tb;
     idle_payload_rate = 0;
     clocks_stopped = 1'b0;
     offer_early = 0;
+    offer_held = -1;
+    header_lead = 0;
   end
 
   // shared steps of the runs
@@ -2063,7 +2078,9 @@ module pewee_sfd_tb;
     int first_edge;
     loop_reset = (which != "apb");
     // +first_edge=N moves the setup phase of the first access to the N-th rising pclk edge
-    if (!$value$plusargs("first_edge=%d", first_edge)) first_edge = 1;
+    // A lane access meets lane_rst_n as the APB logic sees it through its two-flop synchronizer up to the
+    // second rising pclk edge, so the lane run starts at the third; the other runs start at the first.
+    if (!$value$plusargs("first_edge=%d", first_edge)) first_edge = (which == "lane") ? 3 : 1;
     power_on();
     for (int lane = 0; lane < LANES; lane++) begin
       layout_list[lane].delete();
@@ -2204,6 +2221,156 @@ module pewee_sfd_tb;
     window_open();
     wait_payload(0, 800);
     window_close($sformatf("reset_%s_first after the release", which), 700, lowest);
+    finish_lanes(1'b0);
+  endtask
+
+  // pat_ready of a lane rises within the limit, else the run fails
+  task automatic expect_ready(input int lane, input real limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (pat_ready[lane] !== 1'b1 && $realtime - start < limit_ns) @(negedge core_clk);
+    checks++;
+    if (pat_ready[lane] !== 1'b1) fail_msg($sformatf("%s: pat_ready[%0d] still low %0.0f ns on", what, lane, limit_ns));
+  endtask
+
+  // a lane restarted after a flush runs the given payload words
+  task automatic rerun_lane(input int lane, input int words, input string what);
+    realtime start;
+    int sent;
+    rebase_counts(lane);
+    fail_rate[lane] = 40;
+    generate_on[lane] = 1'b1;
+    #(300.0);
+    pause[lane] = 1'b0;
+    start = $realtime;
+    sent = payload_sent[lane];
+    while (payload_sent[lane] - sent < words && $realtime - start < 3000.0) @(negedge core_clk);
+    checks++;
+    if (payload_sent[lane] - sent < words) fail_msg($sformatf("%s: lane %0d took %0d of %0d payload words in 3 us", what, lane,
+                                                              payload_sent[lane] - sent, words));
+  endtask
+
+  // CTRL writes at byte offsets 1 to 3 of the register: the top's copy of FLUSH follows each of them
+  task automatic run_ctrl_address();
+    int lowest;
+    power_on();
+    setup_layouts(2, 1'b0, 0);
+    generate_lead = 500;
+    words_max = 96;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    start_traffic(4'hF, 450.0);
+    wait_ns(300.0);
+
+    note("ctrl_address: lane 1 flushed at 0x501, cleared at 0x500");
+    settle_fails(4'h2);
+    flush_lane(1, 1'b1, 2'd1, 2'd0);
+    rerun_lane(1, 300, "FLUSH set at 0x501");
+    note("ctrl_address: lane 2 flushed at 0x603, cleared at 0x601");
+    settle_fails(4'h4);
+    flush_lane(2, 1'b1, 2'd3, 2'd1);
+    rerun_lane(2, 300, "FLUSH set at 0x603 and cleared at 0x601");
+    note("ctrl_address: lane 1 flushed at 0x500, cleared at 0x502");
+    settle_fails(4'h2);
+    flush_lane(1, 1'b1, 2'd0, 2'd2);
+    expect_ready(1, 300.0, "FLUSH cleared at 0x502");
+    if (errors > 0) return;
+    rerun_lane(1, 300, "FLUSH cleared at 0x502");
+    if (errors > 0) return;
+    window_open();
+    wait_payload(1, 400);
+    window_close("ctrl_address after the flushes", 300, lowest);
+    finish_lanes(1'b1);
+  endtask
+
+  // A core reset while lane 1 is flushed: pat_ready[1] stays low through it and after it until FLUSH
+  // returns to 0, with a beat offered to lane 1 in every cycle from the assertion on.
+  task automatic run_flush_reset();
+    bit [31:0] value;
+    int lowest;
+    power_on();
+    setup_layouts(2, 1'b0, 0);
+    apb_write(G_IRQ_MASK, 32'h555);
+    generate_lead = 500;
+    words_max = 96;
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    start_traffic(4'hF, 450.0);
+    wait_ns(300.0);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      note($sformatf("flush_reset: lane 1 flushed, core reset %0d 100 ns later", episode));
+      settle_fails(4'hF);
+      write_ctrl(1, 1'b1);
+      wait_core(8);
+      flush_view[1] = 1'b1;
+      generate_on[1] = 1'b0;
+      restart_lane(1);
+      model[1].flush();
+      for (int slot = 0; slot < CORE_SLOTS; slot++) expect_q[1][slot].delete();
+      apb_expect(G_LANE_STATE, 32'h20, "LANE_STATE in flush");
+      wait_ns(100.0);
+      offer_held = 1;
+      core_rst_n = 1'b0;
+      loop_restart_all();
+      for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+      wait_ns(60.0 + 2.0 * urand(STREAM_TEST, 11));
+      core_rst_n = 1'b1;
+      wait_ns(200.0);
+      offer_held = -1;
+      apb_expect(G_LANE_STATE, 32'h20, "LANE_STATE after the core reset in flush");
+      flush_view[1] = 1'b0;
+      write_ctrl(1, 1'b0);
+      apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after flush");
+      for (int lane = 0; lane < LANES; lane++) rebase_counts(lane);
+      start_traffic(4'hF, 400.0);
+      window_open();
+      wait_payload(1, 500);
+      window_close($sformatf("flush_reset after reset %0d", episode), 400, lowest);
+    end
+    finish_lanes(1'b0);
+  endtask
+
+  // Every lane at rate A, every slot on a 64-bit field at offset 0 of a 64-bit packet and every compared
+  // bit failing, so that each lane offers one record a lane cycle, far beyond the fail stream. Once the
+  // logs are full, with fail_ready high, a record moves in every core cycle.
+  task automatic run_fail_full();
+    int empty_cycles;
+    int first_empty;
+    power_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      layout_list[lane].delete();
+      for (int slot = 0; slot < CORE_SLOTS; slot++) table_copy[lane][slot] = make_row(1'b1, slot, 64, 0);
+      layout_extent[lane][0] = 64;
+      layout_list[lane].push_back(0);
+      load_layout(lane, 0);
+      first_layout[lane] = 0;
+      write_ctrl(lane, 1'b0);
+      generate_layout[lane] = 0;
+      fail_mode[lane] = 2;
+    end
+    packet_extra = 0;
+    words_min = 1024;
+    words_max = 1024;
+    header_lead = 400;
+    generate_lead = 400;
+    fail_ready_mode = 0;
+    start_traffic(4'hF, 450.0);
+    // the logs are full about 1.5 us after the start
+    wait_ns(2000.0);
+    empty_cycles = 0;
+    first_empty = -1;
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(negedge core_clk);
+      if (fail_valid !== 1'b1 || fail_ready !== 1'b1) begin
+        empty_cycles++;
+        if (first_empty < 0) first_empty = cycle;
+      end
+    end
+    checks++;
+    if (empty_cycles > 0) fail_msg($sformatf("fail_full: %0d of 2000 cycles with full logs moved no record, the first %0d cycles into the window",
+                                             empty_cycles, first_empty));
+    note($sformatf("fail_full: %0d of 2000 cycles with full logs moved no record, %0d records compared", empty_cycles, records_total));
+    for (int lane = 0; lane < LANES; lane++) fail_mode[lane] = 0;
+    settle_fails(4'hF);
     finish_lanes(1'b0);
   endtask
 
@@ -2350,8 +2517,9 @@ module pewee_sfd_tb;
 
   // R7 at the top: framing errors and flush of one lane while the others run
   // a lane flushed while it receives may have taken the header of its last words or not
-  task automatic flush_lane(input int lane, input bit running);
-    write_ctrl(lane, 1'b1);
+  task automatic flush_lane(input int lane, input bit running, input bit [1:0] low_set = 2'd0,
+                            input bit [1:0] low_clear = 2'd0);
+    write_ctrl(lane, 1'b1, low_set);
     flush_view[lane] = 1'b0;
     wait_core(8);
     flush_view[lane] = 1'b1;
@@ -2370,7 +2538,7 @@ module pewee_sfd_tb;
     end
     wait_ns(50.0);
     flush_view[lane] = 1'b0;
-    write_ctrl(lane, 1'b0);
+    write_ctrl(lane, 1'b0, low_clear);
     apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after flush");
   endtask
 
@@ -2635,6 +2803,9 @@ module pewee_sfd_tb;
       "apb": run_apb();
       "switch": run_switch();
       "scan": run_scan();
+      "ctrl_address": run_ctrl_address();
+      "flush_reset": run_flush_reset();
+      "fail_full": run_fail_full();
       default: fail_msg($sformatf("unknown run %s", test_name));
     endcase
     if (scan_watch) checks++;

@@ -181,6 +181,9 @@ module sfd_lane_tb;
   int        rx_words_sent;
   int        rx_pops;
   bit        rx_quiet;
+  // rx_low: cycles without a word; rx_unseen: words that the lane must drop, kept from the model
+  bit        rx_low;
+  bit        rx_unseen;
 
   // model counters after each of the last SerDes words, to bound what the lane has taken in; IN_FLIGHT
   // covers the 16-word elastic buffer and a lane pipeline whose depth the specification leaves open
@@ -205,7 +208,9 @@ module sfd_lane_tb;
     bit [64:0] item;
     #0.05;
     // a pop inside a plain if-else was seen to be hoisted and run unconditionally: keep the block form
-    if (rx_q.size() > 0 && !rx_quiet) begin
+    if (rx_low) begin
+      item = {1'b0, 64'(~IDLE_WORD)};
+    end else if (rx_q.size() > 0 && !rx_quiet) begin
       item = rx_q.pop_front();
       rx_pops++;
     end else begin
@@ -213,7 +218,7 @@ module sfd_lane_tb;
     end
     rx_valid = item[64];
     rx_data = item[63:0];
-    if (item[64]) begin
+    if (item[64] && !rx_unseen) begin
       model.push_word(item[63:0]);
       rx_words_sent++;
       history_note(rx_words_sent);
@@ -649,7 +654,8 @@ module sfd_lane_tb;
   // Pattern on the current layout into rx_q and the expected stream. quiet_from: payload words from
   // this index carry no fail; entries_given: entries handed to the source (-1 all, for underrun).
   // fail_bit: payload bit forced to fail; special 1: every third payload word sent as an idle word
-  // (entries made for the original word), 2: the SerDes stops for 40 cycles before payload word gap_at
+  // (entries made for the original word), 2: the SerDes stops for 40 cycles before payload word gap_at,
+  // 3: 30% of the payload words carry the idle code
   task automatic gen_pattern_body(int words, int packet_bits, int packets, int next_layout,
                                   int quiet_from, int entries_given, int idles, bit [63:0] header_flip,
                                   int fail_bit, int special, int gap_at);
@@ -675,6 +681,7 @@ module sfd_lane_tb;
         2: data = 64'd0;
         default: data = {$urandom, $urandom};
       endcase
+      if (special == 3 && $urandom_range(9) < 3) data = IDLE_WORD;
       case ($urandom_range(7))
         0: mask = {$urandom, $urandom};
         1: mask = {$urandom, $urandom} | {$urandom, $urandom};
@@ -1447,9 +1454,30 @@ module sfd_lane_tb;
   endtask
 
   // One reset alone inside a pattern, released 0.6 ns before a rising pclk edge, with the first access
-  // at that edge: a configuration write whose request rises there, or after core_rst_n an expected entry
-  // that stands on exp_valid at the first core_clk edge after the release. The top's APB reset reaches
-  // the partition as cfg_req held low and irq_ack held high.
+  // at that edge: a configuration write whose request rises there, or after core_rst_n expected entries
+  // on exp_valid from the third core_clk edge after the release, the first edge at which the core side
+  // is out of reset. +exp_edge=1 or 2 sends from an earlier edge, which meets the reset. The top's APB
+  // reset reaches the partition as cfg_req held low and irq_ack held high.
+  // Called 0.1 ns after the core_clk edge before a release: the first entry stands on exp_valid at the
+  // given edge after the release. Up to the fourth edge the source sends whatever the reset view shows,
+  // later it holds back until then.
+  int exp_edge;
+
+  task automatic send_from_edge(int edge_index);
+    int keep_pct;
+    if (edge_index > 4) begin
+      keep_pct = exp_pct;
+      exp_pct = 0;
+      repeat (edge_index - 2) @(posedge core_clk);
+      #0.1;
+      exp_pct = keep_pct;
+    end else if (edge_index >= 2) begin
+      repeat (edge_index - 2) @(posedge core_clk);
+      if (edge_index > 2) #0.1;
+      feed_blind = 1;
+    end
+  endtask
+
   task automatic test_reset_first(string which);
     note($sformatf("reset_%s_first: the reset alone inside a pattern, first access at the first edge after it", which));
     start_layouts(1);
@@ -1493,12 +1521,14 @@ module sfd_lane_tb;
         restart_stream(model.first_layout);
         gen_random(64);
         #50;
+        if (!$value$plusargs("exp_edge=%d", exp_edge)) exp_edge = 3;
         @(negedge core_clk);
-        feed_blind = 1;
+        if (exp_edge <= 1) feed_blind = 1;
         @(posedge core_clk);
         #0.1;
         core_rst_n = 1;
-        note("reset_core_first: released, entries on exp_valid from the first core_clk edge after it");
+        note($sformatf("reset_core_first: released, entries on exp_valid from core_clk edge %0d after it", exp_edge));
+        send_from_edge(exp_edge);
         while (core_in_reset) @(posedge core_clk);
         feed_blind = 0;
         prime_feed();
@@ -1522,8 +1552,33 @@ module sfd_lane_tb;
     endcase
   endtask
 
+  // headers of the train sent before cfg_req rose and up to four rx_wclk cycles after cfg_ack rose
+  int train_watch;
+  int train_base;
+  int train_before_request;
+  int train_after_ack;
+
+  always @(posedge cfg_req) begin
+    if (train_watch == 1) begin
+      train_before_request = rx_pops - train_base;
+      train_watch = 2;
+    end
+  end
+
+  always @(posedge cfg_ack) begin
+    if (train_watch == 2) begin
+      train_watch = 3;
+      repeat (4) @(posedge rx_wclk);
+      #0.1;
+      train_after_ack = rx_pops - train_base;
+      train_watch = 0;
+    end
+  end
+
   task automatic test_flush();
-    note("flush: header train while FLUSH returns to 0 (shadow set not complete, cause 4)");
+    bit [31:0] data;
+    int taken;
+    note("flush: header train while FLUSH returns to 0 (first header after the release taken, no entries, cause 5)");
     start_layouts(1);
     fail_permille = 40;
     gen_random(64);
@@ -1534,17 +1589,30 @@ module sfd_lane_tb;
     flush_on();
     lane_cycles(20);
     for (int index = 0; index < 120; index++) rx_q.push_back({1'b1, make_header(index, 16, 64, 16, 0)});
-    // The train is dropped while flushed and the first header after the release comes at once, before
-    // the schedule engine can have read K rows. The model is told first so that it ignores the train.
-    model.force_error(CAUSE_EARLY);
+    // Headers that arrive while FLUSH is 1 are dropped. The lane takes a header of the train that
+    // arrives after FLUSH has returned to 0, with any number, and the 16 headers after it are its payload.
+    // The source sends no entries, so the first payload word meets an empty expected FIFO. The model
+    // is told first so that it ignores the train.
+    model.force_error(CAUSE_UNDERRUN);
     fires_expected_frame = 1;
+    train_base = rx_pops;
+    train_watch = 1;
     rx_quiet = 0;
     reg_write(REG_CTRL, {18'd0, 6'(model.first_layout), 7'd0, 1'b0});
+    while (train_watch != 0) @(posedge pclk);
     wait_stream_done();
     lane_cycles(100);
     while (feed_reset) @(posedge core_clk);
     restart_stream(model.first_layout);
-    check_quiet("header before the shadow set", 0);
+    reg_read(REG_STATUS, data);
+    taken = int'(data[25:16]);
+    if (taken < train_before_request || taken >= train_after_ack)
+      fail($sformatf("header train: LAST_PATTERN %0d, expected a header sent after the FLUSH = 0 request (%0d on) and before four rx_wclk cycles after its acknowledge (%0d)",
+                     taken, train_before_request, train_after_ack));
+    note($sformatf("header train: header %0d taken, %0d sent before the request, %0d by four cycles after the acknowledge",
+                   taken, train_before_request, train_after_ack));
+    model.last_pattern = taken;
+    check_quiet("header train after the flush", 0);
     recover_after_error();
 
     note("flush: FLUSH inside a pattern, recovery on another first layout");
@@ -1559,6 +1627,219 @@ module sfd_lane_tb;
     run_stream(15, 128);
     settle();
     check_quiet("after flush inside a pattern");
+  endtask
+
+  // words of a pattern in flight, with the records of its first part delivered
+  task automatic inside_pattern(int words, int words_left, string where);
+    run_stream(3, 128);
+    gen_long_quiet(words, 256);
+    wait_inside_tail(words_left);
+    wait_records();
+    end_epoch(where);
+  endtask
+
+  // The SerDes goes on with the pattern for 20 to 120 ns after the FLUSH write. With hold_low it then
+  // sends four idle words and holds rx_valid low, FLUSH = 0 is written 200 ns later and the words start
+  // again 200 ns after that. Otherwise idle words with some empty cycles follow and FLUSH = 0 is written
+  // at once. No word that arrived before FLUSH returned to 0 may reach the framer.
+  task automatic flush_with_words(bit hold_low, string where);
+    bit [31:0] data;
+    bit [31:0] patterns;
+    bit [31:0] received;
+    bit [31:0] compared;
+    int first;
+    note($sformatf("%s: FLUSH set inside a 1024-word pattern while the SerDes goes on", where));
+    inside_pattern(1024, 700, where);
+    reg_write(REG_CTRL, {18'd0, 6'(model.first_layout), 7'd0, 1'b1});
+    rx_unseen = 1;
+    #($urandom_range(20, 120));
+    clear_stream();
+    model.flush();
+    if (hold_low) begin
+      repeat (4) rx_q.push_back({1'b1, IDLE_WORD});
+    end else begin
+      for (int index = 0; index < 12; index++) begin
+        rx_q.push_back({1'b1, IDLE_WORD});
+        if ($urandom_range(2) == 0) rx_q.push_back({1'b0, 64'(~IDLE_WORD)});
+      end
+    end
+    rx_unseen = 0;
+    first = pick_layout();
+    if (hold_low) begin
+      while (rx_q.size() > 0) @(posedge rx_wclk);
+      @(posedge rx_wclk);
+      #0.2;
+      rx_low = 1;
+      reg_read(REG_STATUS, data);
+      if ((data & 32'h03FF_001F) !== (model.status_word(0) & 32'h03FF_001F))
+        fail($sformatf("%s: STATUS 0x%08h while flushed, expected 0x%08h (bit 5 not checked)", where, data,
+                       model.status_word(0)));
+      #200;
+      set_first_layout(first, 0);
+      #200;
+    end else begin
+      set_first_layout(first, 0);
+    end
+
+    // counters held since the flush landed
+    reg_read(REG_PATTERNS, patterns);
+    reg_read(REG_WORDS_RECEIVED, received);
+    reg_read(REG_WORDS_COMPARED, compared);
+    if (int'(compared) > model.words_compared || int'(received) > model.words_received || int'(received) < int'(compared))
+      fail($sformatf("%s: WORDS_RECEIVED %0d and WORDS_COMPARED %0d after the flush, at most %0d and %0d sent", where,
+                     received, compared, model.words_received, model.words_compared));
+    compared_at_feed_start += int'(compared) - model.words_compared;
+    model.patterns_done = int'(patterns);
+    model.words_compared = int'(compared);
+    model.words_received = int'(received);
+    history_fill();
+    while (feed_reset) @(posedge core_clk);
+    restart_stream(first);
+    rx_low = 0;
+    gen_random(64);
+    prime_feed();
+    run_stream(5, 128);
+    settle();
+    check_quiet(where);
+  endtask
+
+  task automatic test_flush_words();
+    start_layouts(1);
+    fail_permille = 40;
+    gen_random(64);
+    prime_feed();
+    run_stream(3, 128);
+    settle();
+    check_quiet("before the flushes");
+    flush_with_words(1, "flush_words rx_valid low, rate A");
+    flush_with_words(0, "flush_words FLUSH = 0 at once, rate A, empty idle cycles");
+    switch_rate(1);
+    flush_with_words(0, "flush_words FLUSH = 0 at once, rate B");
+    flush_with_words(1, "flush_words rx_valid low, rate B");
+  endtask
+
+  // core_rst_n alone inside a pattern. With words_on the SerDes goes on with the pattern until the
+  // release, otherwise it stops at the assertion; idle words follow, and a new pattern 100 ns after the
+  // release.
+  task automatic core_reset_with_words(real hold_ns, bit words_on, string where);
+    note($sformatf("%s: core_rst_n low for %0.1f ns inside a pattern", where, hold_ns));
+    inside_pattern(1024, 700, where);
+    core_rst_n = 0;
+    model.core_reset();
+    exp_q.delete();
+    if (words_on) rx_unseen = 1;
+    else begin
+      clear_stream();
+      rx_quiet = 1;
+    end
+    #(hold_ns);
+    core_rst_n = 1;
+    clear_stream();
+    rx_unseen = 0;
+    restart_stream(model.first_layout);
+    #100;
+    gen_random(64);
+    prime_feed();
+    run_stream(4, 128);
+    settle();
+    check_quiet(where, 0);
+  endtask
+
+  task automatic test_reset_words();
+    start_layouts(1);
+    fail_permille = 40;
+    gen_random(64);
+    prime_feed();
+    run_stream(3, 128);
+    settle();
+    check_quiet("before the resets");
+    core_reset_with_words($urandom_range(20, 70), 1, "reset_words words to the release, rate A");
+    core_reset_with_words($urandom_range(20, 70), 1, "reset_words words to the release, rate A");
+    for (int index = 0; index < 3; index++)
+      core_reset_with_words(7.0 + 0.1 * $urandom_range(120), 0, "reset_words short pulse, rate A");
+    switch_rate(1);
+    core_reset_with_words(20.0 + 0.1 * $urandom_range(50), 0, "reset_words short pulse, rate B");
+    core_reset_with_words($urandom_range(20, 70), 1, "reset_words words to the release, rate B");
+  endtask
+
+  // layouts of K equal fields at rows 0, K, 2K and so on, so that the first layout after a lane reset
+  // (row 0) is one of them
+  task automatic write_layouts_from_zero();
+    layout_starts.delete();
+    for (int index = 0; index < 64 / K; index++) begin
+      write_layout(index * K, 2);
+      layout_starts.push_back(index * K);
+    end
+    set_first_layout(0);
+    restart_stream(0);
+    lane_cycles(K + 8);
+  endtask
+
+  // A reset alone with the lane idle, released 0.1 ns after a core_clk edge. The SerDes sends idle
+  // words up to the header_edge-th rising rx_wclk edge after the release and from there the idles
+  // given, then the pattern. Its entries stand on exp_valid from the exp_edge_first-th core_clk edge.
+  task automatic reset_then_pattern(string which, real hold_ns, int header_edge, int exp_edge_first,
+                                    int idles, int words, int special, string where);
+    note($sformatf("%s: %s low for %0.1f ns, header at rx_wclk edge %0d, entries from core_clk edge %0d",
+                   where, which, hold_ns, header_edge, exp_edge_first));
+    settle();
+    if (which == "lane") begin
+      lane_reset_start();
+      phase_start();
+      for (int row = 0; row < 64; row++) model.write_row(row, table_rows[row]);
+    end else begin
+      end_epoch(where);
+      core_rst_n = 0;
+      rx_quiet = 1;
+      clear_stream();
+      model.core_reset();
+    end
+    restart_stream(model.first_layout);
+    gen_pattern(words, 64, words, pick_layout(), 1 << 30, -1, idles, 64'd0, -1, special);
+    #(hold_ns);
+    @(posedge core_clk);
+    #0.1;
+    if (which == "lane") lane_rst_n = 1;
+    else core_rst_n = 1;
+    fork
+      send_from_edge(exp_edge_first);
+      begin
+        repeat (header_edge - 1) @(posedge rx_wclk);
+        rx_quiet = 0;
+      end
+    join
+    while (core_in_reset) @(posedge core_clk);
+    feed_blind = 0;
+    run_stream(3, 64);
+    settle();
+    check_quiet(where);
+  endtask
+
+  // +header_edge=N moves the header to the N-th rx_wclk edge after the release
+  task automatic test_reset_header();
+    int header_edge;
+    if (!$value$plusargs("header_edge=%d", header_edge)) header_edge = 3;
+    write_layouts_from_zero();
+    fail_permille = 40;
+    gen_random(64);
+    prime_feed();
+    run_stream(3, 64);
+    for (int index = 0; index < 3; index++)
+      reset_then_pattern("core", $urandom_range(20, 60), header_edge, 6, 0, 32, 3, "reset_header core reset");
+    for (int index = 0; index < 3; index++)
+      reset_then_pattern("lane", $urandom_range(40, 60), header_edge, 6, 0, 32, 3, "reset_header lane reset");
+  endtask
+
+  task automatic test_reset_entries();
+    write_layouts_from_zero();
+    fail_permille = 40;
+    gen_random(64);
+    prime_feed();
+    run_stream(3, 64);
+    for (int index = 0; index < 2; index++)
+      reset_then_pattern("core", $urandom_range(20, 60), 2, 3, 40, 64, 0, "reset_entries core reset");
+    for (int index = 0; index < 2; index++)
+      reset_then_pattern("lane", $urandom_range(40, 60), 2, 3, 40, 64, 0, "reset_entries lane reset");
   endtask
 
   task automatic recover_after_error();
@@ -2149,6 +2430,10 @@ module sfd_lane_tb;
       "layouts": test_layouts();
       "drift": test_drift();
       "handshake": test_handshake();
+      "flush_words": test_flush_words();
+      "reset_words": test_reset_words();
+      "reset_header": test_reset_header();
+      "reset_entries": test_reset_entries();
       "reset_lane_first": test_reset_first("lane");
       "reset_core_first": test_reset_first("core");
       "reset_apb_first": test_reset_first("apb");
