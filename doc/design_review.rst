@@ -138,8 +138,10 @@ run that shows it closed. Bench runs are named by their plusargs: ``lane:`` for 
      - One-packet patterns bring the next header before the shadow set of its layout is complete.
      - Minimum header spacing K + 4 lane cycles (met by W of 16 or more); an early header is a framing
        error (cause 4).
-     - ``lane:test=drift`` at the minimum header spacing, and ``lane:test=flush`` with a header that
-       arrives right after a flush, before the shadow set is loaded (cause 4).
+     - ``lane:test=drift`` at the minimum header spacing. No run reaches cause 4: after a flush the
+       elastic buffer drops words until FLUSH = 0 has reached ``rx_wclk`` and fills to 8 words before it
+       reads, so the first header comes after the shadow set is loaded (Verification checks of the
+       project, section Not covered).
    * - D1
      - low
      - ``presetn`` abandons a write to a lane's ``CTRL`` after its request reached the lane: the lane's

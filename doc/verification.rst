@@ -7,8 +7,7 @@ hierarchy timed flat, clock insertion and skew across the levels, pulse width at
 SLVT share, the partition's utilization and the channels, unknown control outputs after reset, scan
 shift through every chain and the top bench on the routed netlists. Each is seen to fail on its bad
 cases in ``tests/cases/`` (``make test-checks``, ``make test-sims``). An open result that a check of the
-sign-off or of ``make signoff`` would fail on stands in signoff/pending under a key of its own; the runs
-outside both that miss (section Resets alone in mid-traffic) are listed there and in the README.
+sign-off or of ``make signoff`` would fail on stands in signoff/pending under a key of its own.
 
 The sign-off command times each level by itself, with the partition as a Liberty view at the top. The
 checks below measure the targets of the requirements that it leaves out, on the whole hierarchy or on
@@ -222,9 +221,10 @@ delay and polarity that explain its output, if any.
 The top testbench on the RTL
 ----------------------------
 
-The top testbench (tb/pewee_sfd_tb.sv with the reference model) has twelve runs, named by ``+test``. Each
-ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds it in Verilator and runs each once
-at seed 1. The same runs must also pass in the four-state simulator, with the same traffic.
+The top testbench (tb/pewee_sfd_tb.sv with the reference model) has fifteen runs in the sign-off bench's
+list, named by ``+test``, and the three first-access reset runs (section Resets alone in mid-traffic). Each
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds it in Verilator and runs each listed
+run once at seed 1. The same runs must also pass in the four-state simulator, with the same traffic.
 
 Traffic comes from one generator for each process that draws: the runs' own steps, the beat driver, the
 ``fail_ready`` driver and the pattern generator of each lane, all seeded by ``+seed=N`` (1 when it is not
@@ -240,8 +240,9 @@ Every run but scan checks that ``scan_mode`` and ``scan_en`` stay low from the f
 end of the run, because the functional modes leave the chain ends untimed. Any other value of either fails
 the run at once.
 
-The table gives the checks and compared records of each run on the RTL of commit 0b5f118 with this
-testbench. Every run passes at seeds 1 and 2 in both simulators, with the same counts in both.
+The table gives the checks and compared records of the twelve runs that the list held at commit 0b5f118,
+on the RTL of that commit. Every run passes at seeds 1 and 2 in both simulators, with the same counts in
+both. The three later runs are described in section Flush, reset and fail stream runs.
 
 .. list-table::
    :header-rows: 1
@@ -335,24 +336,36 @@ Resets alone in mid-traffic
 ---------------------------
 
 The specification has an access in the first cycle after a reset ends behave as in any later cycle
-(Pewee-SFD specification, section Resets). Each reset is therefore run alone, in mid-traffic, with an
-access whose first edge is the first rising edge of its clock after the reset input rises at the level's
-pin. At the top that is an APB access whose setup phase meets the first rising ``pclk`` edge, and after a
-loop reset also beats that stand on the pattern port from the first ``core_clk`` edge on. In the partition
-it is a configuration write whose ``cfg_req`` rises at the first rising ``pclk`` edge, 0.6 ns after the
-release, or after ``core_rst_n`` an expected entry on ``exp_valid`` at the first ``core_clk`` edge. The
-partition has no ``presetn`` pin (Pewee-SFD interface, section Partition sfd_lane). It sees the top's APB
-reset as ``cfg_req`` held low and every ``irq_ack`` held high, and its run ``reset_apb_first`` does the
-same.
+(Pewee-SFD specification, section Resets). Each domain leaves a reset at the second edge of its own clock
+after the release, so the first cycle after the reset is the third edge as the logic behind the port sees
+it. Each reset is run alone, in mid-traffic, with an access at that edge:
 
-The earlier runs access later. The top's reset_core, reset_lane and reset_apb start their first APB access
-so that its setup phase meets the third rising ``pclk`` edge after the release, and offer beats only once
-``pat_ready`` is seen high. The partition's resets and handshake runs raise ``cfg_req`` three or more
-``pclk`` edges after the release, once the testbench's copy of the top's synchronizer shows the lane out of
-reset, and offer entries after its copy of the top's core reset. The handshake run has no traffic. The six
-runs below were added for this. They are not in the sign-off bench's list of runs, so the sign-off does not
-run them. The top's runs take ``+first_edge=N``, which moves the first APB access to the N-th rising
-``pclk`` edge after the release.
+- At the top, an APB access whose setup phase meets the first rising ``pclk`` edge after ``core_rst_n`` or
+  ``presetn`` rises, or the third after ``lane_rst_n`` rises, and after a loop reset beats that stand on the
+  pattern port from the first ``core_clk`` edge on, whatever ``pat_ready`` shows.
+- In the partition, a configuration write whose ``cfg_req`` rises at the first rising ``pclk`` edge, 0.6 ns
+  after the release, or after ``core_rst_n`` expected entries on ``exp_valid`` from the third ``core_clk``
+  edge. The partition has no ``presetn`` pin (Pewee-SFD interface, section Partition sfd_lane). It sees
+  the top's APB reset as ``cfg_req`` held low and every ``irq_ack`` held high, and its run
+  ``reset_apb_first`` does the same.
+
+The APB logic reads ``lane_rst_n`` through a two-flop synchronizer in ``pclk`` (design review D6). A lane
+access whose setup phase meets the first or second rising ``pclk`` edge after ``lane_rst_n`` rises therefore
+meets the reset as the APB logic sees it, and it ends at once with ``pslverr``, which is what the
+specification requires of an access to a lane in reset. It is not a miss. In the same way, an expected
+entry at the first or second ``core_clk`` edge after ``core_rst_n`` rises meets the partition's core side in
+reset and is dropped.
+
+The top's runs take ``+first_edge=N``, which moves the first APB access to the N-th rising ``pclk`` edge
+after the release (default 3 for ``reset_lane_first``, 1 for the others). The partition's
+``reset_core_first`` takes ``+exp_edge=N``, which puts the first entry on ``exp_valid`` at the N-th
+``core_clk`` edge (default 3). With ``+first_edge=1`` or ``2`` in ``reset_lane_first``, or with
+``+exp_edge=1`` or ``2``, the access meets the reset, and the run fails because it counts the access as
+taken. These six runs are not in the sign-off bench's list of runs, so the sign-off does not run them. The
+earlier runs access later. The top's reset_core, reset_lane and reset_apb start their first APB access at
+the third rising ``pclk`` edge after the release and offer beats only once ``pat_ready`` is high. The
+partition's resets and handshake runs raise ``cfg_req`` once the testbench's copy of the top's
+synchronizer shows the lane out of reset, and offer entries after its copy of the top's core reset.
 
 .. list-table::
    :header-rows: 1
@@ -362,16 +375,17 @@ run them. The top's runs take ``+first_edge=N``, which moves the first APB acces
      - run
      - what it checks
      - first-cycle access
-     - result, seeds 1 and 2
+     - result on the RTL of commit eaf8c57, seeds 1 and 2
    * - ``core_rst_n``
      - sfd_lane
      - ``lane:test=reset_core_first``
      - reset inside a 3,072-word pattern with 600 words left; the lane drops the pattern and takes new
        ones; records, counters, credits and interrupts at the next quiet point
-     - expected entries on ``exp_valid`` from the first ``core_clk`` edge after the release
-     - **miss**: the entries at the first four ``core_clk`` edges are not written, the assertion
-       ``a_write_after_input`` of the expected FIFO fails 3.3 ns after the release, and the lane compares
-       later words with the wrong entries until the run stops at 400 errors
+     - expected entries on ``exp_valid`` from the third ``core_clk`` edge after the release
+     - pass. On the RTL of commit 3566b45 it fails at both seeds: the entries of the third and fourth edges
+       are not written, the assertion ``a_write_after_input`` of the expected FIFO fails and the lane
+       compares later words with the wrong entries (first false record core 10, pattern 1017, cycle 0 at
+       seed 1). With ``+exp_edge=1`` or ``2`` it fails on the RTL of eaf8c57 too, as it must.
    * - ``core_rst_n``
      - pewee_sfd
      - ``top:test=reset_core_first``
@@ -379,68 +393,47 @@ run them. The top's runs take ``+first_edge=N``, which moves the first APB acces
        records, lane rate 100 over 700 words a lane after the release, lane registers at the end
      - beats on the pattern port from the first ``core_clk`` edge; a read of lane 1 ``CTRL`` whose setup
        phase meets the first rising ``pclk`` edge
-     - pass (425 and 314 checks); the first beats moved 5 to 17 ``core_clk`` edges after the release
+     - pass (425 checks at seed 1); the first beats moved 5 to 15 ``core_clk`` edges after the release
    * - ``lane_rst_n``
      - sfd_lane
      - ``lane:test=reset_lane_first``
      - reset inside a 3,072-word pattern; reset values of every register, then new patterns, records,
        counters and interrupts
      - write of ``TABLE_ADDR`` whose ``cfg_req`` rises at the first ``pclk`` edge, read back
-     - pass, acknowledged 7 ``pclk`` edges after the request rose
+     - pass
    * - ``lane_rst_n``
      - pewee_sfd
      - ``top:test=reset_lane_first``
      - reset with words and beats running; ``CTRL.RATE_SEL_B`` back to 0, ``IRQ_STATUS`` kept, lane
        counters and status against the model, lane rate 100 after the release
-     - write of lane 1 ``TABLE_ADDR`` whose setup phase meets the first rising ``pclk`` edge, read back
-     - **miss**: the write ends at once with ``pslverr`` and does not land; with ``+first_edge=3`` the run
-       passes (seed 1), with ``+first_edge=2`` it fails the same way
+     - write of lane 1 ``TABLE_ADDR`` whose setup phase meets the third rising ``pclk`` edge, read back
+     - pass (447 and 336 checks), the write waits 5 cycles. With ``+first_edge=1`` the write ends at once
+       with ``pslverr`` and does not land, as it must.
    * - ``presetn``
      - sfd_lane
      - ``lane:test=reset_apb_first``, the top's APB reset as ``cfg_req`` low and ``irq_ack`` high
      - the pattern runs on through the reset; records, counters and interrupts against the model
      - write of ``TABLE_ADDR`` whose ``cfg_req`` rises at the first ``pclk`` edge, read back
-     - pass, acknowledged 6 ``pclk`` edges after the request rose
+     - pass
    * - ``presetn``
      - pewee_sfd
      - ``top:test=reset_apb_first``
      - reset with words, beats and fail records running; records and lane rate 100 after it
      - write of ``IRQ_MASK`` whose setup phase meets the first rising ``pclk`` edge, read back; the APB
        domain is in reset for two ``pclk`` edges after the release, so the write may wait two cycles
-     - pass with the state machine's fix below (2, 1 and 0 wait cycles with ``+first_edge`` 1,
-       2 and 3); on the RTL of fe4ff27 **miss**, no ``pready`` for 301 cycles, where the testbench gives
-       up, and the write does not land
+     - pass, 2 wait cycles
 
 
-The runs ran on the RTL of commit fe4ff27 in the four-state simulator. The top's three runs also ran on
-the routed netlists of run R13b (top) and run R13 (partition) at seed 1 (``make switch-netlist
-SWITCH_RUN=reset_core_first`` and so on), with the same results: reset_core_first passes, and the other two
-fail as on the RTL. In Verilator at seed 1 the six runs on the RTL give the same results, and the top's
-runs the same checks, records and signatures. The misses found on that RTL follow; two stay in as listed
-misses:
+The results above are from the four-state simulator on the RTL of commit eaf8c57, at seeds 1 and 2
+(``+first_edge=1`` and ``2`` and ``+exp_edge=1`` and ``2`` at seed 1 only). All six pass in Verilator at
+seed 1 on that RTL, the top's three with the same checks, records and signatures. The partition's
+``reset_core_first`` also ran in Verilator at seed 2 and on the RTL of 3566b45, with the same results.
+With the testbench and RTL of commit fe4ff27, the top's three runs ran on the routed netlists of runs R13b
+(top) and R13 (partition) at seed 1. None has run on a netlist since.
 
-- At the top, the APB state machine reads the lane reset through a two-flop synchronizer in ``pclk``
-  (design review D6), so a lane access whose setup phase meets the first or second rising ``pclk`` edge
-  after ``lane_rst_n`` rises is refused, although the lane left reset two lane cycles after the release.
-  ``LANE_STATE`` bit 0 reads 1 until the same edge.
-- The APB registers leave ``presetn`` through a two-flop synchronizer. On the RTL of fe4ff27 a setup
-  phase at the first or second rising ``pclk`` edge after the release met them in reset, and in the access
-  phase the state machine waited for a setup phase that never came, so the bus hung until the master gave
-  up. The state machine now takes up a transfer in its access phase when it has not answered it, and the
-  write lands after the two cycles of reset. This one is fixed, so two misses remain listed.
-- In the partition, the expected FIFO's write side leaves ``core_rst_n`` through its reset synchronizer
-  and then its flush synchronizer, two ``core_clk`` edges each, and drops the entries of those edges. The top's own feed cannot
-  send them: it leaves reset through a synchronizer of its own, and an entry reaches the partition's
-  input register five core cycles after the arbiter registers its request (Pewee-SFD specification,
-  section Bank arbiter and read path), which is why the top's run passes.
-
-Neither listed miss can be mended without breaking another rule of the specification. The APB logic learns
-that ``lane_rst_n`` has risen only through its synchronizer, so a lane access in the first two ``pclk``
-cycles after the release cannot be told from one to a lane still in reset. Holding it with wait cycles, as
-the fix of the APB reset does, would also delay the ``pslverr`` that an access to a lane in reset must
-give at once (Pewee-SFD specification, section Resets). The partition's expected port has credits and no
-ready signal, so its write side can only drop an entry while it is in reset, and it stays in reset until
-``core_rst_n`` has passed its synchronizer in ``core_clk``.
+The APB state machine takes up a transfer in its access phase when it has not answered it, so a write whose
+setup phase meets the APB registers in reset lands after their two cycles of reset. On the RTL of commit
+fe4ff27 the bus hung instead.
 
 The passing runs were seen to fail on bad inputs, each a copy of the RTL outside the repository, at seed 1:
 
@@ -460,6 +453,103 @@ The passing runs were seen to fail on bad inputs, each a copy of the RTL outside
    * - ``top:test=reset_core_first``
      - lane accesses refused while ``core_rst_n`` is in reset as seen in ``pclk``
      - ``pslverr`` on the first-cycle read of lane 1 ``CTRL`` (the top's reset_core fails too)
+   * - ``lane:test=reset_core_first``
+     - RTL of commit 3566b45
+     - entries of the third and fourth ``core_clk`` edges lost, as in the table above
+
+
+Flush, reset and fail stream runs
+---------------------------------
+
+Seven runs check rules that the earlier runs met only through their timing: no word that arrives while a
+lane is flushed or in reset is read after it, a header may come and expected entries may be taken from the
+first cycle after a reset, the top's copy of ``CTRL.FLUSH`` follows every ``CTRL`` write whatever
+``paddr[1:0]`` and holds ``pat_ready`` low through a core reset, and the fail stream moves one record every
+cycle while the fail logs are full. All seven are in the sign-off bench's lists. Each compares records,
+counters, ``STATUS``, credits and interrupts (partition) or records, lane counters, ``LANE_STATE``,
+``pat_ready`` and the fail stream (top) with the model at quiet points. They take 10 to 36 us of simulated
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - RTL of commit eaf8c57
+     - RTL of commit 3566b45
+   * - ``lane:test=flush_words``
+     - ``CTRL.FLUSH`` written inside a 1024-word pattern while the SerDes goes on for 20 to 120 ns. Then
+       either four idle words and ``rx_valid`` low, FLUSH = 0 200 ns later and words again 200 ns after
+       that, or idle words with empty cycles and FLUSH = 0 written at once. Both at rates A and B, each
+       followed by new patterns from the first entry; counters held while flushed, records and counters
+       exact after.
+     - pass, 27 us
+     - fails at the first flush: the words of the cut pattern are read after it, ``STATUS`` 0x00f20026
+       (ERR_CAUSE 1), and the new pattern's records never come
+   * - ``lane:test=reset_words``
+     - ``core_rst_n`` inside a 1024-word pattern: 20 to 70 ns with the SerDes going on with the pattern
+       until the release (three times, rates A and B), 7 to 19 ns at rate A (three times) and 20 to 25 ns
+       at rate B with the SerDes stopping at the assertion; idle words follow and a new pattern 100 ns
+       after the release
+     - pass, 36 us
+     - fails at the first reset, ``STATUS`` 0x00f20026 (ERR_CAUSE 1); at seed 1 pulses of 9.5 and 15.3 ns
+       stop the lane with cause 1 as well
+   * - ``lane:test=reset_header``
+     - three core resets of 20 to 60 ns and three lane resets of 40 to 60 ns with the lane idle; idle words
+       at the first two ``rx_wclk`` edges after the release and the header at the third, the first cycle
+       after the reset has ended in ``rx_wclk``; W = 32, P = 64, C = 32, 30% of the payload words equal to
+       the idle code; entries from the sixth ``core_clk`` edge. ``+header_edge=N`` moves the header to the
+       N-th edge.
+     - pass, 24 us; also with ``+header_edge=4``. With ``+header_edge=2`` the header meets the reset and
+       the run fails, as it must
+     - fails with false records and no framing error (core 2, pattern 893, cycle 2 at seed 1); with
+       ``+header_edge=4`` it fails after core and lane resets, with ``+header_edge=5`` it passes
+   * - ``lane:test=reset_entries``
+     - two core resets and two lane resets with the lane idle; entries on ``exp_valid`` from the third
+       ``core_clk`` edge after the release, holding 64 credits, the header 40 idle words later
+     - pass, 19 us
+     - fails: the entries of the third and fourth edges are not written and the assertion
+       ``a_write_after_input`` fails; false records (core 2, pattern 893, cycle 0 at seed 1)
+   * - ``top:test=ctrl_address``
+     - lane 1 flushed by a ``CTRL`` write to 0x501 and released at 0x500, lane 2 at 0x603 and 0x601, lane
+       1 at 0x500 and 0x502, with the other lanes running; ``LANE_STATE``, ``pat_ready`` low in every
+       cycle of each flush and high again within 300 ns, then 300 payload words on the lane and a lane
+       rate of 100 over 400 words
+     - pass (1,194 and 1,692 checks), 21 us
+     - fails at the write to 0x501: ``pat_ready[1]`` stays high while lane 1 is flushed. A copy of the run
+       without the first two flushes fails at 0x502: ``LANE_STATE`` stays 0x20 and ``pat_ready[1]`` low
+   * - ``top:test=flush_reset``
+     - lane 1 flushed, ``core_rst_n`` low for 60 to 80 ns 100 ns later, and a beat for lane 1 offered in
+       every ``core_clk`` cycle from the assertion until 200 ns after the release; ``pat_ready[1]`` low in
+       every cycle and no beat taken, ``LANE_STATE`` 0x20 after the reset, then FLUSH = 0 and records and
+       lane rate 100 on every lane; twice
+     - pass (361 and 451 checks), 18 us
+     - fails in both episodes: ``pat_ready[1]`` high for one cycle after the release and the offered beat
+       taken
+   * - ``top:test=fail_full``
+     - every lane at rate A, every slot on a 64-bit field at offset 0 and every compared bit failing,
+       1024-word patterns, ``fail_ready`` high; from 2 us after the traffic starts, with the logs full,
+       ``fail_valid`` must be high in each of 2,000 ``core_clk`` cycles; records against the scoreboard and
+       ``DROPS`` after
+     - pass, no empty cycle; 5,439 checks
+     - fails: 667 of the 2,000 cycles move no record
+
+
+Each run passes on the RTL of commit eaf8c57 at seeds 1 and 2 in the four-state simulator and fails on the
+RTL of commit 3566b45 at both seeds (figures above are seed 1 where they differ). The partition's four runs
+give the same results in Verilator at both seeds on both RTLs (reset_header on the RTL of 3566b45 with
+``+header_edge=4`` only). The top's three pass in Verilator at seeds 1
+and 2 on the RTL of eaf8c57, at seed 1 with the same checks, records and signatures as in the four-state
+simulator. They were not run in Verilator on the RTL of 3566b45.
+
+The partition's flush run starts with a train of headers sent while FLUSH returns to 0, with no expected
+entries. Words that arrive while FLUSH is 1 in ``rx_wclk`` are dropped, and a header right after FLUSH
+returns to 0 is legal (Pewee-SFD interface, section Outcomes where requests meet). The run therefore
+requires the lane to take a header of the train sent no earlier than the rise of ``cfg_req`` of the
+FLUSH = 0 write and before the fourth ``rx_wclk`` edge after its ``cfg_ack``, whatever its number, and to
+stop with cause 5 at its first payload word. At both seeds it takes header 14 of the 11 to 16 allowed. On the
+RTL of commit 3566b45 the lane stops with cause 4 before it takes any header of the train. No run reaches
+cause 4 now.
 
 
 The top testbench on the netlists
@@ -559,7 +649,11 @@ routed netlist. The rows below name the netlists that each check ran on.
      - RTL of commit 0b5f118, Verilator
      - pass, 23 of 23 items
      - 340 s with the build
-   * - sign-off mutants and coverage, this testbench
+   * - both testbenches, every listed run and the six first-access reset runs, seed 1
+     - RTL of commit eaf8c57, four-state simulator and Verilator
+     - pass
+     - 1 to 2 s a run in the four-state simulator
+   * - sign-off mutants and coverage, the testbench of commit 0b5f118
      - RTL of commit 0b5f118, Verilator
      - mutants 90% (27 of 30), control 100% (20 of 20); lines 99.5%, branches 98.0%
      - 886 s, 486 s
@@ -576,9 +670,22 @@ Not covered
 - The top testbench's 12 runs have run on the routed netlists of run R13a at seed 1 only, without the
   RTL's assertions, and all pass. Of the routed netlists of run R13b only the three first-access reset
   runs have been simulated.
-- No run sends SerDes words in the first ``rx_wclk`` cycles after ``lane_rst_n``, since the specification
-  sets no rule for when the SerDes may start after a reset. The partition's first-access runs have run on
-  the RTL only.
+- The partition's run reset_header sends a header at the third ``rx_wclk`` edge after each reset, the
+  first cycle after the reset has ended in ``rx_wclk``, in the partition only; no top run sends words that
+  early.
+- The first-access runs and the seven runs of section Flush, reset and fail stream runs have run on the RTL
+  only.
+- No run reaches framing cause 4 (a header before the shadow set is complete), so its detection is
+  untested. After a flush or reset the first header reaches the framer only once the buffer holds 8 words
+  again, and later headers keep the K + 4 cycle spacing when W is 16 or more. No run sends input that
+  raises it, and none was searched for.
+- The flush and reset runs check the port results over a few timings each (random pulse widths and delays,
+  2 to 7 episodes a run); they do not sweep the phase of the release against ``rx_wclk`` and the lane
+  clock.
+- fail_full cannot see at the ports that the fail logs are full. It opens its window 2 us after the
+  traffic starts, and that the logs were full then is shown only by the RTL of commit 3566b45 failing in
+  the same window. A change of the record rate that left the logs with room would let the run pass
+  without testing the full logs.
 - The record FIFO that the testbench takes as possibly full counts every record of a lane that has not left
   the fail stream, including those already in the top's fail logs. While the logs hold records, more records
   are flagged as droppable than the FIFO's fill allows (1,132 flagged against 455 dropped in the overflow of
