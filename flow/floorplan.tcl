@@ -121,10 +121,13 @@ if {$design eq "sfd_lane"} {
   set h [expr {(-$b + sqrt($b * $b + 16 * $a * $core_area)) / (2 * $a)}]
   set core_h [expr {round($h / $row_height) * $row_height}]
   set core_w [expr {ceil($core_area / $core_h / $site_width) * $site_width}]
+  if {[info exists core_size]} {
+    lassign $core_size core_w core_h
+  }
   set die_w [expr {$core_w + 2 * $core_margin}]
   set die_h [expr {$core_h + 2 * $core_margin}]
   set core [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
-  puts $report [format "core %.3f x %.3f um for %.1f um2 at %.0f%%; die %.3f x %.3f um" \
+  puts $report [format "core %.3f x %.3f um, %.1f um2 needed at %.0f%%; die %.3f x %.3f um" \
     $core_w $core_h $core_area [expr {100 * $target_utilization}] $die_w $die_h]
 } else {
   set lane_master [$db findMaster sfd_lane]

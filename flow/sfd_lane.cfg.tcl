@@ -9,6 +9,10 @@ set block_masters {}
 # the core. Its aspect is chosen so that four partitions in a row, the channels and the top's strip
 # make a 5:1 top.
 set target_utilization 0.62
+# The outline stays the one derived at RTL freeze (specification, section Outline at RTL freeze), which the
+# top's outline and the specification's die area rest on; the floorplan check holds the utilization to the
+# target within 1%.
+set core_size {187.758 50.220}
 # cell and tap area of the routed partition over the area after scan (run R09: 3,883.5 um2 after scan,
 # 4,325.3 um2 of cells and 82.1 um2 of taps routed)
 set layout_growth 1.14
