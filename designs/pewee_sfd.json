@@ -111,18 +111,15 @@
       "+test=workload",
       "+test=collide",
       "+test=idle_lane",
-      "+test=drain",
+      "+test=drain_full",
       "+test=fail_burst",
       "+test=reset_core",
       "+test=reset_lane",
       "+test=reset_apb",
-      "+test=flush",
+      "+test=flush_chain",
       "+test=apb",
       "+test=switch",
-      "+test=scan",
-      "+test=ctrl_address",
-      "+test=flush_reset",
-      "+test=fail_full"
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

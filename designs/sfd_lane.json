@@ -80,10 +80,8 @@
       "+test=layouts",
       "+test=drift",
       "+test=handshake",
-      "+test=flush_words",
-      "+test=reset_words",
-      "+test=reset_header",
-      "+test=reset_entries"
+      "+test=hold_words",
+      "+test=reset_start"
     ],
     "timescale": "1ns/1ps"
   },

@@ -221,10 +221,13 @@ delay and polarity that explain its output, if any.
 The top testbench on the RTL
 ----------------------------
 
-The top testbench (tb/pewee_sfd_tb.sv with the reference model) has fifteen runs in the sign-off bench's
-list, named by ``+test``, and the three first-access reset runs (section Resets alone in mid-traffic). Each
-ends with ``BENCH PASS`` or ``BENCH FAIL``. The sign-off command builds it in Verilator and runs each listed
-run once at seed 1. The same runs must also pass in the four-state simulator, with the same traffic.
+The top testbench (tb/pewee_sfd_tb.sv with the reference model) has twelve runs in the sign-off bench's
+list, named by ``+test``. Two of them, flush_chain and drain_full, run further phases after the flush and
+drain runs (section Flush, reset and fail stream runs). The runs ctrl_address, flush_reset and fail_full,
+each one of those phases alone, and the three first-access reset runs (section Resets alone in
+mid-traffic) can be selected as well but are not listed. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL``. The sign-off command builds it in Verilator and runs each listed run once at seed 1. The
+same runs must also pass in the four-state simulator, with the same traffic.
 
 Traffic comes from one generator for each process that draws: the runs' own steps, the beat driver, the
 ``fail_ready`` driver and the pattern generator of each lane, all seeded by ``+seed=N`` (1 when it is not
@@ -242,7 +245,8 @@ the run at once.
 
 The table gives the checks and compared records of the twelve runs that the list held at commit 0b5f118,
 on the RTL of that commit. Every run passes at seeds 1 and 2 in both simulators, with the same counts in
-both. The three later runs are described in section Flush, reset and fail stream runs.
+both. The list now runs flush and drain as the first phases of flush_chain and drain_full, which are
+described in section Flush, reset and fail stream runs.
 
 .. list-table::
    :header-rows: 1
@@ -461,23 +465,58 @@ The passing runs were seen to fail on bad inputs, each a copy of the RTL outside
 Flush, reset and fail stream runs
 ---------------------------------
 
-Seven runs check rules that the earlier runs met only through their timing: no word that arrives while a
+Seven phases check rules that the earlier runs met only through their timing: no word that arrives while a
 lane is flushed or in reset is read after it, a header may come and expected entries may be taken from the
 first cycle after a reset, the top's copy of ``CTRL.FLUSH`` follows every ``CTRL`` write whatever
 ``paddr[1:0]`` and holds ``pat_ready`` low through a core reset, and the fail stream moves one record every
-cycle while the fail logs are full. All seven are in the sign-off bench's lists. Each compares records,
-counters, ``STATUS``, credits and interrupts (partition) or records, lane counters, ``LANE_STATE``,
-``pat_ready`` and the fail stream (top) with the model at quiet points. They take 10 to 36 us of simulated
-time.
+cycle while the fail logs are full. Each compares records, counters, ``STATUS``, credits and interrupts
+(partition) or records, lane counters, ``LANE_STATE``, ``pat_ready`` and the fail stream (top) with the
+model at quiet points.
+
+The sign-off allows at most 12 runs in each bench list, so the phases are folded into four listed runs,
+each of which runs its phases in sequence. Every phase keeps its own checks, and each phase can still be
+run alone under its own name.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - listed run
+     - phases in order
+     - between the phases
+     - simulated time, seeds 1 and 2 (four-state simulator)
+   * - ``lane:test=hold_words``
+     - flush_words, reset_words
+     - records settled, ``lane_rst_n`` low for 60 ns, which also returns the lane to rate A, and the
+       reset values of the lane registers checked
+     - 62.7 and 62.0 us
+   * - ``lane:test=reset_start``
+     - reset_header, reset_entries
+     - as in hold_words
+     - 43.0 and 43.2 us
+   * - ``top:test=flush_chain``
+     - flush, ctrl_address, flush_reset
+     - lanes quiesced and their counters, ``STATUS`` and ``SLOT_FAILS`` checked, then the traffic resumes
+       for 300 ns. The flush run's setup is the one that ctrl_address and flush_reset start with apart
+       from the disabled fields and ``IRQ_MASK`` (0x249), so no reset is needed.
+     - 53.0 and 53.2 us
+   * - ``top:test=drain_full``
+     - drain, fail_full
+     - generation stopped, then ``core_rst_n`` and ``lane_rst_n`` low for 60 ns with every lane's loop,
+       model and counts restarted, and ``LANE_STATE`` read as 0. The reset is needed because fail_full
+       rewrites layout 0, which drain's lanes may have named.
+     - 27.5 us at both seeds
+
+The top testbench's time limit is 80 us for flush_chain and 50 us for drain_full, and 30 us for the other
+runs but scan. The phases, run alone, take 10 to 36 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase (listed run)
      - what it checks
      - RTL of commit eaf8c57
      - RTL of commit 3566b45
-   * - ``lane:test=flush_words``
+   * - flush_words (hold_words)
      - ``CTRL.FLUSH`` written inside a 1024-word pattern while the SerDes goes on for 20 to 120 ns. Then
        either four idle words and ``rx_valid`` low, FLUSH = 0 200 ns later and words again 200 ns after
        that, or idle words with empty cycles and FLUSH = 0 written at once. Both at rates A and B, each
@@ -486,7 +525,7 @@ time.
      - pass, 27 us
      - fails at the first flush: the words of the cut pattern are read after it, ``STATUS`` 0x00f20026
        (ERR_CAUSE 1), and the new pattern's records never come
-   * - ``lane:test=reset_words``
+   * - reset_words (hold_words)
      - ``core_rst_n`` inside a 1024-word pattern: 20 to 70 ns with the SerDes going on with the pattern
        until the release (three times, rates A and B), 7 to 19 ns at rate A (three times) and 20 to 25 ns
        at rate B with the SerDes stopping at the assertion; idle words follow and a new pattern 100 ns
@@ -494,7 +533,7 @@ time.
      - pass, 36 us
      - fails at the first reset, ``STATUS`` 0x00f20026 (ERR_CAUSE 1); at seed 1 pulses of 9.5 and 15.3 ns
        stop the lane with cause 1 as well
-   * - ``lane:test=reset_header``
+   * - reset_header (reset_start)
      - three core resets of 20 to 60 ns and three lane resets of 40 to 60 ns with the lane idle; idle words
        at the first two ``rx_wclk`` edges after the release and the header at the third, the first cycle
        after the reset has ended in ``rx_wclk``; W = 32, P = 64, C = 32, 30% of the payload words equal to
@@ -504,13 +543,13 @@ time.
        the run fails, as it must
      - fails with false records and no framing error (core 2, pattern 893, cycle 2 at seed 1); with
        ``+header_edge=4`` it fails after core and lane resets, with ``+header_edge=5`` it passes
-   * - ``lane:test=reset_entries``
+   * - reset_entries (reset_start)
      - two core resets and two lane resets with the lane idle; entries on ``exp_valid`` from the third
        ``core_clk`` edge after the release, holding 64 credits, the header 40 idle words later
      - pass, 19 us
      - fails: the entries of the third and fourth edges are not written and the assertion
        ``a_write_after_input`` fails; false records (core 2, pattern 893, cycle 0 at seed 1)
-   * - ``top:test=ctrl_address``
+   * - ctrl_address (flush_chain)
      - lane 1 flushed by a ``CTRL`` write to 0x501 and released at 0x500, lane 2 at 0x603 and 0x601, lane
        1 at 0x500 and 0x502, with the other lanes running; ``LANE_STATE``, ``pat_ready`` low in every
        cycle of each flush and high again within 300 ns, then 300 payload words on the lane and a lane
@@ -518,7 +557,7 @@ time.
      - pass (1,194 and 1,692 checks), 21 us
      - fails at the write to 0x501: ``pat_ready[1]`` stays high while lane 1 is flushed. A copy of the run
        without the first two flushes fails at 0x502: ``LANE_STATE`` stays 0x20 and ``pat_ready[1]`` low
-   * - ``top:test=flush_reset``
+   * - flush_reset (flush_chain)
      - lane 1 flushed, ``core_rst_n`` low for 60 to 80 ns 100 ns later, and a beat for lane 1 offered in
        every ``core_clk`` cycle from the assertion until 200 ns after the release; ``pat_ready[1]`` low in
        every cycle and no beat taken, ``LANE_STATE`` 0x20 after the reset, then FLUSH = 0 and records and
@@ -526,7 +565,7 @@ time.
      - pass (361 and 451 checks), 18 us
      - fails in both episodes: ``pat_ready[1]`` high for one cycle after the release and the offered beat
        taken
-   * - ``top:test=fail_full``
+   * - fail_full (drain_full)
      - every lane at rate A, every slot on a 64-bit field at offset 0 and every compared bit failing,
        1024-word patterns, ``fail_ready`` high; from 2 us after the traffic starts, with the logs full,
        ``fail_valid`` must be high in each of 2,000 ``core_clk`` cycles; records against the scoreboard and
@@ -535,12 +574,46 @@ time.
      - fails: 667 of the 2,000 cycles move no record
 
 
-Each run passes on the RTL of commit eaf8c57 at seeds 1 and 2 in the four-state simulator and fails on the
-RTL of commit 3566b45 at both seeds (figures above are seed 1 where they differ). The partition's four runs
-give the same results in Verilator at both seeds on both RTLs (reset_header on the RTL of 3566b45 with
-``+header_edge=4`` only). The top's three pass in Verilator at seeds 1
-and 2 on the RTL of eaf8c57, at seed 1 with the same checks, records and signatures as in the four-state
-simulator. They were not run in Verilator on the RTL of 3566b45.
+The phase table gives the results of each phase run alone, with the testbench before the folding. Each
+passed on the RTL of commit eaf8c57 at seeds 1 and 2 in the four-state simulator and failed on the RTL of
+commit 3566b45 at both seeds (figures above are seed 1 where they differ). The partition's four gave the
+same results in Verilator at both seeds on both RTLs (reset_header on the RTL of 3566b45 with
+``+header_edge=4`` only). The top's three passed in Verilator at seeds 1 and 2 on the RTL of eaf8c57, at
+seed 1 with the same checks, records and signatures as in the four-state simulator. They were not run in
+Verilator on the RTL of 3566b45. With the folded testbench, ctrl_address, flush_reset and fail_full run
+alone give the same checks and records as before at seed 1 (1,194, 361 and 5,439 checks).
+
+The folded runs were run with the testbenches as they are now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of commit eaf8c57, four-state simulator, seeds 1 and 2
+     - RTL of commit eaf8c57, Verilator, seed 1
+     - RTL of commit 3566b45, four-state simulator, seed 1
+   * - ``lane:test=hold_words``
+     - pass
+     - pass
+     - fails in flush_words at 13.6 us, 3 records of the model never came
+   * - ``lane:test=reset_start``
+     - pass
+     - pass
+     - fails in reset_header at 8.2 us, false record (core 2, pattern 893, cycle 2)
+   * - ``top:test=flush_chain``
+     - pass (4,060 and 5,361 checks, 3,735 and 5,036 records)
+     - pass, with the same checks, records and signature
+     - the flush phase passes; fails in ctrl_address at 28.6 us, ``pat_ready[1]`` high while lane 1 is
+       flushed
+   * - ``top:test=drain_full``
+     - pass (7,129 and 7,211 checks, 6,987 and 7,069 records)
+     - pass, with the same checks, records and signature
+     - fails in fail_full at 23.9 us, 666 of the 2,000 cycles move no record
+
+A folded run stops at its first failure, so on the RTL of commit 3566b45 the later phases of hold_words,
+reset_start and flush_chain are not reached. Run alone with the folded testbench at seed 1 on that RTL,
+reset_words, reset_entries and flush_reset fail as in the phase table. The folded runs were not run in
+Verilator at seed 2 or on the RTL of 3566b45, and not under the sign-off's mutants.
 
 The partition's flush run starts with a train of headers sent while FLUSH returns to 0, with no expected
 entries. Words that arrive while FLUSH is 1 in ``rx_wclk`` are dropped, and a header right after FLUSH
@@ -649,10 +722,15 @@ routed netlist. The rows below name the netlists that each check ran on.
      - RTL of commit 0b5f118, Verilator
      - pass, 23 of 23 items
      - 340 s with the build
-   * - both testbenches, every listed run and the six first-access reset runs, seed 1
+   * - both testbenches, the 14 and 15 runs listed before the folding and the six first-access reset
+       runs, seed 1
      - RTL of commit eaf8c57, four-state simulator and Verilator
      - pass
      - 1 to 2 s a run in the four-state simulator
+   * - both testbenches, hold_words, reset_start, flush_chain and drain_full, seeds 1 and 2
+     - RTL of commit eaf8c57, four-state simulator, and Verilator at seed 1
+     - pass
+     - 1 to 2 s a run in the four-state simulator, 4 to 6 s a run in Verilator built at -O0
    * - sign-off mutants and coverage, the testbench of commit 0b5f118
      - RTL of commit 0b5f118, Verilator
      - mutants 90% (27 of 30), control 100% (20 of 20); lines 99.5%, branches 98.0%
@@ -673,8 +751,8 @@ Not covered
 - The partition's run reset_header sends a header at the third ``rx_wclk`` edge after each reset, the
   first cycle after the reset has ended in ``rx_wclk``, in the partition only; no top run sends words that
   early.
-- The first-access runs and the seven runs of section Flush, reset and fail stream runs have run on the RTL
-  only.
+- The first-access runs and the runs and phases of section Flush, reset and fail stream runs have run on
+  the RTL only.
 - No run reaches framing cause 4 (a header before the shadow set is complete), so its detection is
   untested. After a flush or reset the first header reaches the framer only once the buffer holds 8 words
   again, and later headers keep the K + 4 cycle spacing when W is 16 or more. No run sends input that
@@ -682,8 +760,8 @@ Not covered
 - The flush and reset runs check the port results over a few timings each (random pulse widths and delays,
   2 to 7 episodes a run); they do not sweep the phase of the release against ``rx_wclk`` and the lane
   clock.
-- fail_full cannot see at the ports that the fail logs are full. It opens its window 2 us after the
-  traffic starts, and that the logs were full then is shown only by the RTL of commit 3566b45 failing in
+- The fail_full phase cannot see at the ports that the fail logs are full. It opens its window 2 us after
+  the traffic starts, and that the logs were full then is shown only by the RTL of commit 3566b45 failing in
   the same window. A change of the record rate that left the logs with room would let the run pass
   without testing the full logs.
 - The record FIFO that the testbench takes as possibly full counts every record of a lane that has not left

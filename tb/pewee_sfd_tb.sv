@@ -2252,7 +2252,6 @@ module pewee_sfd_tb;
 
   // CTRL writes at byte offsets 1 to 3 of the register: the top's copy of FLUSH follows each of them
   task automatic run_ctrl_address();
-    int lowest;
     power_on();
     setup_layouts(2, 1'b0, 0);
     generate_lead = 500;
@@ -2260,7 +2259,14 @@ module pewee_sfd_tb;
     for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
     start_traffic(4'hF, 450.0);
     wait_ns(300.0);
+    ctrl_address_phase();
+    if (errors > 0) return;
+    finish_lanes(1'b1);
+  endtask
 
+  // from traffic on every lane
+  task automatic ctrl_address_phase();
+    int lowest;
     note("ctrl_address: lane 1 flushed at 0x501, cleared at 0x500");
     settle_fails(4'h2);
     flush_lane(1, 1'b1, 2'd1, 2'd0);
@@ -2279,14 +2285,11 @@ module pewee_sfd_tb;
     window_open();
     wait_payload(1, 400);
     window_close("ctrl_address after the flushes", 300, lowest);
-    finish_lanes(1'b1);
   endtask
 
   // A core reset while lane 1 is flushed: pat_ready[1] stays low through it and after it until FLUSH
   // returns to 0, with a beat offered to lane 1 in every cycle from the assertion on.
   task automatic run_flush_reset();
-    bit [31:0] value;
-    int lowest;
     power_on();
     setup_layouts(2, 1'b0, 0);
     apb_write(G_IRQ_MASK, 32'h555);
@@ -2295,7 +2298,13 @@ module pewee_sfd_tb;
     for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
     start_traffic(4'hF, 450.0);
     wait_ns(300.0);
+    flush_reset_phase();
+    finish_lanes(1'b0);
+  endtask
 
+  // from traffic on every lane
+  task automatic flush_reset_phase();
+    int lowest;
     for (int episode = 0; episode < 2; episode++) begin
       note($sformatf("flush_reset: lane 1 flushed, core reset %0d 100 ns later", episode));
       settle_fails(4'hF);
@@ -2326,16 +2335,20 @@ module pewee_sfd_tb;
       wait_payload(1, 500);
       window_close($sformatf("flush_reset after reset %0d", episode), 400, lowest);
     end
-    finish_lanes(1'b0);
   endtask
 
   // Every lane at rate A, every slot on a 64-bit field at offset 0 of a 64-bit packet and every compared
   // bit failing, so that each lane offers one record a lane cycle, far beyond the fail stream. Once the
   // logs are full, with fail_ready high, a record moves in every core cycle.
   task automatic run_fail_full();
+    power_on();
+    fail_full_phase();
+  endtask
+
+  // from idle lanes with empty loops
+  task automatic fail_full_phase();
     int empty_cycles;
     int first_empty;
-    power_on();
     for (int lane = 0; lane < LANES; lane++) begin
       layout_list[lane].delete();
       for (int slot = 0; slot < CORE_SLOTS; slot++) table_copy[lane][slot] = make_row(1'b1, slot, 64, 0);
@@ -2372,6 +2385,62 @@ module pewee_sfd_tb;
     for (int lane = 0; lane < LANES; lane++) fail_mode[lane] = 0;
     settle_fails(4'hF);
     finish_lanes(1'b0);
+  endtask
+
+  // Folded runs. The flush run's lanes are quiesced and checked, then the ctrl_address and flush_reset
+  // phases go on from the same traffic without a reset, because their own setup differs from the flush
+  // run's only in the disabled fields and IRQ_MASK.
+  task automatic run_flush_chain();
+    run_flush();
+    if (errors > 0) return;
+    resume(4'hF);
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 40;
+    wait_ns(300.0);
+    ctrl_address_phase();
+    if (errors > 0) return;
+    finish_lanes(1'b1);
+    resume(4'hF);
+    for (int lane = 0; lane < LANES; lane++) fail_rate[lane] = 30;
+    wait_ns(300.0);
+    flush_reset_phase();
+    finish_lanes(1'b0);
+  endtask
+
+  // Generation stops and every loop restarts under a core and lane reset before the fail_full phase,
+  // because that phase rewrites layout 0, which the drain run's lanes may have named.
+  task automatic run_drain_full();
+    run_drain();
+    if (errors > 0) return;
+    for (int lane = 0; lane < LANES; lane++) begin
+      generate_on[lane] = 1'b0;
+      pause[lane] = 1'b1;
+    end
+    core_rst_n = 1'b0;
+    lane_rst_n = 1'b0;
+    loop_restart_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      model[lane].lane_reset();
+      first_layout[lane] = 0;
+      generate_layout[lane] = 0;
+      records_expected[lane] = 0;
+      records_skipped[lane] = 0;
+      fail_rate[lane] = 0;
+      fail_mode[lane] = 0;
+      for (int index = 0; index < 5; index++) begin
+        base_dut[lane][index] = 0;
+        base_model[lane][index] = 0;
+      end
+    end
+    fail_ready_mode = 0;
+    fail_ready_duty = 50;
+    wait_ns(60.0);
+    @(negedge pclk);
+    #(1.3);
+    lane_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge pclk);
+    apb_expect(G_LANE_STATE, 32'h0, "LANE_STATE after the reset before fail_full");
+    fail_full_phase();
   endtask
 
   // rate switch with the lanes idle, A to B and back, then 500 packets a lane; ports only, so that it
@@ -2777,7 +2846,7 @@ module pewee_sfd_tb;
     real limit;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
-    limit = (test_name == "scan") ? 80000.0 : 30000.0;
+    limit = (test_name == "scan" || test_name == "flush_chain") ? 80000.0 : (test_name == "drain_full") ? 50000.0 : 30000.0;
     fork
       begin
         #(limit);
@@ -2806,6 +2875,8 @@ module pewee_sfd_tb;
       "ctrl_address": run_ctrl_address();
       "flush_reset": run_flush_reset();
       "fail_full": run_fail_full();
+      "flush_chain": run_flush_chain();
+      "drain_full": run_drain_full();
       default: fail_msg($sformatf("unknown run %s", test_name));
     endcase
     if (scan_watch) checks++;

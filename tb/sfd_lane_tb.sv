@@ -1842,6 +1842,16 @@ module sfd_lane_tb;
       reset_then_pattern("lane", $urandom_range(40, 60), 2, 3, 40, 64, 0, "reset_entries lane reset");
   endtask
 
+  // lane reset between the phases of a folded run, so that the next phase starts as after bring-up
+  task automatic next_phase(string where);
+    settle();
+    lane_reset_pulse(60);
+    while (!lane_ok_pclk) @(posedge pclk);
+    lane_cycles(20);
+    check_reset_values(where);
+    phase_start();
+  endtask
+
   task automatic recover_after_error();
     int errors_before;
     errors_before = errors;
@@ -2434,6 +2444,16 @@ module sfd_lane_tb;
       "reset_words": test_reset_words();
       "reset_header": test_reset_header();
       "reset_entries": test_reset_entries();
+      "hold_words": begin
+        test_flush_words();
+        next_phase("hold_words: after lane_rst_n before the core resets");
+        test_reset_words();
+      end
+      "reset_start": begin
+        test_reset_header();
+        next_phase("reset_start: after lane_rst_n before the entry timing");
+        test_reset_entries();
+      end
       "reset_lane_first": test_reset_first("lane");
       "reset_core_first": test_reset_first("core");
       "reset_apb_first": test_reset_first("apb");
