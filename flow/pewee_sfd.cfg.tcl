@@ -178,12 +178,14 @@ set slvt_target 0.24
 set route_hold_margin 12
 
 # eco: repair on the routed wires, where the global routes' estimate missed
-# Port registers more than 24 ps from core_clk's mean arrival at SS move to a leaf within 40 um that
+# Port registers more than 24 ps from core_clk's mean arrival at SS move to a leaf within 80 um that
 # lies within 12 ps of it, against sign-off's 33.9 ps (5% of the period). Built to a 30 ps skew aim, the
-# tree left a leaf of pattern input registers 37.6 ps late on the routed wires.
+# tree left a leaf of pattern input registers 37.6 ps late on the routed wires (R13). In R18 a whole branch
+# of them came 50 ps late, every leaf within 40 um as late as theirs, and the hold padding that shift then
+# needed at their inputs cost 19.6 ps of setup; at 80 um the leaves of the next branch are in reach.
 set port_skew_clocks {core_clk}
 set port_skew_aim 24.0
-set port_skew_reach 40.0
+set port_skew_reach 80.0
 set port_skew_max_sinks 16
 set eco_rounds 3
 set eco_setup_margin 0
