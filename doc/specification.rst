@@ -454,8 +454,8 @@ registers at the ports of a clock, from its mean arrival   5% of the
 
 The tree is built to a 30 ps skew aim for all of its sinks, which bounds the port registers only as an
 estimate. On the routed wires the ECO stage moves each port register more than 24 ps from its clock's
-mean arrival at SS to a leaf within 40 um that lies near the mean (in the first run with the present
-constraints, 39 pattern input registers whose leaves were up to 37.6 ps late).
+mean arrival at SS to a leaf within 80 um that lies near the mean, a reach that takes in the leaves of
+the next branch when a whole branch of pattern input registers comes late.
 
 The longest trunk branch is about 830 um. SLVT BUFx12f repeaters about every 150 um cost about 260 ps
 there, against 35 to 38 ps per 100 um in LVT. The 270 + 370 ps split leaves about 10 ps of the 640 ps.
