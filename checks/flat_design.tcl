@@ -86,11 +86,14 @@ if {!$estimate} {
     check_fail "$mode $corner: no parasitic annotation count in $annotation"
   }
   # An output that drives nothing (the spare carry output of an adder, unread macro bits) has no wire
-  # to extract.
+  # to extract, nor has an input port that nothing reads.
   set dangling 0
   if {[regexp {unannotated drivers\.?\n(.*?)Found \d+ partially} $text -> listed]} {
     foreach name [split [string trim $listed] \n] {
       set pin [get_pins -quiet [string trim $name]]
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet [string trim $name]]
+      }
       if {[llength $pin] == 1} {
         set net [get_nets -quiet -of_objects $pin]
         set loads {}
