@@ -91,11 +91,13 @@ if {!$estimate} {
   if {[regexp {unannotated drivers\.?\n(.*?)Found \d+ partially} $text -> listed]} {
     foreach name [split [string trim $listed] \n] {
       set pin [get_pins -quiet [string trim $name]]
-      if {[llength $pin] == 0} {
-        set pin [get_ports -quiet [string trim $name]]
-      }
       if {[llength $pin] == 1} {
         set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet [string trim $name]]] == 1} {
+        set net [get_nets -quiet [string trim $name]]
+        set pin $net
+      }
+      if {[llength $pin] == 1} {
         set loads {}
         if {[llength $net] == 1} {
           set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
