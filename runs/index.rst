@@ -40,4 +40,6 @@ R16  40617cf    sfd_lane  release PASS     +78.1 ps     0            +9.8 ps   0
 R16  40617cf    pewee_sfd release PASS     +8.0 ps      0            +8.1 ps   0        0     10,332              r16_release.rst
 R17  62fdaf6    sfd_lane  release PASS     +78.1 ps     0            +9.8 ps   0        0     5,002               r17_rebuild.rst
 R17  62fdaf6    pewee_sfd release PASS     +8.0 ps      0            +8.1 ps   0        0     10,332              r17_rebuild.rst
+R18  00b2f6a    sfd_lane  sign-off PASS    +61.6 ps     0            +8.2 ps   0        0     4,982               r18_repairs.rst
+R18  4525f65    pewee_sfd sign-off FAIL    +11.7 ps     0            +8.1 ps   0        0     10,898              r18_repairs.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

@@ -7,9 +7,9 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R15: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R18: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
-The routed partition of run R13 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
+The routed partition of run R18 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -19,69 +19,62 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.0** is run R16 (runs/r16_release.rst): one `make signoff SIGNOFF_FLAGS=--release` in the
-repository from an empty build folder, the flow on commit 347ea60 and the release runs of the sign-off
-command (`signoff run --release`) on commit 40617cf, which differ from it only in documents. Both levels
-give **SIGNOFF PASS** under the release bars, with the lock and record checks among them: the partition
-29 passed in 19 minutes, the top 30 passed in 3 hours 23 minutes (10:10 to 13:33 UTC). The flow rebuilt
-R15's layouts from the sources, and every main figure equals R15's (run R15, commit 60a6bc9): top setup
-+8.0 ps at SS and hold +8.1 ps at FF in every mode, IR drop 0.99% of 1.4%, routing, DRC and LVS passing.
-The project's own checks passed in the same run (248 check lines, flat timing 12 of 12, simulations,
-scan shift and equivalence of both levels), and it ended with "SIGNED OFF" at 14:12 UTC. Figures that
-rest on the memories' typical-only views are estimates.
+Run R18 (runs/r18_repairs.rst) mends seven faults at the flush, reset and fail-stream rules of the
+specification: words of a flush or core reset left in the elastic buffer, the elastic buffer's write side
+and the expected FIFO leaving a reset late, the top's FLUSH copy decoding `paddr[1:0]` and opening
+`pat_ready` in a core reset, the fail stream pausing with full logs, and the core-to-lane Gray pointers
+bounded by a lane period. Each has a testbench run that fails on the RTL of commit 3566b45 and passes now.
+Both levels were laid out again from the sources on the mended RTL.
 
-Run R17 (runs/r17_rebuild.rst) rebuilt release 1.0 on a new machine from an empty build folder, with the
-same command on commit 62fdaf6, whose design, constraint, flow and sign-off configuration files are
-R16's. Both levels give **SIGNOFF PASS** under the release bars again (the partition 29 passed in 17
-minutes, the top 30 passed in 3 hours 30 minutes), every main figure equals R16's, the project's own checks
-pass (248 check lines), and it ended with "SIGNED OFF". The hand-off's loading check ran on R17's
-sign-off files: 92 of 92, within 0.1 ps of sign-off's slacks. Later commits change CI's order of steps
-and documents, and no design, constraint, flow or sign-off configuration file.
+The partition gives **SIGNOFF PASS** in its whole sign-off run (commit 00b2f6a, 27 passed, `--record`).
+The top's flow meets setup by 12.1 ps at SS and hold by 9.9 ps at FF with no router violation (commit
+4525f65). Its whole sign-off run on that layout gives **SIGNOFF FAIL** on one check: 27 pass, and
+`clocks` finds 129 of 10,152 register clock pins over the 60 ps slew limit at TT (82.8 ps at
+`u_pat_in.in_data[488]`). These are pattern input registers that the ECO stage moved to leaves up to 80 um
+away to bring the port skew within 33.9 ps (31.1 ps at SS); the long wires to them make the slow edges.
+Every other check passes, among them setup +11.7 ps and hold +8.1 ps in every mode and corner, IR drop,
+DRC, LVS, routing and the levels check on the partition's run. The project's own checks pass on these
+layouts (248 check lines, flat timing among them), with four-state simulation, scan shift, the switch run
+on the routed netlists and equivalence of both levels. The miss is not yet in signoff/pending.
 
-The hold exceptions at the partitions' configuration and interrupt pins, which lie inside `scan_clk` in
-shift, have their proof from the structure (checks/shift_hold.tcl, doc/verification.rst, section Hold
-exceptions in shift), and signoff/pending is empty. Open: two first-cycle reset runs, which the sign-off's
-bench does not run, are listed misses (below). CI (`.ci/run`) passed on a clean clone of commit 8cdf42c
-in 1,688 s (28.1 minutes) with the machine otherwise idle, against the 30 aimed at, where commit 62fdaf6
-had taken 2,238 s on the same machine (run R17).
+Release 1.0 (runs R16 and R17, commits 40617cf and 62fdaf6) is the design before these repairs; its
+release runs gave SIGNOFF PASS at both levels. The release runs (`signoff run --release`) of the mended
+design have not run. Figures that rest on the memories' typical-only views are estimates.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks pass, 5 not applicable (R15: 27 pass) | R16 release run, commit 40617cf | **met** |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +78.1 ps | R15 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +9.8 ps | R15 sign-off | met |
-| partition static IR drop | 0.6% | 0.35% | R15 sign-off | met |
-| partition power | (estimate) | 49.7 mW | R15 sign-off | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.6% lines, 99.3% branches | R15 sign-off | met |
-| partition DRC, LVS | clean | pass | R15 sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks pass, 4 not applicable (R15: 28 pass) | R16 release run, commit 40617cf | **met** |
-| top setup, every mode and corner (extracted) | slack >= 0 | +8.0 ps at SS (func_a, func_b), +125.3 ps shift SS | R15 sign-off | met |
-| top hold, every mode and corner | slack >= 0 | +8.1 ps at FF (func_a, func_b, shift); partition pins in shift +13.1 ps (R14 +0.3 ps) | R15 sign-off | met |
-| top timing in the flow (extracted) | slack >= 0 | setup +1.9 ps (SS), hold +10.1 ps (FF, with the ECO's pin uncertainty), 0 router violations; 61,899 cells, 10,332.1 um2, 17.8% SLVT | R15 ECO and final reports | met in the flow |
-| top port skew | at most 5% of the period (33.9 ps) | core_clk 19.8 ps SS, 16.6 ps TT, 15.4 ps FF | R15 sign-off | met |
-| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R15 sign-off and R16 release run | met |
-| top power | (estimate) | 315.8 mW (workload, func_a, TT) | R15 sign-off | estimate |
-| top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R15 sign-off | met |
-| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 100%; 99.5% lines, 98.0% branches | R15 sign-off | met |
-| hold exceptions inside one clock | a proof or an assertion | the hold exceptions at the partitions' configuration and interrupt pins in shift: proved from the structure, 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R15 netlists, commit 9346ee5 | met |
-| flat timing of the whole hierarchy | slack >= 0 | 12 of 12 pass: setup +8.0 ps SS (func_a, func_b), hold +8.1 ps FF (every mode) | R15, own check | met |
-| insertion delay, skew, pulse width, SLVT, outline | specification's budgets | all pass: insertion 32 of 32 (scan_clk 624.2 ps of 640 at SS), skew 64 of 64 (scan_clk across 113.7 ps of 120 in shift at SS, core_clk 55.1 ps), pulse width 132 of 132, SLVT 17.8% top and 8.2% all, outline | R15, own checks | met |
-| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R15, own checks | met |
-| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | partition 46 of 46 (0.0 ps); top 46 of 46 (at most 0.1 ps) | R17, `make check-handoff` on the release run's sign-off files | met |
-| reset with an access in the first cycle after it | behaves as any later cycle | presetn fixed (D8); lane_rst_n and the partition's core_rst_n runs are listed misses | RTL of 82ae462 | **missed** (two runs) |
-| release 1.0 | `signoff run --release` on both levels | SIGNOFF PASS at both levels: partition 29 passed, top 30 passed, lock and record among them | R16, commit 40617cf; rebuilt in R17, commit 62fdaf6 | **met** |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2) | R15 floorplan report | met |
-| lane_rate_pct (workload) | 100 | 100 | top bench, R13 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable (lock in a clone, record with `--record`) | R18, commit 00b2f6a | **met** |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +61.6 ps | R18 sign-off | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +8.2 ps | R18 sign-off | met |
+| partition static IR drop | 0.6% | 0.35% | R18 sign-off | met |
+| partition power | (estimate) | 49.75 mW | R18 sign-off | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.4% lines, 98.7% branches | R18 sign-off | met |
+| partition DRC, LVS | clean | pass | R18 sign-off | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, `clocks` fails (clock slew at 129 pattern input registers, 82.8 ps of 60 at TT) | R18, commit 4525f65 | **missed** |
+| top setup, every mode and corner (extracted) | slack >= 0 | +11.7 ps | R18 sign-off | met |
+| top hold, every mode and corner | slack >= 0 | +8.1 ps | R18 sign-off | met |
+| top timing in the flow (extracted) | slack >= 0 | setup +12.1 ps (SS), hold +9.9 ps (FF), 0 router violations; 65,572 cells, 10,898.3 um2, 21.7% SLVT | R18 final report | met in the flow |
+| top port skew | at most 5% of the period (33.9 ps) | core_clk 31.1 ps SS, 30.3 ps FF (flow's ECO report) | R18 | met in the flow |
+| top clock slew at register pins | 60 ps | 82.8 ps at TT, 129 pins over | R18 sign-off | **missed** |
+| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R18 sign-off | met |
+| top power | (estimate) | 317.5 mW (workload, func_a, TT) | R18 sign-off | estimate |
+| top DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 5 of 5 | R18 sign-off | met |
+| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 95%; 99.5% lines, 98.0% branches | R18 sign-off | met |
+| hold exceptions inside one clock | a proof or an assertion | proved from the structure: 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R18 netlists | met |
+| flat timing, insertion delay, skew, pulse width, SLVT, outline | pass | 248 check lines pass, 0 fail; SLVT 21.7% top, 10.3% all | R18, own checks (`make checks`) | met |
+| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R18, own checks | met |
+| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | not run on R18 (R17: 92 of 92) | - | open |
+| reset with an access in the first cycle after it | behaves as any later cycle | every first-cycle run passes at the first cycle after the reset ends in the port's domain; a lane access at the first or second `pclk` edge after `lane_rst_n` ends with `pslverr`, as the interface gives | RTL of eaf8c57, seeds 1 and 2 | met |
+| release of the mended design | `signoff run --release` on both levels | not run | - | **open** |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2); partition 192.078 x 54.540 um | R18 floorplan reports | met |
+| lane_rate_pct (workload) | 100 | 100 | top bench in the R18 sign-off | met |
 
-Open: two first-cycle reset runs are listed misses (doc/verification.rst, section Resets alone in
-mid-traffic): a lane access in the first two `pclk` cycles after `lane_rst_n` ends with `pslverr`, and
-the partition alone drops expected entries in the first four core cycles after `core_rst_n`, which the
-top never sends then. Neither can be mended without breaking another rule of the specification (the
-same section). `scan_clk`'s trunk to the partitions takes up to 313 ps at SS on sign-off's
-parasitics (624.2 ps in all, 310.8 ps of it inside the partition), against the 270 ps share of the clock
-plan, within the 640 ps insertion budget. CI meets its 30 minutes only narrowly: 28.1 on an idle machine,
-30.7 to 33.9 beside another run (R17), with the top's flow as its longest chain. The chip integration notes are in
-[doc/integration.rst](doc/integration.rst).
+Open: the top's clock slew at the moved pattern input registers (above), and with it the top's SIGNOFF
+PASS and the release runs of the mended design; the hand-off and its loading check have not run on R18.
+No run reaches framing cause 4 or an elastic-buffer overflow, so their lines stay uncovered, and the
+pattern stream's lead of five core cycles over the header is derived, not measured (doc/verification.rst,
+section Not covered). No ECO script or patch of an earlier layout stands outside the flow: its ECO stage
+served R15 and R18 alike. The chip integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -96,8 +89,9 @@ project's own checks on its bad cases, two jobs at a time beside the flow (`CI_J
 flow's make as one job); and, in a make with three job slots of its own (`CI_LAYOUT_JOBS`), the flow
 of both levels through detailed routing and the ECO stage to GDS, every layout stage on 8 threads, with the floorplan and scan check and the route check
 of each level, the early sign-off on each placed DEF, and equivalence of each level's final netlist with
-the RTL. On a clean clone of commit 8cdf42c with an empty HOME it passed in 28.1 minutes with the
-machine otherwise idle, against the 30 minutes aimed at (run R17); the top's flow is its longest chain.
+the RTL. On a clean clone of commit 4525f65 with an empty HOME it passed in 1,231 s (20.5 minutes)
+beside the top's sign-off run, against the 30 minutes aimed at (run R18); the top's flow is its longest
+chain.
 
 | target | what it does |
 |---|---|
