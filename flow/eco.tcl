@@ -63,10 +63,26 @@ if {[sta::max_slew_violation_count] > 0} {
 if {[info exists port_skew_clocks]} {
   source [file join $flow_dir port_skew.tcl]
   set scene [lindex $corners 0]
+  if {[info exists port_skew_leaf_moves] && $port_skew_leaf_moves > 0} {
+    global_route -start_incremental
+    set changed {}
+    foreach clock $port_skew_clocks {
+      set changed [concat $changed [balance_port_leaves $clock $scene $port_skew_aim $port_skew_near $port_skew_reach \
+        $port_skew_leaf_moves $report]]
+    }
+    foreach net [lsort -unique $changed] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    extract_parasitics -for_timing -ext_model_file $rules
+  }
   global_route -start_incremental
   set changed {}
   foreach clock $port_skew_clocks {
-    set changed [concat $changed [balance_port_registers $clock $scene $port_skew_aim $port_skew_reach \
+    set changed [concat $changed [balance_port_registers $clock $scene $port_skew_aim $port_skew_near $port_skew_reach \
       $port_skew_max_sinks $report]]
   }
   foreach net [lsort -unique $changed] {

@@ -178,17 +178,25 @@ set slvt_target 0.24
 set route_hold_margin 12
 
 # eco: repair on the routed wires, where the global routes' estimate missed
-# Port registers more than 24 ps from core_clk's mean arrival at SS move to a leaf within 80 um that
-# lies within 12 ps of it, against sign-off's 33.9 ps (5% of the period). Built to a 30 ps skew aim, the
-# tree left a leaf of pattern input registers 37.6 ps late on the routed wires (R13). In R18 a whole branch
-# of them came 50 ps late, every leaf within 40 um as late as theirs, and the hold padding that shift then
-# needed at their inputs cost 19.6 ps of setup; at 80 um the leaves of the next branch are in reach.
+# Port registers more than 24 ps from core_clk's mean arrival at SS, against sign-off's 33.9 ps (5% of the
+# period), are brought near it. Built to a 30 ps skew aim, the tree left a leaf of pattern input
+# registers 37.6 ps late on the routed wires (R13), and in R18 two branches of them 46 to 54 ps late.
+# First a late leaf's buffer takes its input from the nearest other net of the tree, within 80 um,
+# that brings the leaf's port registers within 6 ps of the mean (at most two leaves a net); the
+# leaf's own wires stay, so the slew at its registers does not change. Registers still late then
+# move to the nearest leaf within 80 um that lies within 6 ps of the mean. In R18 the second step
+# alone moved 307 registers to the leaf nearest the mean, up to 80 um away, and sign-off found the
+# clock slew at 129 of their pins up to 82.8 ps at TT, against 60 ps. Setup at the pattern inputs
+# then has little room (the route stage padded them for hold while their leaves were late), so the
+# repair aims for 3 ps of setup margin.
 set port_skew_clocks {core_clk}
 set port_skew_aim 24.0
+set port_skew_near 6.0
 set port_skew_reach 80.0
 set port_skew_max_sinks 16
+set port_skew_leaf_moves 2
 set eco_rounds 3
-set eco_setup_margin 0
+set eco_setup_margin 3
 set eco_hold_margin 10
 # On the routed R14 top, sign-off's extraction has scan_clk reach the four partitions' pins 30 to 34 ps
 # later at FF than the flow's extraction does, and the top's registers about 21 ps later, so hold at
