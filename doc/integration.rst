@@ -8,15 +8,15 @@ stream on its south edge, and clocks, resets, APB and scan on its west edge. Fun
 are given in the specification (Pewee-SFD specification) and the interface description (Pewee-SFD
 interface). This manual gives what the chip needs to place, supply, clock, reset and test the block.
 
-Both levels give SIGNOFF PASS in one whole sign-off of run R15 (commit 60a6bc9): the top of R15 with
-the partition of run R13, whose layout R14 and R15 kept. Release 1.0 is run R16 (commit 40617cf), which
-rebuilt the same layouts from the sources and gives SIGNOFF PASS at both levels under the sign-off's
-release bars, with every main figure equal to R15's. Run R17 rebuilt release 1.0 once more from an
-empty build folder, with the same verdicts and figures, and ran the hand-off's loading check on its
-sign-off files. The items still open are in section Estimates and open items. R15's floorplan, clock
-trees and routing up to the ECO stage are R14's, so figures of the floorplan and the trees that name
-R14 hold for R15. Figures that rest on the memories' typical-only timing views or on power estimates are
-estimates.
+The hand-off is run R19: both levels give SIGNOFF PASS under the sign-off's release bars, the
+partition on commit e3b7196 with the layout of run R18, the top on commit f55e865, laid out again in
+R19 (runs/r19_release.rst). R18 mended seven faults at the flush, reset and fail-stream rules and laid
+out both levels again; R19 changed only the top's ECO stage, which now keeps the clock slew at the moved
+port registers within its limit. Release 1.0 (runs R15 to R17) is the design before those repairs. The
+outlines are release 1.0's (R19's sign-off reads 810.000 x 162.000 um and 192.078 x 54.540 um). Figures
+below that name R13, R14 or R15 come from release 1.0's layouts and were not measured again on R19's;
+the items still open are in section Estimates and open items. Figures that rest on the memories' typical-only timing views
+or on power estimates are estimates.
 
 Outline
 -------
@@ -149,8 +149,8 @@ from the M7 straps, held at the supply along their length, so each strap needs i
 spacing of the chip's straps and vias over the block is the chip's to choose.
 
 The specification sizes the grid for about 450 mA on each rail (315 mW, run R12: 50 mW a partition,
-3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R15
-is 315.8 mW for the block on the workload run at TT, the four partitions counted with 49.7 mW each and
+3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R19
+is 317.2 mW for the block on the workload run at TT, the four partitions counted with 49.75 mW each and
 the memories with their stated power. The chip budgets its supply for that figure, four times over.
 
 The static drop is shared between the levels, because their drops add (Pewee-SFD specification,
@@ -159,9 +159,9 @@ section Power grid):
 ============================= ============ =============== =============== ===========================
 Share                         Limit        VDD             VSS             Run
 ============================= ============ =============== =============== ===========================
-inside a partition            0.6%         0.32%           0.35%           R15 sign-off
-top, from the M7 pins         1.4%         0.98%           0.99%           R15 sign-off
-whole block (sum)             2.0%         1.30%           1.34%           sum of the two rows
+inside a partition            0.6%         0.27%           0.35%           R19 sign-off
+top, from the M7 pins         1.4%         0.98%           0.99%           R19 sign-off
+whole block (sum)             2.0%         1.25%           1.34%           sum of the two rows
 ============================= ============ =============== =============== ===========================
 
 The block's 2% starts at its M7 pins. What the chip's own grid drops from its bumps to those pins is the
@@ -199,9 +199,10 @@ extraction of run R14, read by the timer with the kit's Liberty of each corner a
 timing views of run R13, without on-chip variation. func_a and func_b give the same figures. They are
 estimates, since the memories' views are typical only, and the flow's extraction reads the long clock
 trunks faster than sign-off's: with sign-off's parasitics ``scan_clk`` reaches the partitions' pins 30 to
-34 ps later at FF (run R15 record). The project's clock insertion check, on sign-off's parasitics of R15,
-gives ``scan_clk`` 624.2 ps at SS from the block pin to the latest register (310.8 ps of it inside a
-partition) and ``core_clk`` 548.0 ps, against the 640 ps budget.
+34 ps later at FF (run R15 record). The project's clock insertion check, on sign-off's parasitics of R19,
+gives ``scan_clk`` 601.9 ps at SS from the block pin to the latest register (300.7 ps of it inside a
+partition) and ``core_clk`` 557.4 ps, against the 640 ps budget; the table's R14 figures are of release
+1.0's trees.
 
 =============== ======== ================= ================= =================
 Clock           Mode     SS (ps)           TT (ps)           FF (ps)
@@ -381,10 +382,11 @@ The pattern source and the fail sink, the chip's memory controllers, meet the ``
 and a beat offered on an earlier high value is then refused. ``fail_ready`` gets less than the pattern
 inputs because it reaches the load enable of the 129-bit output register through a few gates. The
 sign-off limits the spread of the clock at the registers of the ``core_clk`` ports to 5% of the period
-about the mean (33.9 ps). The ECO stage moves a port register that lies more than 24 ps from the mean at
-SS to a nearer leaf of the tree (Pewee-SFD specification, section Insertion delay and skew budgets). With
-sign-off's parasitics of R15 the farthest of the 667 port registers lies 19.8 ps from the mean at SS,
-16.6 ps at TT and 15.4 ps at FF. The protocols of
+about the mean (33.9 ps). The ECO stage brings a port register that lies more than 24 ps from the mean
+at SS near it, by moving its leaf's buffer to another net of the tree or the register to a nearby leaf
+(Pewee-SFD specification, section Insertion delay and skew budgets). With
+sign-off's parasitics of R19 the farthest of the 667 port registers lies 22.7 ps from the mean at SS
+and TT and 23.6 ps at FF, and the slew at register clock pins is at most 40.5 ps at TT, against 60 ps. The protocols of
 both streams are given in the interface description (Pewee-SFD interface, sections Pattern stream and
 Fail stream).
 
@@ -442,11 +444,11 @@ and sample no chain end, so they time no path to ``scan_out``. Shift takes every
 held low. The chip must hold these pins so, because a pin that floats or toggles drives paths that the
 block's constraints do not time. ``scan_en`` gets a buffer tree inside the block.
 
-Scan shift through every chain passed on the routed netlists of run R15, both levels.
+Scan shift through every chain passed on the routed netlists of run R19, both levels.
 
 The block's constraints check no hold on the paths through the partitions' configuration and interrupt
 pins, which in shift lie inside ``scan_clk``. The project's proof from the structure (Verification checks
-of the project, section Hold exceptions in shift) shows on the R15 netlists that in shift such a path
+of the project, section Hold exceptions in shift) shows on the R19 netlists that in shift such a path
 reaches only scan flops whose scan enable is at 1 and storage outside the chains that feeds only such
 flops, so a hold miss there spoils no shifted bit.
 
@@ -462,16 +464,16 @@ insertion delay and mean register arrival    R14      the flow's extraction and 
                                                       R13, without variation, estimate (typical-only
                                                       memory views); sign-off's parasitics read the
                                                       trunks later (section Insertion delay)
-static drop                                  R15      sign-off, estimate (estimated power)
-power                                        R15      sign-off, estimate
-timing                                       R15      sign-off: setup +8.0 ps (SS), hold +8.1 ps (FF),
+static drop                                  R19      sign-off, estimate (estimated power)
+power                                        R19      sign-off, estimate
+timing                                       R19      sign-off: setup +19.1 ps (SS), hold +8.1 ps (FF),
                                                       every mode; the memories' delays are typical with
                                                       10% either way
-port skew of ``core_clk``                    R15      sign-off: 19.8 ps (SS) of 33.9 ps
-flat timing of the whole hierarchy           R15      the project's check on sign-off's netlists and
-                                                      parasitics: setup +8.0 ps (SS), hold +8.1 ps (FF)
-hand-off loading                             R17      partition 46 of 46 within 0.0 ps of sign-off;
-                                                      top 46 of 46 within 0.1 ps
+port skew of ``core_clk``                    R19      sign-off: 22.7 ps (SS) of 33.9 ps
+flat timing of the whole hierarchy           R19      the project's check on sign-off's netlists and
+                                                      parasitics: setup +19.3 ps (SS), hold +8.1 ps (FF)
+hand-off loading                             R19      partition 46 of 46 within 0.0 ps of sign-off;
+                                                      top 46 of 46 within 0.9 ps
 first access after ``presetn``               RTL of   four-state simulator, seeds 1 and 2
                                              82ae462
 first access after the lane and core resets  RTL of   four-state simulator, seeds 1 and 2, and the
@@ -481,7 +483,8 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
-- The SerDes words in the first ``rx_wclkN`` cycles after ``lane_rst_n`` are not tested (Verification
-  checks of the project, section Not covered).
+- SerDes words in the first ``rx_wclkN`` cycles after a reset ends are tested in the partition alone; no
+  run of the block sends words that early (Verification checks of the project, section Not covered).
+- No run reaches framing cause 4 or an elastic-buffer overflow (same section).
 - The lead of 5 ``core_clk`` cycles of the pattern stream over the SerDes (section Port budgets) is
   derived from the RTL's read path in the specification and has not been measured by a run.

@@ -453,9 +453,13 @@ registers at the ports of a clock, from its mean arrival   5% of the
 ========================================================== ============ =============================
 
 The tree is built to a 30 ps skew aim for all of its sinks, which bounds the port registers only as an
-estimate. On the routed wires the ECO stage moves each port register more than 24 ps from its clock's
-mean arrival at SS to a leaf within 80 um that lies near the mean, a reach that takes in the leaves of
-the next branch when a whole branch of pattern input registers comes late.
+estimate. On the routed wires the ECO stage brings each port register more than 24 ps from its clock's
+mean arrival at SS near the mean. A late leaf of port registers first takes its buffer's input from the
+nearest other net of the tree within 80 um whose arrival brings the leaf's port registers within 6 ps
+of the mean, so that the leaf's own wires, and the slew at its registers, stay as they are; a net of the
+tree takes at most two such leaves. A register still late then moves to the nearest leaf within 80 um
+that lies within 6 ps of the mean, which keeps the new wire short enough for the 60 ps slew limit at
+the register's clock pin.
 
 The longest trunk branch is about 830 um. SLVT BUFx12f repeaters about every 150 um cost about 260 ps
 there, against 35 to 38 ps per 100 um in LVT. The 270 + 370 ps split leaves about 10 ps of the 640 ps.
