@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
 5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
 estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires;
-those of R14 to R17 come from sign-off.
+those of R14 to R19 come from sign-off.
 
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
 Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
@@ -42,4 +42,6 @@ R17  62fdaf6    sfd_lane  release PASS     +78.1 ps     0            +9.8 ps   0
 R17  62fdaf6    pewee_sfd release PASS     +8.0 ps      0            +8.1 ps   0        0     10,332              r17_rebuild.rst
 R18  00b2f6a    sfd_lane  sign-off PASS    +61.6 ps     0            +8.2 ps   0        0     4,982               r18_repairs.rst
 R18  4525f65    pewee_sfd sign-off FAIL    +11.7 ps     0            +8.1 ps   0        0     10,898              r18_repairs.rst
+R19  e3b7196    sfd_lane  release PASS     +61.6 ps     0            +8.2 ps   0        0     4,982               r19_release.rst
+R19  f55e865    pewee_sfd release PASS     +19.1 ps     0            +8.1 ps   0        0     10,888              r19_release.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

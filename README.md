@@ -7,7 +7,7 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R18: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R19: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
 The routed partition of run R18 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
@@ -26,55 +26,49 @@ and the expected FIFO leaving a reset late, the top's FLUSH copy decoding `paddr
 bounded by a lane period. Each has a testbench run that fails on the RTL of commit 3566b45 and passes now.
 Both levels were laid out again from the sources on the mended RTL.
 
-The partition gives **SIGNOFF PASS** in its whole sign-off run (commit 00b2f6a, 27 passed, `--record`).
-The top's flow meets setup by 12.1 ps at SS and hold by 9.9 ps at FF with no router violation (commit
-4525f65). Its whole sign-off run on that layout gives **SIGNOFF FAIL** on one check: 27 pass, and
-`clocks` finds 129 of 10,152 register clock pins over the 60 ps slew limit at TT (82.8 ps at
-`u_pat_in.in_data[488]`). These are pattern input registers that the ECO stage moved to leaves up to 80 um
-away to bring the port skew within 33.9 ps (31.1 ps at SS); the long wires to them make the slow edges.
-Every other check passes, among them setup +11.7 ps and hold +8.1 ps in every mode and corner, IR drop,
-DRC, LVS, routing and the levels check on the partition's run. The project's own checks pass on these
-layouts (248 check lines, flat timing among them), with four-state simulation, scan shift, the switch run
-on the routed netlists and equivalence of both levels. The miss is not yet in signoff/pending.
-
-Release 1.0 (runs R16 and R17, commits 40617cf and 62fdaf6) is the design before these repairs; its
-release runs gave SIGNOFF PASS at both levels. The release runs (`signoff run --release`) of the mended
-design have not run. Figures that rest on the memories' typical-only views are estimates.
+Run R19 (runs/r19_release.rst) closes the one check that R18's top missed, the clock slew at 129
+pattern input registers that the ECO stage had moved to leaves up to 80 um away (82.8 ps at TT against
+60 ps). The ECO stage now moves the buffers of late leaves to a nearer net of the tree and each register
+still late to the nearest leaf within 6 ps of the mean (commit f55e865); the top was laid out again from
+the sources, the partition's layout is R18's. **Both levels give SIGNOFF PASS under the sign-off's
+release bars** (`signoff run --release`, lock compared in the repository): the partition on commit
+e3b7196 with R18's layout, the top on commit f55e865. The record check found every main figure within 2%
+of runs/signoff.csv, which holds R18's figures, since the release bars refuse `--record`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, 7 not applicable (lock in a clone, record with `--record`) | R18, commit 00b2f6a | **met** |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +61.6 ps | R18 sign-off | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +8.2 ps | R18 sign-off | met |
-| partition static IR drop | 0.6% | 0.35% | R18 sign-off | met |
-| partition power | (estimate) | 49.75 mW | R18 sign-off | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.4% lines, 98.7% branches | R18 sign-off | met |
-| partition DRC, LVS | clean | pass | R18 sign-off | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass, `clocks` fails (clock slew at 129 pattern input registers, 82.8 ps of 60 at TT) | R18, commit 4525f65 | **missed** |
-| top setup, every mode and corner (extracted) | slack >= 0 | +11.7 ps | R18 sign-off | met |
-| top hold, every mode and corner | slack >= 0 | +8.1 ps | R18 sign-off | met |
-| top timing in the flow (extracted) | slack >= 0 | setup +12.1 ps (SS), hold +9.9 ps (FF), 0 router violations; 65,572 cells, 10,898.3 um2, 21.7% SLVT | R18 final report | met in the flow |
-| top port skew | at most 5% of the period (33.9 ps) | core_clk 31.1 ps SS, 30.3 ps FF (flow's ECO report) | R18 | met in the flow |
-| top clock slew at register pins | 60 ps | 82.8 ps at TT, 129 pins over | R18 sign-off | **missed** |
-| top static IR drop | 1.4% | 0.98% VDD, 0.99% VSS | R18 sign-off | met |
-| top power | (estimate) | 317.5 mW (workload, func_a, TT) | R18 sign-off | estimate |
-| top DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 5 of 5 | R18 sign-off | met |
-| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 95%; 99.5% lines, 98.0% branches | R18 sign-off | met |
-| hold exceptions inside one clock | a proof or an assertion | proved from the structure: 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R18 netlists | met |
-| flat timing, insertion delay, skew, pulse width, SLVT, outline | pass | 248 check lines pass, 0 fail; SLVT 21.7% top, 10.3% all | R18, own checks (`make checks`) | met |
-| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R18, own checks | met |
-| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | not run on R18 (R17: 92 of 92) | - | open |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed, 5 not applicable | R19, commit e3b7196 (layout of R18) | **met** |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +61.6 ps | R19 release run | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +8.2 ps | R19 release run | met |
+| partition static IR drop | 0.6% | 0.35% | R19 release run | met |
+| partition power | (estimate) | 49.75 mW | R19 release run | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.4% lines, 98.7% branches | R19 release run | met |
+| partition DRC, LVS | clean | pass | R19 release run | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 passed, 4 not applicable | R19, commit f55e865 | **met** |
+| top setup, every mode and corner (extracted) | slack >= 0 | +19.1 ps | R19 release run | met |
+| top hold, every mode and corner | slack >= 0 | +8.1 ps | R19 release run | met |
+| top timing in the flow (extracted) | slack >= 0 | setup +3.8 ps (SS), hold +10.1 ps (FF), 0 router violations; 65,555 cells, 10,888.0 um2, 21.7% SLVT | R19 final report | met in the flow |
+| top port skew | at most 5% of the period (33.9 ps) | core_clk 22.7 ps SS and TT, 23.6 ps FF | R19 release run | met |
+| top clock slew at register pins | 60 ps | 40.5 ps at TT, none of 10,152 pins over | R19 release run | met |
+| top static IR drop | 1.4% | 0.99% | R19 release run | met |
+| top power | (estimate) | 317.2 mW (workload, func_a, TT) | R19 release run | estimate |
+| top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R19 release run | met |
+| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 95%; 99.5% lines, 98.0% branches | R19 release run | met |
+| hold exceptions inside one clock | a proof or an assertion | proved from the structure: 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R19 netlists | met |
+| flat timing, insertion delay, skew, pulse width, SLVT, outline | pass | 248 check lines pass, 0 fail; flat setup +19.3 ps (SS), hold +8.1 ps (FF); SLVT 21.7% top | R19, own checks (`make checks`) on the release runs' files | met |
+| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R19, own checks | met |
+| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | 92 of 92: partition within 0.0 ps, top within 0.9 ps of sign-off | R19, `make check-handoff` on the release runs' files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | every first-cycle run passes at the first cycle after the reset ends in the port's domain; a lane access at the first or second `pclk` edge after `lane_rst_n` ends with `pslverr`, as the interface gives | RTL of eaf8c57, seeds 1 and 2 | met |
-| release of the mended design | `signoff run --release` on both levels | not run | - | **open** |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2); partition 192.078 x 54.540 um | R18 floorplan reports | met |
-| lane_rate_pct (workload) | 100 | 100 | top bench in the R18 sign-off | met |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2); partition 192.078 x 54.540 um | R19 release run | met |
+| lane_rate_pct (workload) | 100 | 100 | top bench in the R19 release run | met |
 
-Open: the top's clock slew at the moved pattern input registers (above), and with it the top's SIGNOFF
-PASS and the release runs of the mended design; the hand-off and its loading check have not run on R18.
-No run reaches framing cause 4 or an elastic-buffer overflow, so their lines stay uncovered, and the
-pattern stream's lead of five core cycles over the header is derived, not measured (doc/verification.rst,
-section Not covered). No ECO script or patch of an earlier layout stands outside the flow: its ECO stage
-served R15 and R18 alike. The chip integration notes are in [doc/integration.rst](doc/integration.rst).
+Open: runs/signoff.csv holds R18's figures, within 2% of R19's; a `--record` run of the top would
+renew them. No run reaches framing cause 4 or an elastic-buffer overflow, so their lines stay uncovered,
+and the pattern stream's lead of five core cycles over the header is derived, not measured
+(doc/verification.rst, section Not covered). Figures that rest on the memories' typical-only views are
+estimates. R18's top layout is built by the flow at commit 4525f65, whose ECO stage moved each late port
+register to the leaf nearest the mean; no other ECO script or patch stands outside the flow. The chip
+integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -89,8 +83,8 @@ project's own checks on its bad cases, two jobs at a time beside the flow (`CI_J
 flow's make as one job); and, in a make with three job slots of its own (`CI_LAYOUT_JOBS`), the flow
 of both levels through detailed routing and the ECO stage to GDS, every layout stage on 8 threads, with the floorplan and scan check and the route check
 of each level, the early sign-off on each placed DEF, and equivalence of each level's final netlist with
-the RTL. On a clean clone of commit 4525f65 with an empty HOME it passed in 1,231 s (20.5 minutes)
-beside the top's sign-off run, against the 30 minutes aimed at (run R18); the top's flow is its longest
+the RTL. On a clean clone of commit f55e865 with an empty HOME it passed in 1,579 s (26.3 minutes)
+beside the hand-off check, against the 30 minutes aimed at (run R19); the top's flow is its longest
 chain.
 
 | target | what it does |
