@@ -100,10 +100,21 @@ switch-netlist: $(CELL_MODELS) $(call netlist_prerequisites,$(NETLIST_pewee_sfd)
 	$(call sim_check,$(netlist_sim_cmd) --top pewee_sfd_tb -f $(SIM_OUT)/switch_netlist/files.f \
 	  +test=$(SWITCH_RUN) $(SWITCH_ARGS),$(SIM_OUT)/switch_netlist/$(SWITCH_RUN).log,BENCH PASS,run $(SWITCH_RUN) of the top testbench on $(NETLIST_pewee_sfd) with $(NETLIST_sfd_lane))
 
+# Runs of the partition testbench that the sign-off's list of twelve leaves out, on the RTL. LANE_FILES
+# takes another list of the partition's sources.
+LANE_RUNS ?= drop_reset
+LANE_FILES ?= rtl/lane/files.f
+.PHONY: lane-runs $(LANE_RUNS:%=lane-run-%)
+lane-runs: $(LANE_RUNS:%=lane-run-%)
+$(LANE_RUNS:%=lane-run-%): lane-run-%: $(CELL_MODELS)
+	$(call sim_check,$(sim_cmd) --top sfd_lane_tb $(CELL_MODELS) $(MACRO_MODELS) -f $(LANE_FILES) -f tb/sfd_lane_tb.f \
+	  +test=$*,$(SIM_OUT)/lane_runs/$*.log,BENCH PASS,run $* of the partition testbench on $(LANE_FILES))
+
 # Each check must fail on its bad cases. A case names the target, make settings, an optional netlist edit
 # (level and edit) and the lines that the failing run must print. Each case is a target of its own, so
 # that make -j runs them side by side.
-SIM_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/xcheck_*/ tests/cases/scan_shift_*/ tests/cases/switch_*/)))
+SIM_CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/xcheck_*/ tests/cases/scan_shift_*/ tests/cases/switch_*/ \
+  tests/cases/lane_run_*/)))
 .PHONY: $(SIM_CASES:%=test-sim-%)
 test-sims: $(SIM_CASES:%=test-sim-%)
 $(SIM_CASES:%=test-sim-%): test-sim-%: $(CELL_MODELS) $(call netlist_prerequisites,$(NETLIST_sfd_lane) $(NETLIST_pewee_sfd))
