@@ -21,7 +21,7 @@ CI_EARLY_CORES ?= 6
 ci:
 	$(MAKE) -j $(CI_JOBS) ci-all
 
-ci-all: ci-layout ci-function ci-mutants ci-cases
+ci-all: ci-layout ci-function ci-mutants ci-cases lane-runs
 
 # The flow, and every step that reads its results, runs in a make with job slots of its own, so that the
 # checks beside it never hold back a stage. Its goals are listed in the order of the flow. A dry run

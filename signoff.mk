@@ -57,7 +57,7 @@ signoff:
 # log and status: the flat checks' 21 timer sessions, CHECK_JOBS at a time, beside the simulations and
 # the equivalence runs. In series they took over an hour at the top.
 OWN_STEPS := checks xcheck-sfd_lane xcheck-pewee_sfd scan-shift-sfd_lane scan-shift-pewee_sfd switch-netlist \
-             equiv-sfd_lane equiv-pewee_sfd
+             lane-runs equiv-sfd_lane equiv-pewee_sfd
 OWN_JOBS ?= 4
 .PHONY: $(addprefix own-,$(OWN_STEPS))
 $(addprefix own-,$(OWN_STEPS)): own-%:

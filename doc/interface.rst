@@ -176,6 +176,10 @@ table write while the lane runs                  the write takes the table port 
                                                  shadow set before the write keeps its old value until
                                                  the engine reads it again. Software changes only layouts
                                                  that are not named by the running or next pattern
+``core_rst_n`` meets a drop at a full slot queue a record dropped in the last lane cycle before the reset
+                                                 takes effect is counted in ``DROPS`` and signalled on DROP;
+                                                 a later one is lost with the slot queues, neither counted
+                                                 nor signalled
 CTRL.FLUSH set while words arrive                the words are dropped; the lane waits for a header after
                                                  FLUSH returns to 0
 rate change with a lane receiving                not allowed; the result is not specified

@@ -462,6 +462,40 @@ The passing runs were seen to fail on bad inputs, each a copy of the RTL outside
      - entries of the third and fourth ``core_clk`` edges lost, as in the table above
 
 
+A record dropped as a core reset takes effect
+---------------------------------------------
+
+The DROP interrupt source takes a slot's drop in the lane cycle in which it happens, and ``DROPS`` counts it
+one cycle later through the record merge. The partition's run ``drop_reset`` checks that the two agree for
+the record that meets a core reset. Layout 0 has slot 0 on a 64-bit field at offset 0 and the other slots
+disabled, every pattern has P = 64 and C = W, and ``rec_ready`` stays low. Each of 161 cases sends a
+48-word pattern that fails in every word, which fills the record FIFO and slot 0's queue, then a 300-word
+pattern without fails, after which the DROP handshakes have ended and ``DROPS`` is read. A 16-word pattern
+whose first payload word fails in bit 0 follows, and ``core_rst_n`` falls for 20 ns at a step of 250 ps
+from 0 to 40 ns after that word is driven on ``rx_data``. ``DROPS`` is read again 300 ns after the release,
+along with ``WORDS_COMPARED`` and the other counters. A case fails unless the DROP requests raised after
+the first read and the rise of ``DROPS`` are both 0 or both 1. The run also fails unless both outcomes
+occur, so that the steps are known to span the reset meeting the drop, and it ends with new patterns
+checked against the model.
+
+``make lane-runs`` runs it on the RTL in the four-state simulator, in CI and in ``make signoff``. It is not
+in the sign-off's list of twelve runs. The bad case ``lane_run_drop_uncounted`` runs it with the record
+merge of commit a1efef7, whose loop reset clears the drop count, and must see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result at seed 1, 212 us simulated
+   * - present
+     - pass; the record is dropped, counted and signalled at 90 steps and lost with the reset, neither
+       counted nor signalled, at 71
+   * - commit a1efef7
+     - fails at the four steps from 17.75 to 18.50 ns, one lane cycle: one DROP request and ``DROPS``
+       unchanged
+
+The run has not been run in Verilator, at other seeds, at rate B or on a netlist.
+
 Flush, reset and fail stream runs
 ---------------------------------
 

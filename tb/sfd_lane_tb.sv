@@ -1552,6 +1552,131 @@ module sfd_lane_tb;
     endcase
   endtask
 
+  // DROP requests as the lane raises them
+  int drop_requests;
+
+  always @(posedge irq_req[IRQ_DROP]) if (lane_rst_n === 1'b1) drop_requests++;
+
+  // One record meets a core reset while slot 0's queue is full. The reset falls delay_ns after the
+  // record's payload word is driven on rx_data. requests: DROP requests after the first DROPS read,
+  // counted: the rise of DROPS between the read before the word and the read 300 ns after the release.
+  task automatic drop_reset_case(real delay_ns, string where, output int requests, output int counted);
+    bit [31:0] drops_before;
+    bit [31:0] drops_after;
+    bit [31:0] data;
+    int requests_before;
+    int target;
+
+    // the record FIFO and slot 0's queue fill and later records drop, then the handshakes end
+    rx_quiet = 1;
+    flip_all = 1;
+    gen_pattern(48, 64, 48, 0, 1 << 30, -1, 0);
+    flip_all = 0;
+    gen_pattern(300, 64, 300, 0, 0, -1, 0);
+    prime_feed();
+    wait_stream_done();
+    lane_cycles(40);
+    while (irq_req[IRQ_DROP] !== 1'b0 || irq_ack[IRQ_DROP] !== 1'b0) lane_cycles(1);
+    lane_cycles(20);
+    reg_read(REG_DROPS, drops_before);
+    requests_before = drop_requests;
+
+    // the first payload word fails in bit 0; its entry is in the lane before the word is sent
+    rx_quiet = 1;
+    target = rx_pops + 2;
+    gen_pattern(16, 64, 16, 0, 1, -1, 0, 64'd0, 0);
+    prime_feed();
+    wait (rx_pops == target);
+    #(delay_ns);
+
+    // records lost with the slot queues and the record FIFO leave the scoreboard
+    core_rst_n = 0;
+    rx_quiet = 1;
+    clear_stream();
+    model.core_reset();
+    sb_pull();
+    sb_clear();
+    #20;
+    core_rst_n = 1;
+    restart_stream(model.first_layout);
+    #300;
+    reg_read(REG_DROPS, drops_after);
+    requests = drop_requests - requests_before;
+    counted = int'(drops_after - drops_before);
+
+    // the 16-word pattern is counted only if its last word arrived before the reset
+    reg_read(REG_PATTERNS, data);
+    if (int'(data) == model.patterns_done - 1) model.patterns_done = int'(data);
+    check_counters(where, 0);
+    while (core_in_reset) @(posedge core_clk);
+  endtask
+
+  // The DROP source must be set for a record exactly when DROPS counts it, also for the record that
+  // meets a core reset. The reset falls at each 250 ps step from 0 to 40 ns after the word is driven.
+  task automatic test_drop_reset();
+    bit [27:0] values[$];
+    bit [31:0] data;
+    int requests;
+    int counted;
+    int lost_steps;
+    int counted_steps;
+    note("drop_reset: a record that finds slot 0's queue full meets core_rst_n, rec_ready held low");
+    values.push_back(make_row(1, core_of_row(0), 64, 0));
+    for (int slot = 1; slot < K; slot++) values.push_back(make_row(0, core_of_row(slot), 1, 0));
+    table_write_rows(0, values);
+    layout_need[0] = 64;
+    set_first_layout(0);
+    restart_stream(0);
+    current_layout = 0;
+    lane_cycles(K + 8);
+    ready_pct = 0;
+    fail_permille = 0;
+    idle_min = 0;
+    idle_max = 0;
+    gap_pct = 0;
+    lost_steps = 0;
+    counted_steps = 0;
+    for (int step = 0; step <= 160; step++) begin
+      string where;
+      where = $sformatf("drop_reset at %0.2f ns", 0.25 * step);
+      drop_reset_case(0.25 * step, where, requests, counted);
+      if (requests > 1 || counted > 1 || counted < 0)
+        fail($sformatf("%s: %0d DROP requests and DROPS up by %0d for one record", where, requests, counted));
+      else if ((requests != 0) != (counted != 0))
+        fail($sformatf("%s: %0d DROP requests but DROPS up by %0d", where, requests, counted));
+      else if (counted == 1) counted_steps++;
+      else lost_steps++;
+    end
+    note($sformatf("drop_reset: record dropped and counted at %0d steps, lost with the reset at %0d", counted_steps,
+                   lost_steps));
+    if (counted_steps == 0 || lost_steps == 0)
+      fail("drop_reset: the steps do not span the reset meeting the record's drop");
+
+    // the lane compares new patterns; the bench's register copies restart from the lane's
+    ready_pct = 100;
+    fail_permille = 40;
+    idle_min = 4;
+    idle_max = 12;
+    wait_records();
+    sb_pull();
+    sb_clear();
+    sb_matched = 0;
+    sb_skipped = 0;
+    sb_droppable = 0;
+    reg_read(REG_RECORDS, data);
+    exp_records = int'(data);
+    reg_read(REG_DROPS, data);
+    exp_drops = int'(data);
+    exp_drops_checked = exp_drops;
+    lane_cycles(40);
+    phase_start();
+    gen_random(64);
+    prime_feed();
+    run_stream(10, 128);
+    settle();
+    check_quiet("after drop_reset", 0);
+  endtask
+
   // headers of the train sent before cfg_req rose and up to four rx_wclk cycles after cfg_ack rose
   int train_watch;
   int train_base;
@@ -2456,6 +2581,7 @@ module sfd_lane_tb;
       end
       "reset_lane_first": test_reset_first("lane");
       "reset_core_first": test_reset_first("core");
+      "drop_reset": test_drop_reset();
       "reset_apb_first": test_reset_first("apb");
       default: fail($sformatf("unknown test %s", test_name));
     endcase

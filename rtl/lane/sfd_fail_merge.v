@@ -51,14 +51,19 @@ module sfd_fail_merge #(
     if (!rst_n) begin
       after_last <= {SLOTS{1'b0}};
       push       <= 1'b0;
-      drop_count <= 4'd0;
     end else begin
       if (reserve) begin
         after_last <= ~(grant | (grant - {{(SLOTS-1){1'b0}}, 1'b1}));
       end
       push       <= reserve;
-      drop_count <= drops_now;
     end
+  end
+
+  // not cleared by the loop reset, because the DROP interrupt takes the
+  // slots' drops of the cycle before the reset's first edge and DROPS must
+  // count them too
+  always @(posedge clk) begin
+    drop_count <= drops_now;
   end
 
 endmodule
