@@ -33,15 +33,23 @@ puts $report "timing on routed wires"
 report_slack $report
 flush $report
 
-# Loads over their slew limit on the routed wires get a buffer halfway along, which alone moves;
-# the nets that changed are routed again.
+# Loads over their slew limit on the routed wires get a buffer halfway along, and drivers still slow
+# at their own pins or at such a buffer the next drive strength; only those cells move, and the nets
+# that changed are routed again. A weak driver can leave the new buffer's input over the limit, so
+# this repeats up to eco_slew_rounds times.
 puts $report "pins over slew, capacitance or fanout limits: [limit_violations]"
-if {[sta::max_slew_violation_count] > 0} {
+set slew_rounds 1
+if {[info exists eco_slew_rounds]} {
+  set slew_rounds $eco_slew_rounds
+}
+for {set round 1} {$round <= $slew_rounds && [sta::max_slew_violation_count] > 0} {incr round} {
   global_route -start_incremental
-  set changed [buffer_slew_loads]
+  set resized [upsize_slew_drivers]
+  set changed [buffer_slew_loads BUFx12f_ASAP7_75t_L slew_buffer*]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_buffer* [$inst getName]]
+        && [lsearch -exact $resized $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -55,7 +63,7 @@ if {[sta::max_slew_violation_count] > 0} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
   extract_parasitics -for_timing -ext_model_file $rules
-  puts $report "buffered [llength $changed] nets for slew; pins over limits now: [limit_violations]"
+  puts $report "slew round $round: [llength $resized] drivers sized up, [llength $changed] nets buffered; pins over limits now: [limit_violations]"
   report_slack $report
 }
 

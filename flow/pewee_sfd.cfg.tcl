@@ -196,6 +196,7 @@ set port_skew_reach 80.0
 set port_skew_max_sinks 16
 set port_skew_leaf_moves 2
 set eco_rounds 3
+set eco_slew_rounds 3
 set eco_setup_margin 3
 set eco_hold_margin 10
 # On the routed R14 top, sign-off's extraction has scan_clk reach the four partitions' pins 30 to 34 ps

@@ -130,6 +130,12 @@ set global_route_adjustments {M2 0 M3 0 M4 0 M5 0}
 set route_setup_margin 0
 set route_hold_margin 12
 
+# eco
+# The layout of the mended RTL left 30 pins over the slew limit after one round of buffering, on nets
+# whose weak driver still gave the new buffer a slow edge: an INVx2 over 78 um, an SDFHx1 behind a
+# BUFx12f (R20). Drivers are sized up and buffered again for up to three rounds.
+set eco_slew_rounds 3
+
 # fill
 # each flavour has its own fillers, which continue its implant beside the cells
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
