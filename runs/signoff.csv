@@ -13,16 +13,16 @@ pewee_sfd,setup_slack_ns,0.011739
 pewee_sfd,synth_cells,32036
 pewee_sfd,timed_endpoints,68081
 pewee_sfd,wire_length_um,1.53379e+06
-sfd_lane,cell_area_um2,4982.45
+sfd_lane,cell_area_um2,4999.48
 sfd_lane,core_area_um2,9429.21
 sfd_lane,die_area_um2,10475.9
 sfd_lane,excepted_endpoints,5178
 sfd_lane,exceptions,41
-sfd_lane,hold_slack_ns,0.008177
+sfd_lane,hold_slack_ns,0.008861
 sfd_lane,max_delays_ns,13.9279
 sfd_lane,period_ns,0.6779
-sfd_lane,power_mw,49.7504
-sfd_lane,setup_slack_ns,0.061645
-sfd_lane,synth_cells,25826
+sfd_lane,power_mw,49.8262
+sfd_lane,setup_slack_ns,0.056996
+sfd_lane,synth_cells,25780
 sfd_lane,timed_endpoints,41858
-sfd_lane,wire_length_um,250271
+sfd_lane,wire_length_um,250922
