@@ -1,18 +1,18 @@
 name,figure,value
 pewee_sfd,bench_lane_rate_pct,100
-pewee_sfd,cell_area_um2,10898.3
+pewee_sfd,cell_area_um2,10251.8
 pewee_sfd,core_area_um2,127040
 pewee_sfd,die_area_um2,131220
 pewee_sfd,excepted_endpoints,1878
 pewee_sfd,exceptions,34
-pewee_sfd,hold_slack_ns,0.00812
+pewee_sfd,hold_slack_ns,0.009206
 pewee_sfd,max_delays_ns,11.9558
 pewee_sfd,period_ns,0.6779
-pewee_sfd,power_mw,317.483
-pewee_sfd,setup_slack_ns,0.011739
+pewee_sfd,power_mw,315.376
+pewee_sfd,setup_slack_ns,0.00327
 pewee_sfd,synth_cells,32036
 pewee_sfd,timed_endpoints,68081
-pewee_sfd,wire_length_um,1.53379e+06
+pewee_sfd,wire_length_um,1.53488e+06
 sfd_lane,cell_area_um2,4999.48
 sfd_lane,core_area_um2,9429.21
 sfd_lane,die_area_um2,10475.9
