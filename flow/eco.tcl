@@ -37,6 +37,19 @@ flush $report
 # at their own pins or at such a buffer the next drive strength; only those cells move, and the nets
 # that changed are routed again. A weak driver can leave the new buffer's input over the limit, so
 # this repeats up to eco_slew_rounds times.
+# A level may hold slew under its libraries' limit here, where sign-off's extraction reads long wires
+# slower than the flow's.
+if {[info exists eco_max_slew]} {
+  set slew_modes flow
+  if {[info exists repair_modes]} {
+    set slew_modes [concat flow $repair_modes]
+  }
+  foreach mode $slew_modes {
+    set_mode $mode
+    set_max_transition $eco_max_slew [current_design]
+  }
+  set_mode flow
+}
 puts $report "pins over slew, capacitance or fanout limits: [limit_violations]"
 set slew_rounds 1
 if {[info exists eco_slew_rounds]} {

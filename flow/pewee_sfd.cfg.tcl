@@ -197,6 +197,9 @@ set port_skew_max_sinks 16
 set port_skew_leaf_moves 2
 set eco_rounds 3
 set eco_slew_rounds 3
+# Sign-off's extraction read 325.9 ps at SS at _38309_/B, 202 um from its BUFx10, where the flow's read
+# 314.6 ps against the 320 ps limit (R20), so the ECO stage repairs slew to 300 ps.
+set eco_max_slew 300.0
 set eco_setup_margin 3
 set eco_hold_margin 10
 # On the routed R14 top, sign-off's extraction has scan_clk reach the four partitions' pins 30 to 34 ps
