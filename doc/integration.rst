@@ -8,13 +8,15 @@ stream on its south edge, and clocks, resets, APB and scan on its west edge. Fun
 are given in the specification (Pewee-SFD specification) and the interface description (Pewee-SFD
 interface). This manual gives what the chip needs to place, supply, clock, reset and test the block.
 
-The hand-off is run R19: both levels give SIGNOFF PASS under the sign-off's release bars, the
-partition on commit e3b7196 with the layout of run R18, the top on commit f55e865, laid out again in
-R19 (runs/r19_release.rst). R18 mended seven faults at the flush, reset and fail-stream rules and laid
-out both levels again; R19 changed only the top's ECO stage, which now keeps the clock slew at the moved
-port registers within its limit. Release 1.0 (runs R15 to R17) is the design before those repairs. The
-outlines are release 1.0's (R19's sign-off reads 810.000 x 162.000 um and 192.078 x 54.540 um). Figures
-below that name R13, R14 or R15 come from release 1.0's layouts and were not measured again on R19's;
+The hand-off is run R20 (runs/r20_drop_count.rst). The partition gives SIGNOFF PASS under the
+sign-off's release bars on commit 5aed466. The top's release run on commit 545b1fc passed every check
+but one: the slew at one pin came to 325.9 ps at SS against 320 ps, so the top is not signed off. The
+flow of commit 9f6aab5 repairs the top's slew to 300 ps in the ECO stage and builds layout R20b, which has
+had no whole sign-off run; the figures below are R20's. R20 mended the count of a record dropped as a
+core reset takes effect, and its ECO stage repairs slew in up to three
+rounds. Release 1.0 (runs R15 to R17) is the design before the repairs of R18 to R20. The outlines are
+release 1.0's (R20's sign-off reads 810.000 x 162.000 um and 192.078 x 54.540 um). Figures below that
+name R13, R14 or R15 come from release 1.0's layouts and were not measured again on R20's;
 the items still open are in section Estimates and open items. Figures that rest on the memories' typical-only timing views
 or on power estimates are estimates.
 
@@ -149,8 +151,8 @@ from the M7 straps, held at the supply along their length, so each strap needs i
 spacing of the chip's straps and vias over the block is the chip's to choose.
 
 The specification sizes the grid for about 450 mA on each rail (315 mW, run R12: 50 mW a partition,
-3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R19
-is 317.2 mW for the block on the workload run at TT, the four partitions counted with 49.75 mW each and
+3 mW a memory, about 85 mW for the top's own cells and clock trees). The sign-off's estimate of run R20
+is 315.4 mW for the block on the workload run at TT, the four partitions counted with 49.83 mW each and
 the memories with their stated power. The chip budgets its supply for that figure, four times over.
 
 The static drop is shared between the levels, because their drops add (Pewee-SFD specification,
@@ -159,9 +161,9 @@ section Power grid):
 ============================= ============ =============== =============== ===========================
 Share                         Limit        VDD             VSS             Run
 ============================= ============ =============== =============== ===========================
-inside a partition            0.6%         0.27%           0.35%           R19 sign-off
-top, from the M7 pins         1.4%         0.98%           0.99%           R19 sign-off
-whole block (sum)             2.0%         1.25%           1.34%           sum of the two rows
+inside a partition            0.6%         0.35%           0.36%           R20 sign-off
+top, from the M7 pins         1.4%         0.98%           0.99%           R20 sign-off
+whole block (sum)             2.0%         1.33%           1.35%           sum of the two rows
 ============================= ============ =============== =============== ===========================
 
 The block's 2% starts at its M7 pins. What the chip's own grid drops from its bumps to those pins is the
@@ -199,9 +201,9 @@ extraction of run R14, read by the timer with the kit's Liberty of each corner a
 timing views of run R13, without on-chip variation. func_a and func_b give the same figures. They are
 estimates, since the memories' views are typical only, and the flow's extraction reads the long clock
 trunks faster than sign-off's: with sign-off's parasitics ``scan_clk`` reaches the partitions' pins 30 to
-34 ps later at FF (run R15 record). The project's clock insertion check, on sign-off's parasitics of R19,
-gives ``scan_clk`` 601.9 ps at SS from the block pin to the latest register (300.7 ps of it inside a
-partition) and ``core_clk`` 557.4 ps, against the 640 ps budget; the table's R14 figures are of release
+34 ps later at FF (run R15 record). The project's clock insertion check, on sign-off's parasitics of R20,
+gives ``scan_clk`` 606.3 ps at SS from the block pin to the latest register (309.2 ps of it inside a
+partition) and ``core_clk`` 583.9 ps, against the 640 ps budget; the table's R14 figures are of release
 1.0's trees.
 
 =============== ======== ================= ================= =================
@@ -385,8 +387,8 @@ sign-off limits the spread of the clock at the registers of the ``core_clk`` por
 about the mean (33.9 ps). The ECO stage brings a port register that lies more than 24 ps from the mean
 at SS near it, by moving its leaf's buffer to another net of the tree or the register to a nearby leaf
 (Pewee-SFD specification, section Insertion delay and skew budgets). With
-sign-off's parasitics of R19 the farthest of the 667 port registers lies 22.7 ps from the mean at SS
-and TT and 23.6 ps at FF, and the slew at register clock pins is at most 40.5 ps at TT, against 60 ps. The protocols of
+sign-off's parasitics of R20 the farthest of the 667 port registers lies 21.7 ps from the mean at SS, 19.4 ps at
+TT and 19.9 ps at FF, and the slew at register clock pins is at most 34.0 ps at TT, against 60 ps. The protocols of
 both streams are given in the interface description (Pewee-SFD interface, sections Pattern stream and
 Fail stream).
 
@@ -444,11 +446,11 @@ and sample no chain end, so they time no path to ``scan_out``. Shift takes every
 held low. The chip must hold these pins so, because a pin that floats or toggles drives paths that the
 block's constraints do not time. ``scan_en`` gets a buffer tree inside the block.
 
-Scan shift through every chain passed on the routed netlists of run R19, both levels.
+Scan shift through every chain passed on the routed netlists of run R20, both levels.
 
 The block's constraints check no hold on the paths through the partitions' configuration and interrupt
 pins, which in shift lie inside ``scan_clk``. The project's proof from the structure (Verification checks
-of the project, section Hold exceptions in shift) shows on the R19 netlists that in shift such a path
+of the project, section Hold exceptions in shift) shows on the R20 netlists that in shift such a path
 reaches only scan flops whose scan enable is at 1 and storage outside the chains that feeds only such
 flops, so a hold miss there spoils no shifted bit.
 
@@ -464,16 +466,16 @@ insertion delay and mean register arrival    R14      the flow's extraction and 
                                                       R13, without variation, estimate (typical-only
                                                       memory views); sign-off's parasitics read the
                                                       trunks later (section Insertion delay)
-static drop                                  R19      sign-off, estimate (estimated power)
-power                                        R19      sign-off, estimate
-timing                                       R19      sign-off: setup +19.1 ps (SS), hold +8.1 ps (FF),
+static drop                                  R20      sign-off, estimate (estimated power)
+power                                        R20      sign-off, estimate
+timing                                       R20      sign-off: setup +3.3 ps (SS), hold +9.2 ps (FF),
                                                       every mode; the memories' delays are typical with
                                                       10% either way
-port skew of ``core_clk``                    R19      sign-off: 22.7 ps (SS) of 33.9 ps
-flat timing of the whole hierarchy           R19      the project's check on sign-off's netlists and
-                                                      parasitics: setup +19.3 ps (SS), hold +8.1 ps (FF)
-hand-off loading                             R19      partition 46 of 46 within 0.0 ps of sign-off;
-                                                      top 46 of 46 within 0.9 ps
+port skew of ``core_clk``                    R20      sign-off: 21.7 ps (SS) of 33.9 ps
+flat timing of the whole hierarchy           R20      the project's check on sign-off's netlists and
+                                                      parasitics: setup +3.3 ps (SS), hold +8.9 ps (FF)
+hand-off loading                             R20      partition 46 of 46 within 0.0 ps of sign-off;
+                                                      top 46 of 46 within 0.1 ps
 first access after ``presetn``               RTL of   four-state simulator, seeds 1 and 2
                                              82ae462
 first access after the lane and core resets  RTL of   four-state simulator, seeds 1 and 2, and the
@@ -483,6 +485,8 @@ first access after the lane and core resets  RTL of   four-state simulator, seed
 
 Not run or open:
 
+- The top is not signed off: R20's release run missed the slew limit at one pin (325.9 ps at SS against
+  320 ps), and layout R20b, which repairs it, has had no whole sign-off run.
 - SerDes words in the first ``rx_wclkN`` cycles after a reset ends are tested in the partition alone; no
   run of the block sends words that early (Verification checks of the project, section Not covered).
 - No run reaches framing cause 4 or an elastic-buffer overflow (same section).

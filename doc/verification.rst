@@ -769,6 +769,10 @@ routed netlist. The rows below name the netlists that each check ran on.
      - RTL of commit 0b5f118, Verilator
      - mutants 90% (27 of 30), control 100% (20 of 20); lines 99.5%, branches 98.0%
      - 886 s, 486 s
+   * - xcheck of both levels, scan shift of both levels, the switch run, lane-runs (drop_reset)
+     - RTL of commit 6e0cd75; routed netlists of run R20, commit eaba87e
+     - pass; 8 and 40 chains; drop_reset as in section A record dropped as a core reset takes effect
+     - 25 s and 173 s for scan shift, 24 s for the switch run, 4 s for drop_reset
 
 Not covered
 -----------

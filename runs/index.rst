@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Figures at placement use ideal clocks, the SS corner with
 5% OCV, the locked uncertainty and scan flops; the memories' figures rest on typical-only views and are
 estimates. From R09 on, figures of a routed level come from its final stage report, on extracted wires;
-those of R14 to R19 come from sign-off.
+those of R14 to R20 come from sign-off, except the top rows of R20a and R20b, which come from the flow's final report.
 
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================
 Run  Commit     Level     Stage reached    WNS (SS)     TNS (SS)     Hold      Overflow DRC   Area (cells, um2)   Record
@@ -44,4 +44,9 @@ R18  00b2f6a    sfd_lane  sign-off PASS    +61.6 ps     0            +8.2 ps   0
 R18  4525f65    pewee_sfd sign-off FAIL    +11.7 ps     0            +8.1 ps   0        0     10,898              r18_repairs.rst
 R19  e3b7196    sfd_lane  release PASS     +61.6 ps     0            +8.2 ps   0        0     4,982               r19_release.rst
 R19  f55e865    pewee_sfd release PASS     +19.1 ps     0            +8.1 ps   0        0     10,888              r19_release.rst
+R20a 6e0cd75    sfd_lane  sign-off FAIL    +53.4 ps     0            +9.1 ps   0        0     5,000               r20_drop_count.rst
+R20a 6e0cd75    pewee_sfd final, 27% SLVT  -0.0 ps flow 0            +10.2 ps  0        0     11,235              r20_drop_count.rst
+R20  5aed466    sfd_lane  release PASS     +57.0 ps     0            +8.9 ps   0        0     4,999               r20_drop_count.rst
+R20  545b1fc    pewee_sfd release FAIL     +3.3 ps      0            +9.2 ps   0        0     10,252              r20_drop_count.rst
+R20b 9f6aab5    pewee_sfd final (flow)     +18.7 ps     0            +10.4 ps  0        0     10,253              r20_drop_count.rst
 ==== ========== ========= ================ ============ ============ ========= ======== ===== =================== ========================

@@ -7,9 +7,9 @@ level stores expected data in eight 256x128 banks, feeds the lanes through one a
 crossbar, collects fail records in two fail logs and holds the APB registers. The lane is one hardened
 partition, `sfd_lane`, placed four times under the top level `pewee_sfd`.
 
-![top level after detailed route, run R19: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
+![top level after detailed route, run R20: partitions along the north edge, banks and fail logs flush with the south edge, fenced registers in the strip](doc/images/pewee_sfd_routed.png)
 
-The routed partition of run R18 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
+The routed partition of run R20 is in [doc/images/sfd_lane_routed.png](doc/images/sfd_lane_routed.png).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst) and the review of the plan is
@@ -19,56 +19,56 @@ are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-Run R18 (runs/r18_repairs.rst) mends seven faults at the flush, reset and fail-stream rules of the
-specification: words of a flush or core reset left in the elastic buffer, the elastic buffer's write side
-and the expected FIFO leaving a reset late, the top's FLUSH copy decoding `paddr[1:0]` and opening
-`pat_ready` in a core reset, the fail stream pausing with full logs, and the core-to-lane Gray pointers
-bounded by a lane period. Each has a testbench run that fails on the RTL of commit 3566b45 and passes now.
-Both levels were laid out again from the sources on the mended RTL.
-
-Run R19 (runs/r19_release.rst) closes the one check that R18's top missed, the clock slew at 129
-pattern input registers that the ECO stage had moved to leaves up to 80 um away (82.8 ps at TT against
-60 ps). The ECO stage now moves the buffers of late leaves to a nearer net of the tree and each register
-still late to the nearest leaf within 6 ps of the mean (commit f55e865); the top was laid out again from
-the sources, the partition's layout is R18's. **Both levels give SIGNOFF PASS under the sign-off's
-release bars** (`signoff run --release`, lock compared in the repository): the partition on commit
-e3b7196 with R18's layout, the top on commit f55e865. The record check found every main figure within 2%
-of runs/signoff.csv, which holds R18's figures, since the release bars refuse `--record`.
+Run R20 (runs/r20_drop_count.rst) mends a fault at the reset rules of the specification: a record
+dropped at a full slot queue in the lane cycle before a core reset took effect raised the DROP interrupt
+without a count in `DROPS`. The record merge now counts the slots' drops whatever the loop reset, and
+the partition testbench's run `drop_reset`, which fails on the RTL of commit a1efef7, passes. Both levels
+were laid out again from the sources, with an ECO stage that now repairs slew in up to three rounds
+(commit eaba87e). **The partition gives SIGNOFF PASS under the sign-off's release bars** (commit
+5aed466). **The top is not signed off:** its release run (commit 545b1fc) passed every check but
+`electrical`, where one pin's slew came to 325.9 ps at SS against 320 ps. The ECO stage now repairs the
+top's slew to 300 ps (commit 9f6aab5), and the layout that the flow now builds (R20b) has passed the flow
+and a sign-off run of the electrical check alone (19 of 19), but no whole sign-off run yet. runs/signoff.csv holds R20's figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed, 5 not applicable | R19, commit e3b7196 (layout of R18) | **met** |
-| partition setup, every mode (SS, extracted) | slack >= 0 | +61.6 ps | R19 release run | met |
-| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +8.2 ps | R19 release run | met |
-| partition static IR drop | 0.6% | 0.35% | R19 release run | met |
-| partition power | (estimate) | 49.75 mW | R19 release run | estimate |
-| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.4% lines, 98.7% branches | R19 release run | met |
-| partition DRC, LVS | clean | pass | R19 release run | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 passed, 4 not applicable | R19, commit f55e865 | **met** |
-| top setup, every mode and corner (extracted) | slack >= 0 | +19.1 ps | R19 release run | met |
-| top hold, every mode and corner | slack >= 0 | +8.1 ps | R19 release run | met |
-| top timing in the flow (extracted) | slack >= 0 | setup +3.8 ps (SS), hold +10.1 ps (FF), 0 router violations; 65,555 cells, 10,888.0 um2, 21.7% SLVT | R19 final report | met in the flow |
-| top port skew | at most 5% of the period (33.9 ps) | core_clk 22.7 ps SS and TT, 23.6 ps FF | R19 release run | met |
-| top clock slew at register pins | 60 ps | 40.5 ps at TT, none of 10,152 pins over | R19 release run | met |
-| top static IR drop | 1.4% | 0.99% | R19 release run | met |
-| top power | (estimate) | 317.2 mW (workload, func_a, TT) | R19 release run | estimate |
-| top DRC, LVS, routing | clean | drc 3 of 3 (276 of 1,377 windows), lvs 7 of 7, routing 5 of 5 | R19 release run | met |
-| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 95%; 99.5% lines, 98.0% branches | R19 release run | met |
-| hold exceptions inside one clock | a proof or an assertion | proved from the structure: 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R19 netlists | met |
-| flat timing, insertion delay, skew, pulse width, SLVT, outline | pass | 248 check lines pass, 0 fail; flat setup +19.3 ps (SS), hold +8.1 ps (FF); SLVT 21.7% top | R19, own checks (`make checks`) on the release runs' files | met |
-| four-state simulation, scan shift, switch run on the routed netlists, equivalence | pass | both levels pass | R19, own checks | met |
-| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | 92 of 92: partition within 0.0 ps, top within 0.9 ps of sign-off | R19, `make check-handoff` on the release runs' files | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 passed, 5 not applicable | R20, commit 5aed466 | **met** |
+| partition setup, every mode (SS, extracted) | slack >= 0 | +57.0 ps | R20 release run | met |
+| partition hold, every mode (FF) | slack >= 0, 8 ps uncertainty | +8.9 ps | R20 release run | met |
+| partition static IR drop | 0.6% | 0.36% | R20 release run | met |
+| partition power | (estimate) | 49.83 mW | R20 release run | estimate |
+| partition mutants, coverage | 85% and 70%; 90% lines | 90% and 95%; 99.4% lines, 98.7% branches | R20 release run | met |
+| partition DRC, LVS, slew | clean | pass; electrical 19 of 19 | R20 release run | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL under the release bars: 29 passed, electrical failed (one pin), 4 not applicable | R20, commit 545b1fc | **open** |
+| top slew at SS | 320 ps | 325.9 ps at one pin (`_38309_/B`); the ECO stage of commit 9f6aab5 now repairs to 300 ps (layout R20b) | R20 release run | **missed**, mended in R20b, not yet signed off |
+| top setup, every mode and corner (extracted) | slack >= 0 | +3.3 ps | R20 release run | met |
+| top hold, every mode and corner | slack >= 0 | +9.2 ps | R20 release run | met |
+| top timing in the flow (extracted) | slack >= 0 | R20: setup +17.7 ps (SS), hold +10.4 ps (FF), 0 router violations, 63,629 cells, 10,251.8 um2, 20.8% SLVT; R20b: +18.7 ps, +10.4 ps, 0, 63,631 cells | R20 and R20b final reports | met in the flow |
+| top port skew, clock slew at register pins | 33.9 ps; 60 ps | core_clk 21.7 ps SS, 19.4 ps TT, 19.9 ps FF; 34.0 ps at TT, none of 10,152 pins over | R20 release run | met |
+| top static IR drop | 1.4% | 0.99% | R20 release run | met |
+| top power | (estimate) | 315.4 mW (workload, func_a, TT) | R20 release run | estimate |
+| top DRC, LVS, routing | clean | drc 3 of 3, lvs 7 of 7, routing 5 of 5 | R20 release run | met |
+| top mutants, coverage | 85% and 70%; 90% lines | 86.7% and 95%; 99.5% lines, 98.0% branches | R20 release run | met |
+| hold exceptions inside one clock | a proof or an assertion | proved from the structure: 328 pins reach only scan flop D pins with SE at 1 (3,750) and storage outside the chains (68 elements) | own check shift_hold on the R20 netlists | met |
+| flat timing, insertion delay, skew, pulse width, SLVT, outline | pass | 248 check lines pass, 0 fail; flat setup +3.3 ps (SS), hold +8.9 ps (FF); SLVT 20.8% top | R20, own checks (`make checks`) on the sign-off files | met |
+| four-state simulation, scan shift, switch run on the routed netlists, `drop_reset`, equivalence | pass | both levels pass | R20, own checks | met |
+| hand-off views load in a fresh timer session | sign-off's slacks within 5 ps | 92 of 92: partition within 0.0 ps, top within 0.1 ps of sign-off | R20, `make check-handoff` on the release runs' files | met |
 | reset with an access in the first cycle after it | behaves as any later cycle | every first-cycle run passes at the first cycle after the reset ends in the port's domain; a lane access at the first or second `pclk` edge after `lane_rst_n` ends with `pslverr`, as the interface gives | RTL of eaf8c57, seeds 1 and 2 | met |
-| outline | 5:1 | 810.0 x 162.0 um (131,220 um2); partition 192.078 x 54.540 um | R19 release run | met |
-| lane_rate_pct (workload) | 100 | 100 | top bench in the R19 release run | met |
+| a drop as a core reset takes effect | DROP signalled exactly when `DROPS` counts | `drop_reset`: 161 steps, 90 counted and signalled, 71 lost with the reset, none apart | RTL of 6e0cd75, seed 1 | met |
+| outline | 5:1 | 810.0 x 162.0 um (131,220 um2); partition 192.078 x 54.540 um | R20 release run | met |
+| lane_rate_pct (workload) | 100 | 100 | top bench in the R20 release run | met |
 
-Open: runs/signoff.csv holds R18's figures, within 2% of R19's; a `--record` run of the top would
-renew them. No run reaches framing cause 4 or an elastic-buffer overflow, so their lines stay uncovered,
-and the pattern stream's lead of five core cycles over the header is derived, not measured
-(doc/verification.rst, section Not covered). Figures that rest on the memories' typical-only views are
-estimates. R18's top layout is built by the flow at commit 4525f65, whose ECO stage moved each late port
-register to the leaf nearest the mean; no other ECO script or patch stands outside the flow. The chip
-integration notes are in [doc/integration.rst](doc/integration.rst).
+Open: the top's whole sign-off run under the release bars on layout R20b, which the flow of commit
+9f6aab5 builds. No run reaches framing cause 4 or an elastic-buffer overflow, so their lines stay uncovered, and
+the pattern stream's lead of five core cycles over the header is derived, not measured
+(doc/verification.rst, section Not covered). The run `drop_reset` has run on the RTL only, at seed 1
+and rate A. The top's timing-driven placement is sensitive to the partition's timing views: the first
+layout of the mended partition sent the top to 27.0% SLVT and no setup margin in the flow (run R20), so
+a later partition change may need the top's flow looked at again. Figures that rest on the memories'
+typical-only views are estimates. R20's top layout, which the release run read, is built by the flow at
+commit 545b1fc, and R19's layouts by the flow at commit a1efef7 (its partition is R18's); no other ECO
+script or patch stands outside the flow. The chip integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Using the repository
 
@@ -78,14 +78,15 @@ OpenROAD and KLayout. The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design and bench checks of both levels, their mutants and coverage, and each of the
-project's own checks on its bad cases, two jobs at a time beside the flow (`CI_JOBS`, 3, counts the
+It runs the lock, design and bench checks of both levels, their mutants and coverage, the partition
+testbench's runs outside the sign-off's list (`make lane-runs`), and each of the project's own checks on
+its bad cases, two jobs at a time beside the flow (`CI_JOBS`, 3, counts the
 flow's make as one job); and, in a make with three job slots of its own (`CI_LAYOUT_JOBS`), the flow
 of both levels through detailed routing and the ECO stage to GDS, every layout stage on 8 threads, with the floorplan and scan check and the route check
 of each level, the early sign-off on each placed DEF, and equivalence of each level's final netlist with
-the RTL. On a clean clone of commit f55e865 with an empty HOME it passed in 1,579 s (26.3 minutes)
-beside the hand-off check, against the 30 minutes aimed at (run R19); the top's flow is its longest
-chain.
+the RTL. On a clean clone of commit 5aed466 with an empty HOME it passed in 1,500 s (25.0 minutes)
+beside a sign-off run, against the 30 minutes aimed at (run R20), and on one of commit 9f6aab5 in 1,638 s
+beside two; the top's flow is its longest chain.
 
 | target | what it does |
 |---|---|
@@ -98,6 +99,7 @@ chain.
 | `make equiv-sfd_lane`, `make equiv-pewee_sfd` | equivalence of the final netlist with the RTL |
 | `make checks` | flat timing, insertion delay and skew across the levels, pulse width at the clock muxes, SLVT share, utilization and channels, the proof of the hold exceptions in shift; each flat timer session is a target of its own, `CHECK_JOBS` (6) at a time |
 | `make sims` | four-state simulation of both levels, scan shift through every chain, the top bench's switch run on the routed netlists |
+| `make lane-runs` | the partition testbench's runs that the sign-off's list of twelve leaves out (`drop_reset`), on the RTL |
 | `make signoff` | every level from its sources to GDS, the whole sign-off of each level, then all of the project's own checks side by side (`OWN_JOBS`, and `CHECK_JOBS` flat timer sessions), outside CI |
 
 `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files. The
